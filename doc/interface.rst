@@ -277,7 +277,7 @@ Control
 A control packet is its header alone (``tuser`` and ``tlast`` both high). It
 sets the coefficient shift and the run flag. While the run flag is clear the
 block is *unconfigured*: it accepts records and discards them, and counts
-each one. The flag is cleared by reset and by entry to BIST mode, so after
+each well-formed one. The flag is read when a record's header is accepted. The flag is cleared by reset and by entry to BIST mode, so after
 either you reload the basis store and the map as needed and send a control
 packet with the flag set last. SRAM contents are kept through a reset, so
 after a reset alone a control packet is enough.
@@ -290,7 +290,8 @@ pixel number is 512 or more, when ``tlast`` comes before the type's last
 beat, when the type's last beat comes without ``tlast``, or when a header
 (``tuser`` high) arrives before the packet's ``tlast``. A malformed packet is
 dropped whole: it writes nothing, changes no configuration and produces no
-event. It is counted once. After a missing ``tlast``, the following beats
+event. It is counted once, as malformed, even while the block is
+unconfigured. After a missing ``tlast``, the following beats
 are discarded up to and including the next beat with ``tlast``, unless a
 header comes first. A header that cuts a packet short starts a new packet.
 
@@ -417,9 +418,10 @@ With the map entry of the record's pixel:
      - energy
 
 Read as real numbers, with ``k0`` to ``k3`` in their Q4.14 scale, the energy
-is close to ``k0 + k1 x + k2 x^2 / 2^23 + k3 x^3 / 2^46``. Flag bit 24 is set when any of the four ``a_v`` saturates, and bit
-25 when any of ``d_1`` to ``d_3``, ``A``, ``x``, ``h2``, ``h1`` or ``E``
-saturates.
+is close to ``k0 + k1 x + k2 x^2 / 2^23 + k3 x^3 / 2^46``.
+
+Flag bit 24 is set when any of the four ``a_v`` saturates, and bit 25 when
+any of ``d_1`` to ``d_3``, ``A``, ``x``, ``h2``, ``h1`` or ``E`` saturates.
 
 Throughput and latency
 ----------------------
@@ -427,8 +429,8 @@ Throughput and latency
 With the consumer holding ``m_axis_tready`` high, the block accepts records
 back to back, one beat every cycle, so a record takes 129 cycles. That is
 1.008 million records per second at 130 MHz with eight lanes. With four
-lanes a record takes 256 cycles of processing and the block accepts about
-506,000 records per second.
+lanes a record takes 256 read cycles and at most one idle cycle, so the
+block accepts about 506,000 records per second.
 
 Latency is counted from the rising edge at which a record's last beat
 transfers to the rising edge after which its event's beat 0 is first
@@ -485,6 +487,11 @@ whose mask bit is 1 and returns nothing. Requests take effect in order, so a
 read after a write to the same word returns the written data. Requests made
 while ``bist_active`` is low are ignored, and so is ``bist_req`` in the
 cycle in which ``bist_active`` falls.
+
+BIST entry starts whenever ``bist_en`` is high and the block is out of
+reset, also right after a reset. If ``bist_en`` falls before ``bist_active``
+rises, the entry is abandoned and the block accepts packets again with its
+configuration kept. The run flag is cleared when ``bist_active`` rises.
 
 Drop ``bist_en`` to leave BIST mode. ``bist_active`` falls in the next
 cycle, reads already made still return, and the block then switches the

@@ -1,0 +1,3 @@
+# Documentation settings
+
+project = "Purlin-PPU"

@@ -1,0 +1,634 @@
+Specification
+=============
+
+Purlin-PPU estimates the energy of every pulse record that the readout chip's
+record builder triggers. It projects the 1,024 samples of a record onto four
+basis vectors and turns the four coefficients into a calibrated 24-bit
+energy. The block is one flat IHP SG13G2 hard macro, ``ppu``, with one clock
+at 130 MHz (7.692 ns), twelve SRAM macros and a planned 100,000 standard
+cells at eight lanes. Records enter on the south edge and events leave on the
+north edge. What you see at the ports is defined in *Interface*, and this
+document tells you how the block produces it and how it is built and laid
+out.
+
+Data flow
+---------
+
+A record arrives as a header beat and 128 beats of eight samples each.
+``ppu_ingest`` writes the beats into a ring that holds four records and adds
+up the first 256 samples to form the baseline. As soon as the header is
+accepted, its pixel number and timestamp go north, the energy map is read
+there once, and the pixel's basis set returns south. Once the last beat has
+been accepted, ``ppu_sequencer`` starts the record and reads one beat from
+the ring and one 384-bit row of weights from the basis store in each of 128
+steps. ``ppu_sample_path`` subtracts the baseline and broadcasts the eight
+differences to four ``ppu_vector_slice`` units, one for each basis vector,
+which multiply and accumulate over the whole record. Each slice then shifts,
+rounds and saturates its sum to a 32-bit coefficient. ``ppu_energy`` applies
+the drift correction and the cubic calibration of the pixel's map entry, and
+``ppu_formatter`` sends the four-beat event north.
+
+The projection pipeline never stalls. A record starts only when a result slot
+downstream is reserved for it, so backpressure on the event stream first
+stops new starts, then fills the ring and only then lowers
+``s_axis_tready``. No accepted record is lost.
+
+Configuration packets use the same stream. A configuration packet waits at
+the input until every earlier record has left as an event, and it takes
+effect before the next packet is accepted. Records and configuration are
+therefore applied in the order in which they arrive.
+
+Units
+-----
+
+Every unit is one module in one file. SRAMs, clock gates and the reset input
+stage sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - unit
+     - function
+   * - ``ppu_ingest``
+     - Holds the two-entry input slice, parses and checks packets, decodes
+       configuration, writes the ring and forms the baseline. Keeps the
+       south descriptor queue (slot, baseline, set), the run flag and the
+       two drop counts, and drives ``s_axis_tready`` from a register.
+   * - ``ppu_ring``
+     - Four two-port banks R0 to R3. Port A writes beats as they arrive and
+       port B reads them for the projection.
+   * - ``ppu_sequencer``
+     - Starts the oldest complete record when a result slot is free, issues
+       its ring and basis addresses and tags its first and last step.
+   * - ``ppu_basis``
+     - Six single-port banks B0 to B5. One read returns a 384-bit row of
+       eight lanes by four vectors of 12-bit weights.
+   * - ``ppu_sample_path``
+     - Subtracts the baseline from each sample, which gives 17-bit
+       differences, and broadcasts them to the four slices through two
+       register stages.
+   * - ``ppu_vector_slice`` (four)
+     - Handles one basis vector. Eight 17 x 12 radix-4 Booth multipliers
+       feed one carry-save tree and a 44-bit carry-save accumulator. At the
+       end of a record the slice resolves the sum and shifts, rounds and
+       saturates it to a 32-bit coefficient.
+   * - ``ppu_energy``
+     - Holds the energy map banks M0 and M1, the north descriptor table and
+       the in-flight queue, and contains ``ppu_energy_calc``, which forms
+       the drift-corrected amplitude and evaluates the cubic.
+   * - ``ppu_formatter``
+     - Builds the event from tags, coefficients, energy, flags and counts,
+       and holds the output stage beside the north pins.
+   * - ``ppu_bist``
+     - Gives BIST access to the sixteen targets with a fixed latency and
+       switches the macros between their functional and BIST ports under
+       the enable guard.
+   * - ``ppu_sram_1p``, ``ppu_sram_2p``
+     - Wrap one macro each, with its read capture flops and its enable
+       guard.
+   * - ``ppu_clock_gate``
+     - Wraps ``sg13g2_slgcp_1`` with ``scan_en`` as test enable and forces
+       the gate open while reset is asserted.
+   * - ``ppu_reset_sync``
+     - Registers ``rst_n`` at the pin and distributes it in three stages.
+
+The multipliers are grouped by vector, not by lane. Each slice holds the
+eight multipliers of its vector together with its own tree and accumulator,
+so no product leaves its slice. The only wide crossing in the datapath is
+the 136-bit difference bus, which is registered and sent to all four slices.
+
+Descriptors and drops
+---------------------
+
+A record holds one ring slot from its header until its last step has been
+read. Each slot has a generation bit, which toggles whenever a header takes
+the slot. The header sends slot, generation, pixel and timestamp north. The
+north side reads the pixel's map entry, stores it with the pixel and
+timestamp in the north descriptor table under the slot's index, and returns
+slot, generation and set select. The south descriptor queue keeps the set
+only if the generation still matches the slot's current one. When the
+sequencer starts a record it sends the slot north, and the energy unit
+copies the slot's table entry into its in-flight queue. The next header can
+then reuse the slot while the record is still in the pipeline.
+
+A record that is dropped (malformed, or cut by a new header) leaves its slot
+free and its table entry stale. The next header into that slot overwrites
+the entry and toggles the generation, so a set select that returns late for
+the dropped record is ignored. Note that one generation bit is enough
+because returns come back in header order after a fixed map read of a few
+cycles. The last return for a slot is therefore always the one for the
+slot's current header, and it arrives more than 128 cycles before that
+record can start. The map has no second reader, so it needs no arbitration.
+
+Configuration
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - state
+     - size
+     - written by
+     - cleared by
+   * - coefficient shift
+     - 4 bits
+     - control packet
+     - reset
+   * - run flag
+     - 1 bit
+     - control packet
+     - reset and BIST entry
+   * - basis store
+     - 512 rows of 384 bits
+     - basis row write, BIST
+     - never (kept through reset)
+   * - energy map
+     - 512 entries of 128 bits
+     - map write, BIST
+     - never (kept through reset)
+
+While the run flag is clear, ingest accepts every record whole, writes
+nothing into the ring and counts the record in the next event. This is what
+protects a record that the record builder was holding across a reset of the
+block alone or across BIST. Without the flag, such a record would be
+processed with a cleared shift, or with whatever BIST left in the SRAMs, and
+give a wrong energy. After a reset or BIST you send the configuration that
+is needed and then a control packet that sets the flag. Scan shift destroys
+the contents of every SRAM, so a scan test always needs a full reload.
+
+Arithmetic
+----------
+
+The widths follow from the sample and weight formats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - quantity
+     - range
+     - bits
+   * - sample ``s_n``, baseline ``b``
+     - -32,768 to 32,767
+     - 16
+   * - difference ``s_n - b``
+     - -65,535 to 65,535
+     - 17
+   * - weight
+     - -2,048 to 2,047
+     - 12
+   * - product
+     - any 17-bit times any 12-bit value
+     - 29
+   * - record sum of 1,024 products
+     - at most 2^38 in magnitude
+     - 39, within the 40 that *Interface* allows
+   * - accumulator
+     - exact record sum
+     - 44
+   * - coefficient
+     - after shift, round and saturation
+     - 32
+
+A record adds 2^10 products, so its sum needs ten bits more than one
+product. The differences that can occur keep it below 2^37 in magnitude.
+The 44-bit accumulator therefore cannot overflow on any record.
+
+Each multiplier recodes the 12-bit weight into six radix-4 Booth digits
+(from -2 to 2), so it makes six partial products of the difference. The
+negation bit of a negative digit fills the free columns below the next row,
+and the last one takes a row of its own, which gives seven rows a multiplier.
+Recoding the 17-bit difference instead would take nine digits. The sign of
+every partial product is handled by sign generation rather than sign
+extension (the inverted sign bit of each row and one correction constant),
+and the partial products go straight into the slice's tree without being
+resolved, as in "Design of an Efficient MAC Unit for RSA Cryptoprocessors",
+section III.2, and "Design of an Optimal RSA Crypto-processor for Embedded
+Systems", section V. One constant serves all eight multipliers of a slice.
+
+Every row of the tree and the correction constant are carried at the full
+44 bits. A carry-save pair is only correct modulo 2 to the power of its own
+width, so a pair formed at the tree's natural width cannot be sign-extended
+afterwards. For example, a lone product of -1 kept at 31 bits can leave
+S = 2^31 - 1 and C = 0, which adds +2,147,483,647 once extended. At 44
+bits the pair is correct modulo 2^44, and because the record sum needs far
+fewer bits, the resolved value is exact.
+
+The accumulator keeps a sum vector and a carry vector. Every step adds the
+tree's two vectors to them with a 4:2 compressor, so no carry ripples inside
+the loop, and the 44-bit carry-propagate addition happens once per record,
+in the stage after the last step. The coefficient is then
+``sat_32(rnd_shift(acc_v))``. With a shift of 15 the result needs 25 bits,
+and with a shift of 0 a large sum saturates.
+
+The energy path works on the pixel's map entry as *Interface* defines it, in
+these widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - step
+     - operands
+     - result
+   * - drift terms (three in parallel)
+     - 16-bit weight times 32-bit coefficient
+     - 48-bit product, 34 bits after rounding, saturated to 32
+   * - amplitude
+     - coefficient and three drift terms
+     - 34-bit sum, saturated to 32, then to 24
+   * - Horner steps (two)
+     - 18-bit term times 24-bit amplitude
+     - 42-bit product, 19 bits after rounding, plus an 18-bit coefficient,
+       saturated to 18
+   * - energy
+     - 18-bit term times amplitude, plus ``k0``
+     - 43-bit sum, 29 bits after rounding, saturated to 24
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 8 20 20
+
+   * - banks
+     - macro
+     - count
+     - size (um)
+     - contents
+   * - R0 to R3
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4
+     - 685.49 x 219.77
+     - four record slots, two samples of every beat in each bank
+   * - B0 to B5
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 6
+     - 784.48 x 191.34
+     - four sets of four vectors, 128 rows per set
+   * - M0, M1
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 784.48 x 191.34
+     - one 128-bit map entry for each of 512 pixels
+
+The twelve macros take 1.803 mm2. *Interface* (section BIST) gives the
+address and bit mapping of every bank. The two-port macro is as large as the
+single-port one (0.151 against 0.150 mm2), although its capacity is half.
+
+Ring port A and port B never meet on one address in normal operation,
+because a slot is written again only after its record has been read. In BIST
+mode only one target is accessed in a cycle.
+
+Each read data pin drives exactly one capture flop within about 30 um of the
+pin, with no logic in front of it. BIST reads use the same capture flops.
+The wrappers tie ``A_DLY`` and ``B_DLY`` to 1. ``MEN`` and ``BIST_MEN`` are
+held low from the first reset stage on and while ``scan_en`` is high, and
+``BIST_EN`` is cleared in the second reset stage. Otherwise ``BIST_EN``
+changes only with ``MEN`` and ``BIST_MEN`` low in the cycle before and the
+cycle after, as the macro's datasheet requires. An assertion on the pins of
+every macro checks this rule in every testbench run. All signal pins of these
+macros are on Metal2 along one long edge, and the macros block Metal1 to
+Metal4.
+
+Pipeline and latency
+--------------------
+
+Latency is counted as *Interface* defines it, from the edge at which the
+last beat of a record transfers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step (eight lanes)
+     - cycles
+   * - input slice and sequencer start
+     - 2
+   * - ring and basis reads
+     - 128
+   * - address to the far banks
+     - 1
+   * - SRAM read and capture, baseline subtraction
+     - 2
+   * - broadcast to the slices (two register stages)
+     - 2
+   * - two multiply stages, two tree stages, accumulation
+     - 5
+   * - resolve, then shift, round and saturate (in the slice)
+     - 2
+   * - coefficients to the energy unit, around the spine
+     - 2
+   * - drift correction
+     - 3
+   * - Horner evaluation, three steps of two cycles
+     - 6
+   * - formatter to ``m_axis_tvalid``
+     - 2
+   * - total, against the specification's limit of 160
+     - 155
+
+Five cycles of margin is little, so every bus stage is counted here as it is
+placed. Every bus that runs more than about 1 mm gets a register stage. If
+the count passes 157, the sequencer will start a record as soon as its
+baseline is known, with reads trailing writes, and abort it on a malformed
+tail.
+
+With four lanes (``LANES`` = 4) a record takes 256 read steps. Each ring and
+basis address is then read once and held for two cycles, and step bit 0
+chooses samples 0 to 3 or 4 to 7, so that addresses stay inside the record's
+slot and set. The latency budget becomes 283 cycles, against the limit of 288. The
+sign-off testbench cannot override parameters, so a four-lane build is
+simulated against the model as a project test.
+
+At eight lanes the ingest stream sets the throughput. A record occupies 129
+beats, so the block takes one record every 129 cycles, 1.008 million records
+per second at 130 MHz, and the sequencer starts back-to-back records with at
+most one idle cycle between them. At four lanes a record takes 256 read
+cycles and at most one idle cycle, which gives about 506,000 records per
+second, above the bright-beam peak of 460,000. The testbench measures latency and
+throughput in the sustained workload.
+
+Clocking
+--------
+
+One clock, ``clk``, drives every register. Functional mode runs it at
+130 MHz, and scan shift (``scan_en`` high) at 25 MHz, timed at 40 ns. Both
+modes use 0.23 ns of setup uncertainty and 0.05 ns of hold uncertainty.
+Setup and hold are checked at the slow corner (1.08 V, 125 C) and at the fast
+corner (1.32 V), with 5% on-chip variation. Nothing is asynchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - ports
+     - edge
+     - input delay (func)
+     - output delay (func)
+   * - ingest stream ``s_axis_*``
+     - south
+     - 3.1 ns
+     - 3.1 ns
+   * - event stream ``m_axis_*``
+     - north
+     - 3.8 ns
+     - 3.8 ns
+   * - SRAM BIST ``bist_*``
+     - north
+     - 3.8 ns
+     - 3.8 ns
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, north
+     - 40% of the period
+     - 40% of the period
+
+In shift mode every port gets 40% of the 40 ns period. Budgets count from the
+mean clock arrival at the block's registers, with a minimum of 0 ns in both
+directions. Every input goes first to a flop beside its pin and every output
+comes from one, with one exception. ``m_axis_tready`` drives the load enable
+of the event output stage directly (load when not valid or when ready),
+because an AXI4-Stream source must advance on the edge at which it samples
+ready. The output stage therefore sits beside the north pin field, and the
+path inside the block has 7.692 - 3.8 - 0.23 - 0.30 = 3.36 ns after
+uncertainty and setup. It is timed as a port path. ``s_axis_tready`` comes from a flop, which is why
+the ingest slice is two entries deep. It absorbs the beat that arrives in the
+cycle after ingest decides to stall.
+
+The clock gates (``ppu_clock_gate``) gate the BIST registers, which are idle
+in normal operation, the configuration registers, the energy unit and the
+projection stages after the SRAM capture flops. Valid bits and the capture
+flops are never gated. A gate is forced open while reset is asserted, so that
+the registers behind it clear too. Its test enable is ``scan_en``, so every
+gated register shifts.
+
+The SRAM reads are the binding paths of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - read path at the slow corner (ns)
+     - ring (2P)
+     - basis, map (1P)
+   * - clock to read data
+     - 6.63
+     - 6.48
+   * - with the 5% late derate
+     - 6.96
+     - 6.80
+   * - capture flop setup (scan flop, about)
+     - 0.30
+     - 0.30
+   * - setup uncertainty
+     - 0.23
+     - 0.23
+   * - total
+     - 7.49
+     - 7.33
+   * - slack before clock skew, against 7.692
+     - 0.20
+     - 0.36
+
+Clock skew between two leaves of the tree can easily use up this slack, and
+a capture flop clocked before its macro would fail. The capture
+flops therefore hang on their macro's clock branch and are clocked up to
+about 0.3 ns after the macro (useful skew, added after the tree is built).
+The delay adds to the read path's slack, about 0.5 ns on the ring, and is
+taken from the path that the capture flop launches. That path carries one
+17-bit subtraction at most and still has about 6.9 ns. The delay does not
+threaten hold, because read data change no earlier than about 2.3 ns after
+the macro's clock at the fast corner. The address and write inputs of the
+macros have several nanoseconds to spare, so the macro side needs no delay.
+A script reads the skew from each macro's clock pin to its capture flops on
+the built tree and fails wherever a capture flop is clocked before its macro.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. Let edge *n* be the first
+edge at which it is sampled low. ``ppu_reset_sync`` registers it at the pin
+and passes it through three stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - stage
+     - takes effect at
+     - clears
+   * - 1
+     - edge *n* + 1
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``bist_active`` and
+       ``bist_rvalid``, and holds ``MEN`` and ``BIST_MEN`` of every macro low
+   * - 2
+     - edge *n* + 2
+     - ``BIST_EN`` of every macro
+   * - 3
+     - edge *n* + 3
+     - every other register (valid bits, pointers, counters, the run flag
+       and the coefficient shift), with every clock gate forced open
+
+No port offers or accepts a transfer while the logic behind it is in reset.
+A beat that still transfers at edge *n* + 1 is discarded. SRAM contents are
+kept.
+
+The minimum length comes from the SRAM enable guard. Every register that
+reset clears has a synchronous reset, and every gate is open in stage 3, so
+one edge of the last stage is enough for the logic. ``BIST_EN``, however, changes at edge *n* + 2
+and must see ``MEN`` and ``BIST_MEN`` low until the end of cycle *n* + 4, the
+cycle after the one in which its new value first appears. The first stage
+holds the enables low for as many cycles as ``rst_n`` is low, so ``rst_n``
+must be sampled low at four edges, *n* to *n* + 3. When ``rst_n`` is first
+sampled high at edge *m*, the registers of the third stage leave reset at
+edge *m* + 3, and ``s_axis_tready`` rises after that edge. *Interface* (section Reset) gives
+these rules as you see them at the ports, and what happens to a record or an
+event that a reset cuts.
+
+BIST and mode changes
+---------------------
+
+When ``bist_en`` rises, the block finishes any configuration packet that it
+holds, stops accepting packets at the next packet boundary and drains every
+record and event. It then switches the macros to their BIST ports with the
+guard cycles described under Memories, clears the run flag and raises
+``bist_active``. Requests are accepted only while ``bist_active`` is high,
+and read data return after the fixed latency that *Interface* states. The
+BIST traffic to the ring banks goes around the ends of the basis spine
+through register stages, and every target has the same latency.
+
+Dropping ``bist_en`` reverses the sequence. The block returns unconfigured,
+with whatever BIST left in the SRAMs, so you reload the configuration and
+then set the run flag. A reset ends BIST mode.
+
+Floorplan
+---------
+
+The outline is about 3:1, with its long axis east to west between the record
+builder to the south and the event consumer to the north. Its size comes
+from the first placed netlist at 56% utilization (cells with scan and macros
+over the core) and is fixed at RTL freeze. Until then, every figure in this
+section is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - item (planned)
+     - area
+   * - twelve macros
+     - 1.803 mm2
+   * - standard cells with scan
+     - 1.8 mm2
+   * - placed total
+     - 3.60 mm2
+   * - core at 56%, 3:1
+     - 6.43 mm2, about 4,394 x 1,465 um
+   * - die, with 30 um on every side for the core ring
+     - 6.79 mm2, about 4,454 x 1,525 um
+
+The specification's ceiling is 7 mm2. The largest 3:1 core whose die stays
+under it is about 4,463 x 1,488 um (6.64 mm2), which at 56% holds 3.72 mm2,
+or 1.91 mm2 of cells beside the macros. Trial synthesis therefore counts
+cells and area with the scan flops. If the placed cell area with scan passes
+1.9 mm2 at eight lanes, the plan is revised before the outline is fixed.
+
+Metal5 is the only signal layer over a macro, and it runs east to west, so no
+wire crosses a macro from north to south. Single rows of macros along the
+two long edges would need 9,018 um of edge (2,742 um for the ring and 6,276
+um for the eight single-port banks), more than the 8,788 um that the two long
+sides of the core give. The
+macros therefore stand in three groups, each facing the logic that uses it,
+with no macro rotated.
+
+1. The ring R0 to R3 stands along the south edge, mirrored (MX) so that its
+   pins face north. R0 and R1 are placed west of the ingest pin field and R2
+   and R3 east of it. Ingest, the baseline, the south descriptor queue and
+   the sequencer sit in the gap between R1 and R2.
+2. The basis banks B0 to B5 form a back-to-back spine across the middle of
+   the core, in three columns. B0 to B2 (vectors 0 and 1) face north and B3
+   to B5 (vectors 2 and 3) face south. Slices 0 and 1 sit in the band north
+   of the spine and slices 2 and 3 in the band south of it, each over the
+   macro pins that hold its vector.
+3. The map banks M0 and M1 stand along the north edge, one on each side of
+   the north pin field, with their pins facing south. The energy unit and
+   the formatter sit between them at the north centre, beside the event
+   pins.
+
+From south to north the macro rows take 220 um (ring), 383 um (spine) and
+191 um (map) of the 1,465 um core height. That leaves about 335 um for each
+of the two slice bands before halos.
+
+The two channels between the spine's columns carry only the difference bus,
+the basis addresses, the clock trunk, reset and control, about 200 wires or
+100 a channel. A north-south wire in a channel uses Metal2 or Metal4 (0.48 um
+pitch). The layout flow's global-route adjustments leave 35% of Metal2 and
+85% of Metal4, which is 2.5 tracks per micrometre, and half of them is left
+to the cells placed in the channel. A channel for 100 wires is therefore
+planned at 80 um. The coefficients of slices 2 and 3, the BIST traffic to the
+south banks and the configuration data for B0 to B2 go around the ends of the
+spine, through register stages. Halos and channel widths are then set from
+the global-route congestion map of the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 46
+
+   * - edge
+     - pin field
+     - pins
+     - position (planned)
+   * - south
+     - ``clk``, ``rst_n``, ingest stream
+     - 134
+     - centre, between R1 and R2
+   * - north
+     - event stream
+     - 68
+     - centre, between M0 and M1
+   * - north
+     - SRAM BIST
+     - 210
+     - east of the event stream, west of M1
+   * - north
+     - scan
+     - 17
+     - east end
+
+That is 134 pins on the south edge and 295 on the north. Pins are on Metal4
+(vertical) at a spacing of two tracks or more, with Metal2 as a second layer
+where a field would be too dense. The pin script places each field from the
+die centre by query, so the fields can move with the outline.
+
+Power grid
+----------
+
+The grid has three levels. Metal1 rails follow the cell rows. Metal5 straps
+run east to west and cross the macros' Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``), to which they connect by vias, and
+``VDDARRAY!`` joins ``VDD``. TopMetal1 straps run north to south over the
+whole die and are the block's supply pins. TopMetal2 stays with the chip, so
+the block draws no TopMetal2 shape. Note that Metal5 straps take tracks from
+the only signal layer over the macros, so their pitch is kept as wide as the
+IR-drop budget allows. The strap widths and pitches are set in the grid
+script.
+
+The static IR-drop limit is 3% per rail. The chip and the block share it,
+because their drops add, and the block's drop is computed from the points at
+which the chip's TopMetal2 straps cross its TopMetal1 straps. *Integration
+notes* give the chip's strap pitch and the share of each level.
+
+Scan
+----
+
+The block has full scan. Every flop is a scan flop, and the flops form
+eight chains of about equal length, from ``scan_in[k]`` to
+``scan_out[k]``, which are stitched by placement after the first global
+placement, so that each chain links neighbouring flops. The chains shift at
+25 MHz with ``scan_en`` high, which reaches every flop through its own buffer
+tree. While ``scan_en`` is high the SRAM enables are held low, and the
+contents of the SRAMs are not kept. A script shifts a pattern through every
+chain of the netlist and checks that ``MEN`` stays low.
