@@ -1,0 +1,161 @@
+// Event formatter
+
+module ppu_formatter #(
+  parameter int RESULT_SLOTS = 2
+) (
+  input  logic         clk,
+  input  logic         port_rst_n,
+  input  logic         core_rst_n,
+
+  // Finished result from the energy unit
+  input  logic         result_valid,
+  input  logic [8:0]   result_pixel,
+  input  logic [47:0]  result_timestamp,
+  input  logic [15:0]  result_baseline,
+  input  logic [127:0] result_coef,
+  input  logic         result_coef_sat,
+  input  logic [23:0]  result_energy,
+  input  logic         result_energy_sat,
+
+  // Drop counts from ingest
+  input  logic         malformed_pulse,
+  input  logic         discard_pulse,
+
+  // Event sent
+  output logic         credit_return,
+
+  // Event stream
+  output logic [63:0]  m_axis_tdata,
+  output logic         m_axis_tuser,
+  output logic         m_axis_tlast,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready);
+
+  localparam int EVENT_BITS = 227;
+  localparam int POINTER_BITS = $clog2(RESULT_SLOTS);
+
+  logic [EVENT_BITS-1:0]   fifo [RESULT_SLOTS];
+  logic [POINTER_BITS-1:0] fifo_write;
+  logic [POINTER_BITS-1:0] fifo_read;
+  logic [POINTER_BITS:0]   fifo_count;
+  logic                    fifo_pop;
+  logic [EVENT_BITS-1:0]   event_word;
+  logic [EVENT_BITS-1:0]   head;
+  logic [1:0]              beat;
+  logic [63:0]             beat_data;
+  logic                    load;
+  logic                    offer;
+  logic [1:0]              malformed_q;
+  logic [1:0]              discard_q;
+  logic [7:0]              malformed_count;
+  logic [7:0]              discard_count;
+
+  // Store the event without its constant and count fields
+  assign event_word = {result_baseline, result_energy_sat, result_coef_sat, result_energy, result_coef, result_timestamp, result_pixel};
+
+  // Queue finished events, one for each result slot
+  always_ff @(posedge clk) begin
+    if (result_valid)
+      fifo[fifo_write] <= event_word;
+  end
+
+  assign head = fifo[fifo_read];
+
+  // Pick the next beat and fill in the counts on beat 3
+  always_comb begin
+    case (beat)
+      2'd0: beat_data = {head[56:9], 7'd0, head[8:0]};
+      2'd1: beat_data = head[120:57];
+      2'd2: beat_data = head[184:121];
+      default: beat_data = {discard_count, malformed_count, head[226:211], 6'd0, head[210:185]};
+    endcase
+  end
+
+  // Load the output stage whenever it is empty or the consumer takes its beat
+  assign load = !m_axis_tvalid || m_axis_tready;
+  assign offer = fifo_count != '0;
+  assign fifo_pop = load && offer && beat == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      m_axis_tvalid <= 1'b0;
+    else if (load)
+      m_axis_tvalid <= offer && core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else if (load) begin
+      m_axis_tuser <= beat == 2'd0;
+      m_axis_tlast <= beat == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load)
+      m_axis_tdata <= beat_data;
+  end
+
+  // Step through the beats of the head event
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      beat <= 2'd0;
+    else if (load && offer)
+      beat <= beat + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (result_valid)
+        fifo_write <= fifo_write + 1'b1;
+      if (fifo_pop)
+        fifo_read <= fifo_read + 1'b1;
+      if (result_valid && !fifo_pop)
+        fifo_count <= fifo_count + 1'b1;
+      else if (!result_valid && fifo_pop)
+        fifo_count <= fifo_count - 1'b1;
+    end
+  end
+
+  // Return the result slot once beat 3 has gone
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      credit_return <= 1'b0;
+    else
+      credit_return <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+  end
+
+  // Bring the drop pulses north in two stages
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      malformed_q <= '0;
+      discard_q <= '0;
+    end else begin
+      malformed_q <= {malformed_q[0], malformed_pulse};
+      discard_q <= {discard_q[0], discard_pulse};
+    end
+  end
+
+  // Count drops since the last event, restarting when its beat 3 is loaded
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      malformed_count <= '0;
+      discard_count <= '0;
+    end else if (fifo_pop) begin
+      malformed_count <= {7'd0, malformed_q[1]};
+      discard_count <= {7'd0, discard_q[1]};
+    end else begin
+      if (malformed_q[1] && malformed_count != 8'hff)
+        malformed_count <= malformed_count + 1'b1;
+      if (discard_q[1] && discard_count != 8'hff)
+        discard_count <= discard_count + 1'b1;
+    end
+  end
+
+endmodule

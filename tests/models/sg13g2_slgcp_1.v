@@ -1,0 +1,18 @@
+// Clock gate cell model for simulation
+
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE);
+
+  reg enable_latched;
+
+  // Latch the enable while the clock is low
+  always @(*)
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
