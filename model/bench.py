@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+"""Testbench file lists, run lists and verdicts"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BENCH = ["tb/ppu_tb_pkg.sv", "tb/ppu_tb.sv"]
+SRAM_MODELS = [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+]
+RUNS = [
+    "+test=workload",
+    "+test=config",
+    "+test=backpressure +seed=1",
+    "+test=backpressure +seed=2",
+    "+test=malformed",
+    "+test=saturate",
+    "+test=bist",
+    "+test=reset",
+    "+test=dropped",
+]
+LANES4_RUNS = ["+test=workload +lanes=4", "+test=config +lanes=4"]
+XCHECK_RUNS = ["+test=xcheck"]
+
+
+def sram_folder():
+    kit = os.environ.get("PDK_ROOT", "/opt/pdk")
+    return os.path.join(kit, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+
+
+def design_files(rtl_folder):
+    files = sorted(glob.glob(os.path.join(rtl_folder, "*.sv")))
+    files += sorted(glob.glob(os.path.join(ROOT, "tests", "models", "*.v")))
+    files += [os.path.join(sram_folder(), name) for name in SRAM_MODELS]
+    return files
+
+
+def four_lane_bench(out):
+    """Copy of the bench whose design instance is built with four lanes."""
+    text = open(os.path.join(ROOT, "tb", "ppu_tb.sv")).read()
+    changed, count = re.subn(r"^(\s*)ppu dut \(", r"\1ppu #(.LANES(4)) dut (", text, flags=re.M)
+    if count != 1:
+        raise SystemExit("bench.py: the design instance was not found in tb/ppu_tb.sv")
+    path = os.path.join(out, "ppu_tb_lanes4.sv")
+    with open(path, "w") as handle:
+        handle.write(changed)
+    return path
+
+
+def file_list(options):
+    bench = [os.path.join(ROOT, name) for name in BENCH]
+    if options.lanes == 4:
+        bench[-1] = four_lane_bench(options.out)
+    rtl = options.rtl or os.path.join(ROOT, "rtl")
+    lines = ["+define+FUNCTIONAL"] + bench + design_files(rtl)
+    missing = [name for name in lines[1:] if not os.path.exists(name)]
+    if missing:
+        raise SystemExit("bench.py: missing %s" % ", ".join(missing))
+    print("\n".join(lines))
+
+
+def run_list(options):
+    runs = {"sign-off": RUNS, "lanes4": LANES4_RUNS, "xcheck": XCHECK_RUNS}[options.set]
+    print("\n".join(runs))
+
+
+def run_name(plusargs):
+    return ",".join(word.lstrip("+") for word in plusargs.split())
+
+
+def judge(log_path):
+    """Result, first error and figures of one run's log."""
+    text = open(log_path, errors="replace").read()
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    code_path = log_path[:-4] + ".rc"
+    code = open(code_path).read().strip() if os.path.exists(code_path) else "missing"
+    failed = [line for line in lines if "BENCH FAIL" in line or "ERROR" in line or "%Error" in line
+              or "Assertion failed" in line or "assertion failed" in line.lower()]
+    passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and not failed and code == "0"
+    figures = dict(re.findall(r"^FIGURE (\S+) (\S+)", text, flags=re.M))
+    first = failed[0] if failed else ("" if passed else (lines[-1] if lines else "no output"))
+    return passed, first, figures
+
+
+def verdict(options):
+    failures = 0
+    print("%-36s %-6s %s" % ("run", "result", "figures or first error"))
+    for path in options.logs:
+        name = os.path.basename(path)[:-4]
+        passed, first, figures = judge(path)
+        note = " ".join("%s=%s" % item for item in sorted(figures.items()) if item[0] != "cycles")
+        cycles = figures.get("cycles", "?")
+        if passed:
+            print("%-36s %-6s %s cycles %s" % (name, "pass", cycles, note))
+        else:
+            failures += 1
+            print("%-36s %-6s %s" % (name, "FAIL", first[:200]))
+    print("%d passed, %d failed" % (len(options.logs) - failures, failures))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    files = commands.add_parser("files", help="print the simulator's file list")
+    files.add_argument("--lanes", type=int, default=8, choices=(4, 8))
+    files.add_argument("--out", default=os.path.join(ROOT, "build", "verif"))
+    files.add_argument("--rtl", help="RTL folder other than rtl/")
+    runs = commands.add_parser("runs", help="print the runs of a set, one per line")
+    runs.add_argument("--set", default="sign-off", choices=("sign-off", "lanes4", "xcheck"))
+    name = commands.add_parser("name", help="print the log name of a run")
+    name.add_argument("plusargs", nargs="+")
+    judged = commands.add_parser("verdict", help="judge run logs")
+    judged.add_argument("logs", nargs="+")
+    options = parser.parse_args()
+    if options.command == "files":
+        file_list(options)
+    elif options.command == "runs":
+        run_list(options)
+    elif options.command == "name":
+        print(run_name(" ".join(options.plusargs)))
+    else:
+        return verdict(options)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
