@@ -1,0 +1,55 @@
+#!/bin/bash
+# Testbench runs in the simulators
+#
+# usage: tools/sim_bench.sh poppy|verilator OUT [sign-off|lanes4|xcheck] [RTL_FOLDER]
+set -uo pipefail
+
+simulator=$1
+out=$2
+set_name=${3:-sign-off}
+rtl=${4:-rtl}
+lanes=8
+if [ "$set_name" = lanes4 ]; then
+  lanes=4
+fi
+period=7.692
+mkdir -p "$out"
+rm -f "$out"/*.log "$out"/*.rc
+
+# file list and runs
+python3 model/bench.py files --lanes "$lanes" --out "$out" --rtl "$rtl" > "$out/files.f" || exit 1
+mapfile -t runs < <(python3 model/bench.py runs --set "$set_name")
+echo "sim_bench: $simulator, ${#runs[@]} runs, $lanes lanes, logs in $out"
+
+# build once for Verilator, as sign-off does
+if [ "$simulator" = verilator ]; then
+  echo "sim_bench: building with Verilator"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --top-module ppu_tb -j 4 -Mdir "$out/obj" -o ppu_tb -f "$out/files.f" > "$out/build.txt" 2>&1; then
+    grep -m 20 "%Error" "$out/build.txt"
+    echo "sim_bench: Verilator build failed"
+    exit 1
+  fi
+fi
+
+# run every entry from the project's root
+start=$(date +%s.%N)
+for plusargs in "${runs[@]}"; do
+  name=$(python3 model/bench.py name $plusargs)
+  log="$out/$name.log"
+  echo "sim_bench: run $name"
+  if [ "$simulator" = verilator ]; then
+    # shellcheck disable=SC2086
+    timeout 120 "$out/obj/ppu_tb" $plusargs +period_ns=$period > "$log" 2>&1
+  else
+    # shellcheck disable=SC2086
+    timeout 120 poppy sim -f "$out/files.f" --top ppu_tb --timescale 1ns/1ps --seed 1 --threads 1 \
+      --build-threads 4 --cache "$out/cache" $plusargs +period_ns=$period > "$log" 2>&1
+  fi
+  echo $? > "$out/$name.rc"
+done
+end=$(date +%s.%N)
+echo "sim_bench: all runs took $(echo "$end - $start" | bc) s"
+
+# verdict per run
+python3 model/bench.py verdict "$out"/*.log
