@@ -289,8 +289,9 @@ A packet is malformed when its type is unknown (0 or 5 to 15), when its
 pixel number is 512 or more, when ``tlast`` comes before the type's last
 beat, when the type's last beat comes without ``tlast``, or when a header
 (``tuser`` high) arrives before the packet's ``tlast``. A malformed packet is
-dropped whole: it writes nothing, changes no configuration and produces no
-event. It is counted once, as malformed, even while the block is
+dropped whole: it changes no configuration, writes no basis row or map
+entry and produces no event. The beats of a malformed record may remain in
+its ring slot, where BIST can read them. It is counted once, as malformed, even while the block is
 unconfigured. After a missing ``tlast``, the following beats
 are discarded up to and including the next beat with ``tlast``, unless a
 header comes first. A header that cuts a packet short starts a new packet.
@@ -362,9 +363,13 @@ gives one event of four 64-bit beats.
      - ``[63:56]``
      - records discarded while unconfigured since the previous event, unsigned, saturating at 255
 
-``m_axis_tuser`` is high on beat 0 and ``m_axis_tlast`` on beat 3. Both
-counts are cleared when beat 3 transfers, and a packet counted in the same
-cycle goes into the next event.
+``m_axis_tuser`` is high on beat 0 and ``m_axis_tlast`` on beat 3. The two
+counts are taken into an event, and restarted, when its beat 3 is formed,
+which is before its beat 0 is first offered. A packet is counted 3 cycles
+after its last beat transfers. So a packet that ends less than 8 cycles
+before an event's beat 0 is first offered, or while that event is waiting
+for the consumer, can be counted in that event or in the next one; that
+order is free. Every counted packet appears in exactly one event.
 
 Arithmetic
 ----------
@@ -552,7 +557,9 @@ Requests on one resource
      - the cut packet is dropped and counted, the header starts a new
        packet, and only the new packet's pixel and timestamp reach an event
    * - record while the event stream is stalled
-     - accepted while a ring slot is free, otherwise ``s_axis_tready`` is low
+     - accepted while a ring slot is free; with the ring full, the header
+       and at most one more beat are taken into the input slice before
+       ``s_axis_tready`` falls, and wait there
    * - reset during a BIST access
      - the access may or may not complete; the SRAM enables are low from
        edge *n* + 1 and the BIST switch changes only after that

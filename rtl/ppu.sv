@@ -71,9 +71,11 @@ module ppu #(
   logic [1:0]             release_slot;
   logic                   pipeline_idle;
   logic [3:0]             coef_shift;
-  logic                   malformed_pulse;
+  logic [15:0]            slice_shift;
+  logic [1:0]             malformed_pulse;
   logic                   discard_pulse;
   logic                   hold;
+  logic                   entered;
   logic                   stopped;
   logic                   drained;
 
@@ -190,6 +192,7 @@ module ppu #(
     .malformed_pulse (malformed_pulse),
     .discard_pulse   (discard_pulse),
     .hold            (hold),
+    .entered         (entered),
     .stopped         (stopped),
     .drained         (drained));
 
@@ -280,6 +283,7 @@ module ppu #(
     .step_last       (step_last),
     .step_half       (step_half),
     .record_baseline (record_baseline),
+    .coef_shift      (coef_shift),
     .ring_data       (ring_read_data),
     .north_valid     (north_valid),
     .north_first     (north_first),
@@ -288,7 +292,8 @@ module ppu #(
     .south_valid     (south_valid),
     .south_first     (south_first),
     .south_last      (south_last),
-    .south_sample    (south_sample));
+    .south_sample    (south_sample),
+    .slice_shift     (slice_shift));
 
   // Vector slices, 0 and 1 north of the spine and 2 and 3 south of it
   for (genvar vector = 0; vector < VECTORS; vector++) begin : g_slice
@@ -307,7 +312,7 @@ module ppu #(
       .step_last   (north ? north_last : south_last),
       .step_sample (north ? north_sample : south_sample),
       .step_weight (weight[vector*LANES*12 +: LANES*12]),
-      .shift       (coef_shift),
+      .shift       (slice_shift[vector*4 +: 4]),
       .coef_valid  (coef_valid[vector]),
       .coef        (coef[vector*32 +: 32]),
       .coef_sat    (coef_sat[vector]));
@@ -393,6 +398,7 @@ module ppu #(
     .bist_rdata       (bist_rdata),
     .bist_rvalid      (bist_rvalid),
     .hold             (hold),
+    .entered          (entered),
     .stopped          (stopped),
     .drained          (drained),
     .ring_mode        (ring_bist_mode),

@@ -36,74 +36,52 @@ module ppu_basis #(
 
   localparam int BANKS = 6;
 
-  logic         row_valid_q;
-  logic [1:0]   row_beat_q;
-  logic         row_commit_q;
-  logic [8:0]   row_addr_q;
-  logic [127:0] row_data_q;
-  logic [255:0] row_buffer;
-  logic [383:0] row_write_data;
-  logic         row_write;
+  logic row_write;
 
-  // Stage the row beats beside the spine
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      row_valid_q <= 1'b0;
-      row_commit_q <= 1'b0;
-    end else begin
-      row_valid_q <= row_valid;
-      row_commit_q <= row_valid & row_commit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    row_beat_q <= row_beat;
-    row_addr_q <= row_addr;
-    row_data_q <= row_data;
-  end
-
-  // Collect beats 1 and 2, and write the row with beat 3
-  always_ff @(posedge clk) begin
-    if (row_valid_q && row_beat_q == 2'd1)
-      row_buffer[127:0] <= row_data_q;
-    if (row_valid_q && row_beat_q == 2'd2)
-      row_buffer[255:128] <= row_data_q;
-  end
-
-  assign row_write = row_commit_q;
-  assign row_write_data = {row_data_q, row_buffer};
+  // Write the row once its third beat arrives with tlast
+  assign row_write = row_valid && row_commit;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic       read_en_q;
-    logic [8:0] read_addr_q;
-    logic       bank_men;
-    logic [8:0] bank_addr;
+    logic        men_q;
+    logic        wen_q;
+    logic        ren_q;
+    logic [8:0]  addr_q;
+    logic [63:0] din_q;
 
-    // Stage the read address beside each bank
+    // Stage every macro input beside its bank, so nothing lies between register and pin.
+    // Writes come only while no record is in flight, so they never meet a read.
     always_ff @(posedge clk) begin
-      if (!core_rst_n)
-        read_en_q <= 1'b0;
-      else
-        read_en_q <= read_en;
+      if (!core_rst_n) begin
+        men_q <= 1'b0;
+        wen_q <= 1'b0;
+        ren_q <= 1'b0;
+      end else begin
+        men_q <= read_en || row_write;
+        wen_q <= row_write;
+        ren_q <= read_en;
+      end
     end
 
-    always_ff @(posedge clk)
-      read_addr_q <= read_addr;
+    always_ff @(posedge clk) begin
+      addr_q <= row_write ? row_addr : read_addr;
+    end
 
-    // Writes come only while no record is in flight, so they never meet a read
-    assign bank_men = read_en_q | row_write;
-    assign bank_addr = row_write ? row_addr_q : read_addr_q;
+    // Collect the bank's part of the row from the beat that carries it
+    always_ff @(posedge clk) begin
+      if (row_valid && row_beat == 2'(bank / 2 + 1))
+        din_q <= row_data[64*(bank % 2) +: 64];
+    end
 
     ppu_sram_1p u_bank (
       .clk        (clk),
       .port_rst_n (port_rst_n),
       .mode_rst_n (mode_rst_n),
       .scan_en    (scan_en),
-      .men        (bank_men),
-      .wen        (row_write),
-      .ren        (read_en_q),
-      .addr       (bank_addr),
-      .din        (row_write_data[64*bank +: 64]),
+      .men        (men_q),
+      .wen        (wen_q),
+      .ren        (ren_q),
+      .addr       (addr_q),
+      .din        (din_q),
       .bist_mode  (bist_mode),
       .bist_men   (bist_men[bank]),
       .bist_wen   (bist_wen),

@@ -20,6 +20,7 @@ module ppu_bist (
 
   // Mode change handshake with ingest
   output logic         hold,
+  output logic         entered,
   input  logic         stopped,
   input  logic         drained,
 
@@ -77,7 +78,7 @@ module ppu_bist (
   logic        drained_q;
   logic        bist_mode;
   logic        mode_q;
-  logic        entered;
+  logic        open_port;
   logic        accept;
   logic        data_enable;
   logic        data_clk;
@@ -93,28 +94,32 @@ module ppu_bist (
   logic [1:0]  map_select;
 
   logic [3:0]  read_valid;
-  logic [3:0]  read_target [3];
+  logic [3:0]  read_target [2];
+  logic [1:0]  read_group;
   logic [2:0]  basis_bank;
   logic [31:0] ring_word;
   logic [63:0] basis_word;
   logic [63:0] map_word;
   logic [63:0] return_word;
 
-  // Register the request level at the pin, and the answer from ingest
+  // Register the request level at the pin without reset, so that a level held through a reset stops
+  // ingest in the first cycle after it
+  always_ff @(posedge clk)
+    enable_q <= bist_en;
+
+  // Register the answer from ingest
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      enable_q <= 1'b0;
       stopped_q <= 1'b0;
       drained_q <= 1'b0;
     end else begin
-      enable_q <= bist_en;
       stopped_q <= stopped;
       drained_q <= drained;
     end
   end
 
   // Sequence the mode change: stop ingest, drain, switch the macros, then open the port
-  assign entered = state == MODE_ENTERING && timer == '0;
+  assign open_port = state == MODE_ENTERING && timer == '0 && bist_en;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -175,14 +180,23 @@ module ppu_bist (
     end
   end
 
-  assign hold = state != MODE_FUNCTIONAL;
+  // Hold ingest from the registered request on, so no header is taken two cycles after bist_en rises
+  assign hold = enable_q || state != MODE_FUNCTIONAL;
 
   // Open the port after the guard, and close it in the cycle after bist_en falls
   always_ff @(posedge clk) begin
     if (!port_rst_n)
       bist_active <= 1'b0;
     else
-      bist_active <= core_rst_n && bist_en && (bist_active || entered);
+      bist_active <= core_rst_n && bist_en && (bist_active || open_port);
+  end
+
+  // Tell ingest to clear the run flag as the port opens
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      entered <= 1'b0;
+    else
+      entered <= open_port;
   end
 
   assign accept = bist_req && bist_active && bist_en;
@@ -295,8 +309,8 @@ module ppu_bist (
 
   always_ff @(posedge clk) begin
     read_target[0] <= request_target[2];
-    for (int stage = 1; stage < 3; stage++)
-      read_target[stage] <= read_target[stage-1];
+    read_target[1] <= read_target[0];
+    read_group <= {read_target[1] >= 4'd14, read_target[1] >= 4'd8};
   end
 
   // Select within each bank group beside its banks, targets 8 to 13 giving banks 0 to 5 by their low bits
@@ -317,12 +331,11 @@ module ppu_bist (
 
   // Merge the groups on the way north
   always_ff @(posedge data_clk) begin
-    if (read_target[2] < 4'd8)
-      return_word <= {32'd0, ring_word};
-    else if (read_target[2] < 4'd14)
-      return_word <= basis_word;
-    else
-      return_word <= map_word;
+    case (read_group)
+      2'b00: return_word <= {32'd0, ring_word};
+      2'b01: return_word <= basis_word;
+      default: return_word <= map_word;
+    endcase
   end
 
   always_ff @(posedge clk) begin

@@ -66,7 +66,6 @@ module ppu_energy #(
   logic                   bus_q_generation [2];
   logic [127:0]           bus_q_data [2];
   logic                   header_now;
-  logic                   map_write_now;
   logic [2:1]             lookup_valid;
   logic [1:0]             lookup_slot [2:1];
   logic                   lookup_generation [2:1];
@@ -127,18 +126,33 @@ module ppu_energy #(
   end
 
   assign header_now = bus_q_valid[1] && bus_q_op[1] == OP_HEADER;
-  assign map_write_now = bus_q_valid[1] && bus_q_op[1] == OP_MAP;
 
-  // Map banks M0 and M1
+  // Map banks M0 and M1, each with its enables decoded into its own registers
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic men_q;
+    logic wen_q;
+    logic ren_q;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        men_q <= 1'b0;
+        wen_q <= 1'b0;
+        ren_q <= 1'b0;
+      end else begin
+        men_q <= bus_q_valid[0];
+        wen_q <= bus_q_valid[0] && bus_q_op[0] == OP_MAP;
+        ren_q <= bus_q_valid[0] && bus_q_op[0] == OP_HEADER;
+      end
+    end
+
     ppu_sram_1p u_bank (
       .clk        (clk),
       .port_rst_n (port_rst_n),
       .mode_rst_n (mode_rst_n),
       .scan_en    (scan_en),
-      .men        (header_now | map_write_now),
-      .wen        (map_write_now),
-      .ren        (header_now),
+      .men        (men_q),
+      .wen        (wen_q),
+      .ren        (ren_q),
       .addr       (bus_q_addr[1]),
       .din        (bus_q_data[1][64*bank +: 64]),
       .bist_mode  (bist_mode),
@@ -250,7 +264,10 @@ module ppu_energy #(
     end
   end
 
-  assign entry = queue_map[queue_read];
+  // Register the head entry, which settled long before its coefficients arrive.
+  // The gate opens for the two coefficient stages, so the entry is refreshed before in_valid.
+  always_ff @(posedge data_clk)
+    entry <= queue_map[queue_read];
 
   ppu_energy_calc u_calc (
     .clk        (clk),

@@ -18,7 +18,7 @@ module ppu_formatter #(
   input  logic         result_energy_sat,
 
   // Drop counts from ingest
-  input  logic         malformed_pulse,
+  input  logic [1:0]   malformed_pulse,
   input  logic         discard_pulse,
 
   // Event sent
@@ -45,8 +45,10 @@ module ppu_formatter #(
   logic [63:0]             beat_data;
   logic                    load;
   logic                    offer;
-  logic [1:0]              malformed_q;
-  logic [1:0]              discard_q;
+  logic [1:0]              malformed_q [3];
+  logic [8:0]              malformed_sum;
+  logic [2:0]              discard_q;
+  logic                    restart;
   logic [7:0]              malformed_count;
   logic [7:0]              discard_count;
 
@@ -131,28 +133,37 @@ module ppu_formatter #(
       credit_return <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
   end
 
-  // Bring the drop pulses north in two stages
+  // Bring the drop pulses north in two stages, and keep one more for the restart
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      malformed_q <= '0;
+      malformed_q[0] <= '0;
+      malformed_q[1] <= '0;
+      malformed_q[2] <= '0;
       discard_q <= '0;
+      restart <= 1'b0;
     end else begin
-      malformed_q <= {malformed_q[0], malformed_pulse};
-      discard_q <= {discard_q[0], discard_pulse};
+      malformed_q[0] <= malformed_pulse;
+      malformed_q[1] <= malformed_q[0];
+      malformed_q[2] <= malformed_q[1];
+      discard_q <= {discard_q[1:0], discard_pulse};
+      restart <= fifo_pop;
     end
   end
 
-  // Count drops since the last event, restarting when its beat 3 is loaded
+  // Saturate the malformed count, which can take two drops in one cycle
+  assign malformed_sum = {1'b0, malformed_count} + {7'd0, malformed_q[1]};
+
+  // Restart the counts in the cycle after beat 3 is loaded, keeping the drop counted at the load edge.
+  // The restart waits a cycle to keep m_axis_tready out of the counters.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       malformed_count <= '0;
       discard_count <= '0;
-    end else if (fifo_pop) begin
-      malformed_count <= {7'd0, malformed_q[1]};
-      discard_count <= {7'd0, discard_q[1]};
+    end else if (restart) begin
+      malformed_count <= {6'd0, malformed_q[1]} + {6'd0, malformed_q[2]};
+      discard_count <= {7'd0, discard_q[1]} + {7'd0, discard_q[2]};
     end else begin
-      if (malformed_q[1] && malformed_count != 8'hff)
-        malformed_count <= malformed_count + 1'b1;
+      malformed_count <= malformed_sum[8] ? 8'hff : malformed_sum[7:0];
       if (discard_q[1] && discard_count != 8'hff)
         discard_count <= discard_count + 1'b1;
     end

@@ -47,11 +47,12 @@ module ppu_ingest (
   output logic [3:0]   coef_shift,
 
   // Drop counts
-  output logic         malformed_pulse,
+  output logic [1:0]   malformed_pulse,
   output logic         discard_pulse,
 
   // Mode change handshake with BIST
   input  logic         hold,
+  input  logic         entered,
   output logic         stopped,
   output logic         drained);
 
@@ -116,8 +117,11 @@ module ppu_ingest (
   logic [8:0]   packet_addr;
   logic         run;
   logic         hold_q;
+  logic         entered_q;
 
   // Parser actions
+  logic         take_header;
+  logic         cut;
   logic         start_packet;
   logic         keep_record;
   logic         allocate;
@@ -146,12 +150,12 @@ module ppu_ingest (
   logic [1:0]   set_q_select [2];
 
   // Baseline
-  logic [1:0]   sum_valid;
-  logic [1:0]   sum_first;
-  logic [2:0]   sum_final;
+  logic [2:0]   sum_valid;
+  logic [2:0]   sum_first;
+  logic [3:0]   sum_final;
   logic [16:0]  pair_sum [4];
   logic [16:0]  pair_sum_q [4];
-  logic [18:0]  beat_sum;
+  logic [17:0]  quad_sum_q [2];
   logic [18:0]  beat_sum_q;
   logic [23:0]  total;
   logic [15:0]  baseline;
@@ -221,12 +225,15 @@ module ppu_ingest (
 
   assign all_free = slot_state[0] == SLOT_FREE && slot_state[1] == SLOT_FREE && slot_state[2] == SLOT_FREE && slot_state[3] == SLOT_FREE;
   assign drained = all_free && pipeline_idle;
-  // Take the BIST hold from across the die
+  // Take the BIST hold from across the die, without reset so that it holds from the first cycle after one
+  always_ff @(posedge clk)
+    hold_q <= hold;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n)
-      hold_q <= 1'b0;
+      entered_q <= 1'b0;
     else
-      hold_q <= hold;
+      entered_q <= entered;
   end
 
   assign stopped = hold_q && !in_packet && slice_count == 2'd0 && parse_state == PARSE_HEADER;
@@ -235,11 +242,13 @@ module ppu_ingest (
   always_comb begin
     pop = 1'b0;
     parse_next = parse_state;
+    take_header = 1'b0;
     start_packet = 1'b0;
     keep_record = 1'b0;
     allocate = 1'b0;
     complete = 1'b0;
     abandon = 1'b0;
+    cut = 1'b0;
     malformed = 1'b0;
     discarded = 1'b0;
     ring_write = 1'b0;
@@ -247,55 +256,19 @@ module ppu_ingest (
     emit_map = 1'b0;
     emit_basis = 1'b0;
     apply_control = 1'b0;
+
+    // Close the packet in progress
     if (head_present) begin
       case (parse_state)
         PARSE_HEADER: begin
-          if (!head_user) begin
-            pop = 1'b1;
-          end else if (head_type == TYPE_RECORD) begin
-            if (!pixel_ok || head_last) begin
-              pop = 1'b1;
-              malformed = 1'b1;
-              parse_next = head_last ? PARSE_HEADER : PARSE_SKIP;
-            end else if (!run) begin
-              pop = 1'b1;
-              start_packet = 1'b1;
-            end else if (slot_state[write_slot] == SLOT_FREE) begin
-              pop = 1'b1;
-              start_packet = 1'b1;
-              keep_record = 1'b1;
-              allocate = 1'b1;
-              emit_header = 1'b1;
-            end
-          end else if (head_is_config) begin
-            if (drained) begin
-              pop = 1'b1;
-              if (head_type == TYPE_CONTROL) begin
-                apply_control = head_last;
-                malformed = !head_last;
-                parse_next = head_last ? PARSE_HEADER : PARSE_SKIP;
-              end else if (head_type == TYPE_MAP && !pixel_ok) begin
-                malformed = 1'b1;
-                parse_next = head_last ? PARSE_HEADER : PARSE_SKIP;
-              end else if (head_last) begin
-                malformed = 1'b1;
-              end else begin
-                start_packet = 1'b1;
-              end
-            end
-          end else begin
-            pop = 1'b1;
-            malformed = 1'b1;
-            parse_next = head_last ? PARSE_HEADER : PARSE_SKIP;
-          end
-          if (start_packet)
-            parse_next = PARSE_PACKET;
+          take_header = head_user;
+          pop = !head_user;
         end
         PARSE_PACKET: begin
           if (head_user) begin
-            // Leave the cutting header in the slice and parse it next cycle
-            malformed = 1'b1;
+            cut = 1'b1;
             abandon = packet_kept;
+            take_header = 1'b1;
             parse_next = PARSE_HEADER;
           end else begin
             pop = 1'b1;
@@ -315,6 +288,7 @@ module ppu_ingest (
         end
         default: begin
           if (head_user) begin
+            take_header = 1'b1;
             parse_next = PARSE_HEADER;
           end else begin
             pop = 1'b1;
@@ -323,6 +297,48 @@ module ppu_ingest (
           end
         end
       endcase
+    end
+
+    // Start the next packet in the same cycle, so a header that cuts a record costs no beat
+    if (take_header) begin
+      if (head_type == TYPE_RECORD) begin
+        if (!pixel_ok || head_last) begin
+          pop = 1'b1;
+          malformed = 1'b1;
+          parse_next = head_last ? PARSE_HEADER : PARSE_SKIP;
+        end else if (!run) begin
+          pop = 1'b1;
+          start_packet = 1'b1;
+        end else if (slot_state[write_slot] == SLOT_FREE || abandon) begin
+          pop = 1'b1;
+          start_packet = 1'b1;
+          keep_record = 1'b1;
+          allocate = 1'b1;
+          emit_header = 1'b1;
+        end
+      end else if (head_is_config) begin
+        if (drained) begin
+          pop = 1'b1;
+          if (head_type == TYPE_CONTROL) begin
+            apply_control = head_last;
+            malformed = !head_last;
+            parse_next = head_last ? PARSE_HEADER : PARSE_SKIP;
+          end else if (head_type == TYPE_MAP && !pixel_ok) begin
+            malformed = 1'b1;
+            parse_next = head_last ? PARSE_HEADER : PARSE_SKIP;
+          end else if (head_last) begin
+            malformed = 1'b1;
+          end else begin
+            start_packet = 1'b1;
+          end
+        end
+      end else begin
+        pop = 1'b1;
+        malformed = 1'b1;
+        parse_next = head_last ? PARSE_HEADER : PARSE_SKIP;
+      end
+      if (start_packet)
+        parse_next = PARSE_PACKET;
     end
   end
 
@@ -350,7 +366,7 @@ module ppu_ingest (
       packet_addr <= head_type == TYPE_BASIS ? head_data[40:32] : head_data[24:16];
   end
 
-  // Apply a control packet, and clear the run flag on entry to BIST
+  // Apply a control packet, and clear the run flag when the BIST port opens
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       run <= 1'b0;
@@ -358,7 +374,7 @@ module ppu_ingest (
     end else if (apply_control) begin
       run <= head_data[36];
       coef_shift <= head_data[35:32];
-    end else if (stopped && drained) begin
+    end else if (entered_q) begin
       run <= 1'b0;
     end
   end
@@ -481,49 +497,51 @@ module ppu_ingest (
   assign head_set = slot_set[read_slot];
   assign head_baseline = slot_baseline[read_slot];
 
-  // Sum the eight samples of each of the first 32 beats, a pair at a time
+  // Sum the eight samples of each of the first 32 beats as a registered tree
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     assign pair_sum[pair] = {head_data[32*pair + 15], head_data[32*pair +: 16]} + {head_data[32*pair + 31], head_data[32*pair + 16 +: 16]};
   end
-
-  assign beat_sum = {{2{pair_sum_q[0][16]}}, pair_sum_q[0]} + {{2{pair_sum_q[1][16]}}, pair_sum_q[1]} + {{2{pair_sum_q[2][16]}}, pair_sum_q[2]} + {{2{pair_sum_q[3][16]}}, pair_sum_q[3]};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       sum_valid <= '0;
       sum_final <= '0;
     end else begin
-      sum_valid <= {sum_valid[0], ring_write && beat_count < 8'(BASELINE_BEATS)};
-      sum_final <= {sum_final[1:0], ring_write && beat_count == 8'(BASELINE_BEATS - 1)};
+      sum_valid <= {sum_valid[1:0], ring_write && beat_count < 8'(BASELINE_BEATS)};
+      sum_final <= {sum_final[2:0], ring_write && beat_count == 8'(BASELINE_BEATS - 1)};
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_first <= {sum_first[0], beat_count == '0};
+    sum_first <= {sum_first[1:0], beat_count == '0};
     if (ring_write)
       pair_sum_q <= pair_sum;
-    if (sum_valid[0])
-      beat_sum_q <= beat_sum;
+    if (sum_valid[0]) begin
+      quad_sum_q[0] <= {pair_sum_q[0][16], pair_sum_q[0]} + {pair_sum_q[1][16], pair_sum_q[1]};
+      quad_sum_q[1] <= {pair_sum_q[2][16], pair_sum_q[2]} + {pair_sum_q[3][16], pair_sum_q[3]};
+    end
+    if (sum_valid[1])
+      beat_sum_q <= {quad_sum_q[0][17], quad_sum_q[0]} + {quad_sum_q[1][17], quad_sum_q[1]};
   end
 
   // Accumulate, then round the sum of 256 samples half up by 8 bits
   always_ff @(posedge clk) begin
-    if (sum_valid[1])
-      total <= (sum_first[1] ? 24'd0 : total) + {{5{beat_sum_q[18]}}, beat_sum_q};
+    if (sum_valid[2])
+      total <= (sum_first[2] ? 24'd0 : total) + {{5{beat_sum_q[18]}}, beat_sum_q};
   end
 
   always_ff @(posedge clk) begin
-    if (sum_final[2])
+    if (sum_final[3])
       baseline <= total[23:8] + {15'd0, total[7]};
   end
 
   // Report drops to the formatter
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      malformed_pulse <= 1'b0;
+      malformed_pulse <= '0;
       discard_pulse <= 1'b0;
     end else begin
-      malformed_pulse <= malformed;
+      malformed_pulse <= {1'b0, cut} + {1'b0, malformed};
       discard_pulse <= discarded;
     end
   end

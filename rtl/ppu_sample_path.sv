@@ -13,6 +13,7 @@ module ppu_sample_path #(
   input  logic                 step_last,
   input  logic                 step_half,
   input  logic [15:0]          record_baseline,
+  input  logic [3:0]           coef_shift,
 
   // Ring read data, three cycles after the tags
   input  logic [127:0]         ring_data,
@@ -27,7 +28,10 @@ module ppu_sample_path #(
   output logic                 south_valid,
   output logic                 south_first,
   output logic                 south_last,
-  output logic [LANES*17-1:0]  south_sample);
+  output logic [LANES*17-1:0]  south_sample,
+
+  // Coefficient shift, one copy for each slice
+  output logic [15:0]          slice_shift);
 
   localparam int DEPTH = 6;
   localparam int CAPTURE = 3;
@@ -42,6 +46,7 @@ module ppu_sample_path #(
   logic [LANES*17-1:0]  broadcast_q;
   logic [LANES*17-1:0]  north_q;
   logic [LANES*17-1:0]  south_q;
+  logic [3:0]           shift_q;
   logic                 data_enable;
   logic                 data_clk;
 
@@ -102,6 +107,18 @@ module ppu_sample_path #(
   assign north_first = first_q[DEPTH];
   assign north_last = last_q[DEPTH];
   assign north_sample = north_q;
+
+  // Copy the shift to each slice through two stages, as its nets load whole barrel shifters.
+  // The shift changes only while no record is in flight, so the delay is never seen.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      shift_q <= '0;
+      slice_shift <= '0;
+    end else begin
+      shift_q <= coef_shift;
+      slice_shift <= {4{shift_q}};
+    end
+  end
 
   assign south_valid = valid_q[DEPTH];
   assign south_first = first_q[DEPTH];

@@ -67,9 +67,21 @@ module ppu_sram_1p (
   always_ff @(posedge clk)
     dout <= macro_dout;
 
+  // Judge the guard from the first reset on, since the power-up state is random.
+  // The flag serves only the assertion and has no load in the netlist.
+  logic guard_armed;
+
+  initial
+    guard_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      guard_armed <= 1'b1;
+  end
+
   // Check that BIST_EN changes only with both enables low on either side
   property bist_switch_guarded;
-    @(posedge clk) $changed(macro_bist_en) |-> !$past(macro_men) && !$past(macro_bist_men) && !macro_men && !macro_bist_men;
+    @(posedge clk) guard_armed && $changed(macro_bist_en) |-> !$past(macro_men) && !$past(macro_bist_men) && !macro_men && !macro_bist_men;
   endproperty
 
   assert property (bist_switch_guarded);

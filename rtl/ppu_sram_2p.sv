@@ -100,13 +100,25 @@ module ppu_sram_2p (
     b_dout <= macro_b_dout;
   end
 
+  // Judge the guard from the first reset on, since the power-up state is random.
+  // The flag serves only the assertion and has no load in the netlist.
+  logic guard_armed;
+
+  initial
+    guard_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      guard_armed <= 1'b1;
+  end
+
   // Check that BIST_EN changes only with the port's enables low on either side
   property bist_switch_guarded_a;
-    @(posedge clk) $changed(macro_bist_en) |-> !$past(macro_a_men) && !$past(macro_bist_a_men) && !macro_a_men && !macro_bist_a_men;
+    @(posedge clk) guard_armed && $changed(macro_bist_en) |-> !$past(macro_a_men) && !$past(macro_bist_a_men) && !macro_a_men && !macro_bist_a_men;
   endproperty
 
   property bist_switch_guarded_b;
-    @(posedge clk) $changed(macro_bist_en) |-> !$past(macro_b_men) && !$past(macro_bist_b_men) && !macro_b_men && !macro_bist_b_men;
+    @(posedge clk) guard_armed && $changed(macro_bist_en) |-> !$past(macro_b_men) && !$past(macro_bist_b_men) && !macro_b_men && !macro_bist_b_men;
   endproperty
 
   assert property (bist_switch_guarded_a);
