@@ -53,6 +53,7 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=malformed",
+      "+test=discard",
       "+test=saturate",
       "+test=bist",
       "+test=reset",

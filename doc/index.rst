@@ -12,4 +12,6 @@ SG13G2 hard macro at 130 MHz.
    specification
    interface
    integration
+   verification
+   constraints
    design_review

@@ -20,6 +20,7 @@ RUNS = [
     "+test=config",
     "+test=backpressure +seed=1",
     "+test=backpressure +seed=2",
+    "+test=discard",
     "+test=malformed",
     "+test=saturate",
     "+test=bist",

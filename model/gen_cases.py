@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ppu_model import (  # noqa: E402
     BASIS_WRITE, CONTROL, MAP_WRITE, RECORD, MASK64, Ppu, basis_row_beats,
-    control_beat, map_entry_value, map_write_beats, pack_row, record_beats, sat,
+    control_beat, map_entry_value, map_write_beats, pack_row, record_beats,
 )
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -27,11 +27,13 @@ CMD_WAIT_BIST = 7
 CMD_READY = 8
 CMD_GAPS = 9
 CMD_MEASURE = 10
+CMD_REPEAT = 11
 
 RESET_NOW = 0
 RESET_HELD = 1
 RESET_ON_EVENT = 2
 RESET_IDLE = 3
+RESET_AFTER_TLAST = 4
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -95,6 +97,18 @@ class Case:
 
     def events(self):
         return len(self.model.events)
+
+    def repeat(self, times, emit):
+        """Words that emit() writes, sent times times."""
+        index = self.command(CMD_REPEAT, times, 0)
+        start = len(self.words)
+        emit()
+        body = self.words[start:]
+        self.words[index] |= len(body) << 40
+        for _ in range(times - 1):
+            for word in body:
+                assert not (word >> 130) & 1, "commands inside a repeat"
+                self.model.beat((word >> 129) & 1, (word >> 128) & 1, word & ((1 << 128) - 1))
 
     # header junk in ignored bits
     def junk_bits(self, kind):
@@ -194,6 +208,12 @@ class Case:
     def reset_held(self, stall, length=MINIMUM_RESET):
         """Reset once the next beat has been stalled for stall cycles."""
         self.command(CMD_RESET, length, RESET_HELD, self.safe | (self.events() << 16), stall)
+        self.model.reset()
+        self.safe = self.events()
+
+    def reset_after_tlast(self, cycles, length=MINIMUM_RESET):
+        """Reset cycles after the last tlast; the next beat follows the reset."""
+        self.command(CMD_RESET, length, RESET_AFTER_TLAST, self.safe | (self.events() << 16), cycles)
         self.model.reset()
         self.safe = self.events()
 
@@ -379,6 +399,14 @@ def case_workload():
     for _ in range(count - 1):
         pulse_record(case, sources)
     case.command(CMD_MEASURE, 0)
+
+    # records apart, for the latency without contention at either lane count
+    case.drain()
+    case.command(CMD_MEASURE, 2, case.events())
+    for _ in range(4):
+        case.drain(20)
+        pulse_record(case, sources)
+    case.command(CMD_MEASURE, 0)
     for event in case.model.events:
         assert not event.trace["coef_sat"] and not event.trace["energy_sat"], "workload saturates"
     return case
@@ -480,6 +508,41 @@ def case_backpressure():
     case.ready(READY_RANDOM, 25)
     for _ in range(4):
         pulse_record(case, sources)
+
+    # every configuration type right behind records, with gaps
+    case.gaps(20)
+    case.ready(READY_RANDOM, 60)
+    for round_index in range(4):
+        pixel, source = rng.choice(sources)
+        case.record(pixel, source.samples())
+        kind = round_index % 3
+        if kind == 0:
+            case.map_write(pixel, realistic_entry(rng, 1))
+        elif kind == 1:
+            case.basis_row(128 + rng.randrange(128), rng.getrandbits(384))
+        else:
+            case.control(rng.choice([8, 9]), True)
+        case.map_write(pixel, realistic_entry(rng, 1))
+        case.control(9, True)
+        case.record(pixel, source.samples())
+    return case
+
+
+# run: discard
+def case_discard():
+    case = Case("discard", 1010)
+    sources = setup_realistic(case, [0], 2, 9, configure=False)
+    pixel, source = sources[0]
+    samples = source.samples()
+    case.repeat(257, lambda: case.record(pixel, samples, timestamp=1))
+    case.control(9, True)
+    case.record(pixel, source.samples())
+    case.control(9, False)
+    case.repeat(3, lambda: case.record(pixel, samples, timestamp=3))
+    case.control(9, True)
+    case.record(pixel, source.samples())
+    counts = [event.discarded for event in case.model.events]
+    assert counts == [255, 3], counts
     return case
 
 
@@ -554,8 +617,11 @@ def case_malformed():
     case.beat(0, 1, 0x3 | (pixel << 16))
     check_record()
 
-    # count saturates at 255
-    for _ in range(300):
+    # count saturates at 255, reached at the 255th packet and held after it
+    for _ in range(256):
+        case.beats([rng.choice([0, 5, 6, 8, 11, 15]) | case.junk_bits(RECORD)])
+    check_record()
+    for _ in range(261):
         case.beats([rng.choice([0, 5, 6, 8, 11, 15]) | case.junk_bits(RECORD)])
     check_record()
     for _ in range(254):
@@ -564,7 +630,7 @@ def case_malformed():
     case.record(other, other_source.samples())
 
     counts = [event.malformed for event in case.model.events]
-    assert 255 in counts and 254 in counts, counts
+    assert counts.count(255) == 2 and 254 in counts, counts
     return case
 
 
@@ -657,8 +723,12 @@ def case_saturate():
 
     # coefficient rounding and saturation
     sparse([top + 1, bottom - 1, top, bottom], expect={"a_sat": [True, True, False, False]}, note="a sat edges")
+    sparse([bottom, top, bottom - 1, top + 1], expect={"a_sat": [False, False, True, True]}, note="a sat edges 2")
+    sparse([bottom - 1, top + 1, top + 1, bottom - 1], expect={"a_sat": [True, True, True, True]}, note="a sat edges 3")
     sparse([3, -3, 1, -1], shift=1, expect={"a": [2, -1, 1, 0]}, note="rnd_1 ties")
+    sparse([-1, 1, -3, 3], shift=1, expect={"a": [0, 1, -1, 2]}, note="rnd_1 ties 2")
     sparse([16384, -16384, 49152, -49152], shift=15, expect={"a": [1, 0, 2, -1]}, note="rnd_15 ties")
+    sparse([-49152, 49152, -16384, 16384], shift=15, expect={"a": [-1, 2, 0, 1]}, note="rnd_15 ties 2")
     sparse([-1, 0, 0, 0], expect={"a": [-1, 0, 0, 0]}, note="one product of -1")
     sparse([(1 << 32) - 6000000, -(1 << 32) + 6000000, 0x7FFF8000, -0x7FFF8000], shift=1,
            expect={"a_sat": [False, False, False, False], "a": [2144483648, -2144483648, 0x3FFFC000, -0x3FFFC000]},
@@ -675,10 +745,22 @@ def case_saturate():
 
     # drift terms
     sparse([0, 8192, -8192, 8192 + 16384], w=(1, 1, 1), expect={"d": [1, 0, 2]}, note="rnd_14 ties")
+    sparse([0, -8192, 8192 + 16384, 8192], w=(1, 1, 1), expect={"d": [0, 2, 1]}, note="rnd_14 ties 2")
+    sparse([0, -8192 - 16384, 8192, -8192], w=(1, 1, 1), expect={"d": [-1, 1, 0]}, note="rnd_14 ties 3")
     sparse([0, top, bottom, top], w=(-32768, -32768, 16384),
            expect={"sat": ["d1", "d2"], "nosat": ["d3", "A"]}, note="d sat")
     sparse([0, bottom, top, bottom], w=(32767, 16384, -32768),
            expect={"sat": ["d1", "d3"], "nosat": ["d2"]}, note="d sat other signs")
+    sparse([0, bottom, top, top], w=(-32768, -32768, -32768),
+           expect={"sat": ["d1", "d2", "d3"], "d": [top, bottom, bottom]}, note="d sat mixed")
+    sparse([0, top, bottom, bottom], w=(-32768, -32768, -32768),
+           expect={"sat": ["d1", "d2", "d3"], "d": [bottom, top, top]}, note="d sat mixed 2")
+    sparse([0, 1 << 30, -(1 << 30), 1 << 30], w=(32767, 32767, -32768),
+           expect={"nosat": ["d1", "d2", "d3"]}, note="d near limits")
+    for order in ((top, bottom, 0), (bottom, top, 0), (top, 0, bottom), (bottom, 0, top), (0, top, bottom), (0, bottom, top)):
+        w = tuple(-32768 if value else 0 for value in order)
+        sparse([123456] + list(order), w=w, k=(0, 16384, 0, 0),
+               expect={"nosat": ["A", "x", "E"]}, note="d sat cancelling %s" % (order,))
     sparse([top, 1 << 30, 0, 0], w=(16384, 0, 0), expect={"sat": ["A"]}, note="A sat up")
     sparse([bottom, -(1 << 30), 0, 0], w=(16384, 0, 0), expect={"sat": ["A"]}, note="A sat down")
     sparse([top - 5, 5 << 14, 0, 0], w=(1, 0, 0), expect={"nosat": ["A"], "A": top}, note="A at the top")
@@ -695,7 +777,14 @@ def case_saturate():
     sparse([(1 << 23) - 1, 0, 0, 0], k=(0, 0, 131071, 131071), expect={"sat": ["h2"]}, note="h2 sat up")
     sparse([(1 << 23) - 1, 0, 0, 0], k=(0, 0, -131072, -131072), expect={"sat": ["h2"]}, note="h2 sat down")
     sparse([1 << 22, 0, 0, 0], k=(0, 1, 1 << 16, 0), expect={"h1": 1 + (1 << 15)}, note="h1 exact")
+    sparse([1 << 20, 0, 0, 0], k=(0, 0, 131071, 131071), expect={"sat": ["h2"], "nosat": ["h1", "E"]}, note="h2 sat seen")
+    sparse([1 << 20, 0, 0, 0], k=(0, 0, -131072, -131072), expect={"sat": ["h2"], "nosat": ["h1", "E"]},
+           note="h2 sat down seen")
+    sparse([1 << 20, 0, 0, 0], k=(0, 131071, 16384, 0), expect={"sat": ["h1"], "nosat": ["E"]}, note="h1 sat seen")
+    sparse([1 << 20, 0, 0, 0], k=(0, -131072, -16384, 0), expect={"sat": ["h1"], "nosat": ["E"]},
+           note="h1 sat down seen")
     sparse([-(1 << 22), 0, 0, 0], k=(0, 0, 1, 0), expect={"h1": 0}, note="rnd_23 tie h1 -0.5")
+    sparse([1 << 22, 0, 0, 0], k=(0, 0, 1, 0), expect={"h1": 1}, note="rnd_23 tie h1 up")
     sparse([(1 << 23) - 1, 0, 0, 0], k=(0, 131071, 131071, 0), expect={"sat": ["h1"]}, note="h1 sat up")
     sparse([(1 << 23) - 1, 0, 0, 0], k=(0, -131072, -131072, 0), expect={"sat": ["h1"]}, note="h1 sat down")
 
@@ -825,6 +914,8 @@ def case_bist():
     for count in range(4):
         case.bist_read(8 + count, row)
     case.bist_exit()
+    case.map_write(pixel, realistic_entry(rng, 0))
+    case.basis_row(rng.randrange(128), rng.getrandbits(384))
     case.control(9, True)
     case.record(pixel, source.samples())
     case.record(other, other_source.samples())
@@ -853,7 +944,7 @@ def restore_configuration(case, touched):
     for row in rows:
         case.basis_row(row, rng.getrandbits(384))
     for pixel in pixels:
-        case.map_write(pixel, realistic_entry(rng, rng.randrange(4) & 0))
+        case.map_write(pixel, realistic_entry(rng, 0))
 
 
 # run: reset
@@ -921,6 +1012,27 @@ def case_reset():
     case.record(pixel, source.samples())
     case.drain()
 
+    # resets swept across the processing of a record
+    for cycles in range(1, 172, 5):
+        case.record(pixel if cycles % 2 else other, (source if cycles % 2 else other_source).samples())
+        case.reset_after_tlast(cycles)
+        case.control(9, True)
+    case.record(pixel, source.samples())
+    case.drain()
+
+    # cut configuration packets just before a reset change nothing
+    case.basis_row(rng.randrange(128), rng.getrandbits(384), cut=3)
+    case.reset_idle()
+    case.map_write(pixel, realistic_entry(rng, 0), cut=1)
+    case.reset_idle()
+    case.basis_row(rng.randrange(128), rng.getrandbits(384), cut=2)
+    case.map_write(other, realistic_entry(rng, 0), cut=1)
+    case.reset_idle()
+    case.control(9, True)
+    case.record(pixel, source.samples())
+    case.record(other, other_source.samples())
+    case.drain()
+
     # a map write is the first packet after reset
     entry = realistic_entry(rng, 0)
     case.reset_idle()
@@ -959,15 +1071,20 @@ def case_reset():
 def case_dropped():
     case = Case("dropped", 808)
     rng = case.rng
-    setup_realistic(case, [0, 2], 1, 9, configure=False)
+    setup_realistic(case, [0, 2, 1], 1, 9, configure=False)
     near = PulseSource(rng, 300.0, 6.0, 60.0)
     far = PulseSource(rng, 296.0, 6.0, 52.0)
+    filler = PulseSource(rng, 292.0, 6.0, 44.0)
     case.map_write(5, map_entry_value([300, -200, 100], [500, 15000, 1000, 100], 0))
     case.map_write(9, map_entry_value([-700, 650, -50], [-900, 17800, -2500, -300], 2))
+    case.map_write(7, map_entry_value([10, 20, 30], [100, 16384, 0, 0], 1))
     case.control(9, True)
     case.drain()
 
     def variant(cut, tail=None):
+        for _ in range(4):
+            case.record(7, filler.samples())
+        case.drain()
         case.record(5, near.samples(), cut=cut, tlast_at=tail)
         case.record(9, far.samples())
         for pixel in (5, 9, 9, 5):
@@ -1014,7 +1131,7 @@ def case_xcheck():
     return case
 
 
-CASES = [case_workload, case_config, case_backpressure, case_malformed, case_saturate,
+CASES = [case_workload, case_config, case_backpressure, case_discard, case_malformed, case_saturate,
          case_bist, case_reset, case_dropped, case_xcheck]
 
 

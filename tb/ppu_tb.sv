@@ -21,11 +21,13 @@ module ppu_tb;
   localparam int CMD_READY = 8;
   localparam int CMD_GAPS = 9;
   localparam int CMD_MEASURE = 10;
+  localparam int CMD_REPEAT = 11;
 
   localparam int RESET_NOW = 0;
   localparam int RESET_HELD = 1;
   localparam int RESET_ON_EVENT = 2;
   localparam int RESET_IDLE = 3;
+  localparam int RESET_AFTER_TLAST = 4;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -42,6 +44,7 @@ module ppu_tb;
   localparam int OP_STRAY = 8;
 
   localparam int BIST_LATENCY = 8;
+  localparam int RING_DRAIN_CYCLES = 1200;
   localparam int LATENCY_LIMIT_8 = 160;
   localparam int LATENCY_LIMIT_4 = 288;
   localparam real RATE_FLOOR_4 = 500000.0;
@@ -144,9 +147,12 @@ module ppu_tb;
   bit control_checks_on;
 
   // ingest driver
-  typedef enum int {D_RUN, D_IDLE, D_DRAIN, D_WAIT_RESET, D_RESET_IDLE, D_WAIT_BIST, D_DONE} driver_state_t;
+  typedef enum int {D_RUN, D_IDLE, D_DRAIN, D_WAIT_RESET, D_RESET_AFTER, D_RESET_IDLE, D_WAIT_BIST, D_DONE} driver_state_t;
   driver_state_t driver_state;
   int stimulus_index;
+  int repeat_start;
+  int repeat_end;
+  int repeat_left;
   bit presented;
   int idle_left;
   int drain_target;
@@ -171,6 +177,12 @@ module ppu_tb;
   int trigger_keep;
   int trigger_resume;
   bit in_packet;
+  bit in_record;
+  int last_tlast;
+  int after_cycles;
+  int after_length;
+  int after_keep;
+  int after_resume;
   int ingest_beats;
 
   // consumer
@@ -178,6 +190,7 @@ module ppu_tb;
   int ready_percent;
   int ready_low_left;
   int ready_after_mode;
+  int ready_always_run;
 
   // event monitor
   int event_next;
@@ -185,13 +198,17 @@ module ppu_tb;
   int event_beats;
   int latency_seen;
 
-  // measurement window
+  // measurement windows: records back to back, then records apart
   bit measure_on;
+  bit measure_apart;
   int measure_first_event;
   int measure_records;
+  int apart_records;
   int measure_first_tlast;
   int measure_last_tlast;
   int tlast_edge [0:EXPECT_DEPTH-1];
+  bit tlast_apart [0:EXPECT_DEPTH-1];
+  int measure_window_event;
   int latency_max;
   int latency_count;
 
@@ -275,15 +292,22 @@ module ppu_tb;
     reset_resume = reset_request_resume;
     reset_bist_quiet = 1;
     rst_n = 0;
-    if (first_reset_start < 0)
-      first_reset_start = now;
-    else
+    // rst_n is low from time zero, so the first reset is sampled at edge 1.
+    if (first_reset_start < 0) begin
+      first_reset_start = 1;
+      reset_start = 1;
+      reset_release = 1 + reset_request_length;
+    end else
       $display("ppu_tb: cycle %0d: reset for %0d cycles", now, reset_request_length);
     if (reset_keep >= 0 && event_next < reset_keep)
       fail($sformatf("events before the reset are missing: %0d received, %0d expected", event_next, reset_keep));
 
-    // A reset ends BIST mode; reads due after edge n+1 never return.
+    // A reset empties the ring and ends BIST mode; reads due after edge n+1 never return.
+    ready_always_run = RING_DRAIN_CYCLES + 1;
+    in_record = 0;
+    in_packet = 0;
     bist_en = 0;
+    active_seen = 0;
     foreach (pending[i]) begin
       if (pending[i].due == reset_start + 1)
         pending[i].optional = 1;
@@ -430,6 +454,13 @@ module ppu_tb;
             trigger_keep = arg2 & 16'hFFFF;
             trigger_resume = arg2 >> 16;
           end
+          RESET_AFTER_TLAST: begin
+            after_cycles = arg3;
+            after_length = arg0;
+            after_keep = arg2 & 16'hFFFF;
+            after_resume = arg2 >> 16;
+            driver_state = D_RESET_AFTER;
+          end
           default: begin
             request_reset(arg0, arg2 & 16'hFFFF, arg2 >> 16);
             driver_state = D_RESET_IDLE;
@@ -455,9 +486,17 @@ module ppu_tb;
           ready_percent = arg1;
       end
       CMD_GAPS: gap_percent = arg0;
+      CMD_REPEAT: begin
+        repeat_start = stimulus_index;
+        repeat_end = stimulus_index + arg1;
+        repeat_left = arg0 - 1;
+      end
       CMD_MEASURE: begin
-        measure_on = (arg0 != 0);
-        if (measure_on)
+        measure_on = (arg0 == 1);
+        measure_apart = (arg0 == 2);
+        if (arg0 != 0)
+          measure_window_event = arg1;
+        if (arg0 == 1)
           measure_first_event = arg1;
       end
       default: fail($sformatf("unknown stimulus command %0d", op));
@@ -502,6 +541,13 @@ module ppu_tb;
           else
             waiting = 1;
         end
+        D_RESET_AFTER: begin
+          if (now >= last_tlast + after_cycles) begin
+            request_reset(after_length, after_keep, after_resume);
+            driver_state = D_RESET_IDLE;
+          end else
+            waiting = 1;
+        end
         D_RESET_IDLE: begin
           if (!reset_requested && (!reset_busy || now > reset_release))
             driver_state = D_RUN;
@@ -515,6 +561,10 @@ module ppu_tb;
             waiting = 1;
         end
         D_RUN: begin
+          if (repeat_left > 0 && stimulus_index == repeat_end) begin
+            stimulus_index = repeat_start;
+            repeat_left--;
+          end
           if (stimulus_index > stimulus_count) begin
             driver_state = D_DONE;
             waiting = 1;
@@ -558,6 +608,10 @@ module ppu_tb;
       end
       default: m_axis_tready = 1;
     endcase
+    if (ready_mode == READY_ALWAYS)
+      ready_always_run++;
+    else
+      ready_always_run = 0;
   endtask
 
   // BIST agent
@@ -745,14 +799,30 @@ module ppu_tb;
     end
     if (s_axis_tuser && bist_en_high_run >= 4)
       fail("packet header accepted after bist_en was raised");
+    // A record that cuts a packet short may wait a cycle, so the rule starts with the next one.
+    if (s_axis_tuser)
+      in_record = (s_axis_tdata[3:0] == 4'd1) && !in_packet;
     in_packet = !s_axis_tlast;
+    if (s_axis_tlast)
+      last_tlast = now;
+    if (s_axis_tlast)
+      in_record = 0;
     if (s_axis_tlast && measure_on) begin
       if (measure_records == 0)
         measure_first_tlast = now;
       measure_last_tlast = now;
-      if (measure_first_event + measure_records < EXPECT_DEPTH)
-        tlast_edge[measure_first_event + measure_records] = now;
+      if (measure_window_event < EXPECT_DEPTH)
+        tlast_edge[measure_window_event] = now;
+      measure_window_event++;
       measure_records++;
+    end
+    if (s_axis_tlast && measure_apart) begin
+      if (measure_window_event < EXPECT_DEPTH) begin
+        tlast_edge[measure_window_event] = now;
+        tlast_apart[measure_window_event] = 1;
+      end
+      measure_window_event++;
+      apart_records++;
     end
   endtask
 
@@ -762,10 +832,11 @@ module ppu_tb;
     if (!checks_on || sample_m_valid !== 1'b1)
       return;
 
-    // latency from tlast to the first offer of beat 0
+    // Latency from tlast to the first offer of beat 0. Back-to-back records queue at four lanes, so
+    // only the records sent apart count there.
     if (event_beat == 0 && latency_seen != event_next) begin
       latency_seen = event_next;
-      if (event_next >= measure_first_event && tlast_edge[event_next] >= 0) begin
+      if (tlast_edge[event_next] >= 0 && (lanes == 8 || tlast_apart[event_next])) begin
         int latency;
         latency = (now - 1) - tlast_edge[event_next];
         latency_count++;
@@ -815,10 +886,17 @@ module ppu_tb;
       fail(fault);
   endtask
 
-  // sustained rate rule at eight lanes
+  // sustained rate rules at eight lanes
   task automatic check_sustained();
-    if (measure_on && measure_records > 0 && lanes == 8 && presented && sample_s_ready !== 1'b1)
+    if (lanes != 8 || !presented || sample_s_ready === 1'b1)
+      return;
+    if (measure_on && measure_records > 0)
       fail("ingest stalled during the sustained workload");
+
+    // Inside a record, with the consumer ready long enough to empty the ring, nothing may stall ingest.
+    else if (in_record && !s_axis_tuser && ready_always_run > RING_DRAIN_CYCLES && bist_en_low_run > 2
+             && !bist_session && !reset_busy && !reset_requested && checks_on)
+      fail("ingest stalled inside a record while the consumer is ready");
   endtask
 
   // figures and verdict
@@ -829,12 +907,13 @@ module ppu_tb;
     if (measure_records > 1) begin
       rate = (measure_records - 1) / ((measure_last_tlast - measure_first_tlast) * period_ns * 1.0e-9);
       limit = (lanes == 4) ? LATENCY_LIMIT_4 : LATENCY_LIMIT_8;
-      $display("ppu_tb: %0d records in %0d cycles, latency measured on %0d events", measure_records,
-               measure_last_tlast - measure_first_tlast, latency_count);
+      $display("ppu_tb: %0d records in %0d cycles, latency measured on %0d events (%0d sent apart)",
+               measure_records, measure_last_tlast - measure_first_tlast, latency_count, apart_records);
       $display("FIGURE records_per_s %0d", longint'(rate));
       $display("FIGURE latency_cycles %0d", latency_max);
-      if (latency_count != measure_records)
-        fail($sformatf("latency measured on %0d of %0d records", latency_count, measure_records));
+      if (latency_count != (lanes == 8 ? measure_records : 0) + apart_records)
+        fail($sformatf("latency measured on %0d of %0d records", latency_count,
+                       (lanes == 8 ? measure_records : 0) + apart_records));
       if (latency_max > limit)
         fail($sformatf("latency %0d cycles exceeds %0d", latency_max, limit));
       if (lanes == 4 && rate < RATE_FLOOR_4)
@@ -920,7 +999,6 @@ module ppu_tb;
   // set-up
   initial begin
     string stem;
-    logic [131:0] count_word [0:0];
     real half_period;
 
     errors = 0;
@@ -956,6 +1034,9 @@ module ppu_tb;
     control_checks_on = 0;
     driver_state = D_RUN;
     stimulus_index = 1;
+    repeat_start = 0;
+    repeat_end = 0;
+    repeat_left = 0;
     presented = 0;
     idle_left = 0;
     drain_target = 0;
@@ -968,24 +1049,33 @@ module ppu_tb;
     held_stall = 0;
     trigger_armed = 0;
     in_packet = 0;
+    in_record = 0;
+    last_tlast = 0;
+    after_cycles = 0;
     ingest_beats = 0;
     ready_mode = READY_ALWAYS;
     ready_percent = 100;
     ready_low_left = 0;
     ready_after_mode = READY_ALWAYS;
+    ready_always_run = RING_DRAIN_CYCLES + 1;
     event_next = 0;
     event_beat = 0;
     event_beats = 0;
     latency_seen = -1;
     measure_on = 0;
+    measure_apart = 0;
     measure_first_event = EXPECT_DEPTH;
+    measure_window_event = EXPECT_DEPTH;
     measure_records = 0;
+    apart_records = 0;
     measure_first_tlast = 0;
     measure_last_tlast = 0;
     latency_max = 0;
     latency_count = 0;
-    foreach (tlast_edge[i])
+    foreach (tlast_edge[i]) begin
       tlast_edge[i] = -1;
+      tlast_apart[i] = 0;
+    end
     agent_state = A_IDLE;
     bist_session = 0;
     op_index = 1;
