@@ -1,9 +1,11 @@
 #!/bin/bash
 # Testbench runs in the simulators
-#
-# usage: tools/sim_bench.sh poppy|verilator OUT [sign-off|lanes4|xcheck] [RTL_FOLDER]
 set -uo pipefail
 
+if [ $# -lt 2 ]; then
+  echo "usage: tools/sim_bench.sh poppy|verilator OUT [sign-off|lanes4|xcheck] [RTL_FOLDER]"
+  exit 2
+fi
 simulator=$1
 out=$2
 set_name=${3:-sign-off}

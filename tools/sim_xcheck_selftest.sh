@@ -1,9 +1,11 @@
 #!/bin/bash
 # Four-state check against a copy of the RTL that never sees reset
-#
-# usage: tools/sim_xcheck_selftest.sh OUT
 set -uo pipefail
 
+if [ $# -lt 1 ]; then
+  echo "usage: tools/sim_xcheck_selftest.sh OUT"
+  exit 2
+fi
 out=$1
 rm -rf "$out"
 mkdir -p "$out/rtl"
