@@ -306,8 +306,9 @@ Order and configuration
 A configuration packet (types 2, 3 and 4) is held at the input until every
 record accepted before it has left as a complete event, and takes effect
 before the next packet is accepted. Configuration therefore applies to
-every later record and to no earlier one, and ``s_axis_tready`` stays low
-while the drain lasts. Records are processed and their events sent in the
+every later record and to no earlier one. After a configuration header
+at most one more beat is taken into the input slice, and ``s_axis_tready``
+then stays low while the drain lasts. Records are processed and their events sent in the
 order of their headers.
 
 Events
@@ -485,21 +486,24 @@ Ring slot *s* (0 to 3) holds beat *j* of its record (1 to 128) at address
 the map entry of pixel *p* at address *p* of both map banks.
 
 A request is made in a cycle in which ``bist_req`` is high and is taken at
-the rising edge that ends it. For a read, ``bist_rvalid`` is high with the
+the rising edge that ends it, if ``bist_active`` and ``bist_en`` are both
+high at that edge. Any other request is ignored. For a read, ``bist_rvalid`` is high with the
 data in exactly the 8th cycle after the request's cycle, and in no other
 cycle. Ring reads return zero in bits ``[63:32]``. A write changes the bits
 whose mask bit is 1 and returns nothing. Requests take effect in order, so a
-read after a write to the same word returns the written data. Requests made
-while ``bist_active`` is low are ignored, and so is ``bist_req`` in the
-cycle in which ``bist_active`` falls.
+read after a write to the same word returns the written data.
 
 BIST entry starts whenever ``bist_en`` is high and the block is out of
-reset, also right after a reset. If ``bist_en`` falls before ``bist_active``
+reset, also right after a reset. If ``bist_en`` is first sampled high at
+edge *n*, no header transfers at edge *n* + 3 or later while it stays high,
+and the packet in progress is completed. If ``bist_en`` falls before ``bist_active``
 rises, the entry is abandoned and the block accepts packets again with its
-configuration kept. The run flag is cleared when ``bist_active`` rises.
+configuration kept. The run flag is cleared when ``bist_active`` rises. The
+malformed and discard counts are kept through BIST mode.
 
-Drop ``bist_en`` to leave BIST mode. ``bist_active`` falls in the next
-cycle, reads already made still return, and the block then switches the
+Drop ``bist_en`` to leave BIST mode. If ``bist_en`` is first sampled low
+at edge *n*, ``bist_active`` is low after edge *n*, reads already made still
+return, and the block then switches the
 SRAMs back and accepts packets again. It comes back unconfigured, and the
 SRAM contents are whatever BIST left, so you reload the configuration. A
 reset ends BIST mode.
