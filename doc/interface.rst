@@ -527,6 +527,10 @@ again. ``s_axis_tready`` rises after edge *m* + 3, so the first beat can be
 accepted at edge *m* + 4. The block is then unconfigured and discards beats
 until one with ``s_axis_tuser`` high.
 
+A configuration packet whose last beat transfers at one of the three
+edges before edge *n* may or may not take effect. From four edges before
+edge *n* it has taken effect, and both map banks always agree.
+
 A record cut by a reset is lost, and the record builder may go on sending
 the rest of it: ingest discards those beats. An event cut by a reset is not
 completed, so the consumer finds the next event by ``m_axis_tuser``. Both

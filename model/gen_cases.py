@@ -28,6 +28,7 @@ CMD_READY = 8
 CMD_GAPS = 9
 CMD_MEASURE = 10
 CMD_REPEAT = 11
+CMD_COUNTED = 12
 
 RESET_NOW = 0
 RESET_HELD = 1
@@ -48,9 +49,12 @@ OP_SLOT_READ = 5
 OP_SLOT_CHECK = 6
 OP_RESET = 7
 OP_STRAY = 8
+OP_EXIT_REQ = 9
 
 FLAG_ALT = 1
 FLAG_NOCHECK = 2
+FLAG_SAME = 4
+FLAG_WAITING = 8
 
 MINIMUM_RESET = 4
 
@@ -80,9 +84,20 @@ class Case:
         self.words[index] = word | (arg2 << 72)
 
     def beat(self, tuser, tlast, data, feed=True):
+        # Mark a configuration header with the events that its drain waits for
+        if feed and tuser and (data & 0xF) in (BASIS_WRITE, MAP_WRITE, CONTROL):
+            self.barrier(self.events())
         self.word(tuser, tlast, data)
         if feed:
+            before = dict(self.model.counted)
             self.model.beat(tuser, tlast, data)
+            self.mark_counted(before)
+
+    def mark_counted(self, before):
+        """Tells the bench which packets the last beat made countable."""
+        for kind, name in enumerate(("malformed", "discarded")):
+            for _ in range(self.model.counted[name] - before[name]):
+                self.command(CMD_COUNTED, kind)
 
     def beats(self, beats, cut=None, tlast_at=None, feed=True):
         """A packet of the first cut beats, tlast on beat tlast_at (-1 for none)."""
@@ -107,7 +122,9 @@ class Case:
         self.words[index] |= len(body) << 40
         for _ in range(times - 1):
             for word in body:
-                assert not (word >> 130) & 1, "commands inside a repeat"
+                if (word >> 130) & 1:
+                    assert word & 0xFF == CMD_COUNTED, "commands inside a repeat"
+                    continue
                 self.model.beat((word >> 129) & 1, (word >> 128) & 1, word & ((1 << 128) - 1))
 
     # header junk in ignored bits
@@ -156,22 +173,15 @@ class Case:
     def basis_row(self, row, value, cut=None, tlast_at=None):
         beats = basis_row_beats(row, value)
         beats[0] |= self.junk_bits(BASIS_WRITE)
-        before = self.events()
-        if self.beats(beats, cut, tlast_at):
-            self.barrier(before)
+        self.beats(beats, cut, tlast_at)
 
     def map_write(self, pixel, entry, cut=None, tlast_at=None):
         beats = map_write_beats(pixel, entry)
         beats[0] |= self.junk_bits(MAP_WRITE)
-        before = self.events()
-        if self.beats(beats, cut, tlast_at) and pixel < 512:
-            self.barrier(before)
+        self.beats(beats, cut, tlast_at)
 
     def control(self, shift, run, tlast=True):
-        before = self.events()
         self.beat(1, tlast, control_beat(shift, run) | self.junk_bits(CONTROL))
-        if tlast:
-            self.barrier(before)
 
     def load_set(self, basis_set, rows):
         for step in range(128):
@@ -259,6 +269,18 @@ class Case:
 
     def bist_stray(self, target, address, write, data=0, mask=0):
         self.op(OP_STRAY, write=write, target=target, address=address, wdata=data, wmask=mask)
+
+    def bist_enter_requesting(self, target, address, data, mask):
+        """Entry with a write request in every cycle until bist_active rises."""
+        self.model.bist_enter()
+        self.safe = self.events()
+        self.op(OP_ENTER, self.events(), write=1, target=target, address=address, wdata=data, wmask=mask,
+                flags=FLAG_WAITING)
+
+    def bist_exit_requesting(self, target, address, write, data=0, mask=0):
+        """Exit with a request in the cycle that drops bist_en."""
+        self.op(OP_EXIT_REQ, write=write, target=target, address=address, wdata=data, wmask=mask)
+        self.model.bist_exit()
 
     # output files
     def write(self, directory):
@@ -919,6 +941,7 @@ def case_bist():
     case.control(9, True)
     case.record(pixel, source.samples())
     case.record(other, other_source.samples())
+    mode_changes(case, sources)
     return case
 
 
@@ -1107,6 +1130,106 @@ def case_dropped():
     for event in case.model.events:
         assert event.malformed in (0, 1)
     return case
+
+
+def mode_changes(case, sources):
+    """BIST entry and exit timing, counts around events and a map write cut by a reset."""
+    case.model.allow_ambiguous = True
+    rng = case.rng
+    pixel, source = sources[0]
+    other, other_source = sources[1]
+    spare = sources[2][0]
+    case.drain()
+
+    # entry at several beats before a record boundary, the next record offered back to back
+    for phase, beat in enumerate((121, 122, 123, 124, 125, 126, 0)):
+        records = [case.make_record(pixel if count % 2 else other, source.samples()) for count in range(3 if beat == 0 else 2)]
+        inside = 1 if beat else 2
+        for count, beats in enumerate(records):
+            if count == inside:
+                bist_session(case, phase, pixel, spare)
+            for index, data in enumerate(beats):
+                if index == beat and count == inside - 1:
+                    case.bist_start()
+                case.beat(index == 0, index == 128, data)
+        case.control(9, True)
+        case.record(pixel, source.samples())
+
+    # entry inside a run of one-beat malformed packets
+    case.drain()
+    for index in range(14):
+        if index == 5:
+            case.bist_start()
+        case.beat(1, 1, rng.choice([0] + list(range(5, 16))) | case.junk_bits(RECORD))
+        if index == 5:
+            bist_session(case, 0, pixel, spare)
+    case.control(9, True)
+    case.record(pixel, source.samples())
+    case.drain()
+
+    # counts kept through BIST mode
+    case.beats([0x9 | case.junk_bits(RECORD)])
+    case.control(9, False)
+    case.record(other, other_source.samples())
+    case.bist_start()
+    case.command(CMD_WAIT_BIST)
+    case.bist_enter()
+    case.bist_read(14, pixel)
+    case.bist_exit()
+    case.control(9, True)
+    case.record(pixel, source.samples())
+    case.drain()
+
+    # packets counted around the first offer of an event and while it waits
+    for delay in range(138, 166, 3):
+        case.record(other, other_source.samples())
+        case.idle(delay)
+        case.beats([0x0 | case.junk_bits(RECORD)])
+    for delay in (4, 12, 20, 28):
+        case.record(pixel, source.samples())
+        case.idle(140)
+        case.ready(READY_LOW, cycles=36)
+        case.idle(delay)
+        case.beats([0xF | case.junk_bits(RECORD)])
+        case.idle(40)
+    case.record(other, other_source.samples())
+    case.drain()
+
+    # map write followed by a reset; both banks must show the same write
+    for delay in range(1, 11):
+        old = case.model.map_entry(spare)
+        new = realistic_entry(rng, 0)
+        case.map_write(spare, new)
+        case.reset_after_tlast(delay)
+        case.bist_start()
+        case.command(CMD_WAIT_BIST)
+        case.bist_enter()
+        case.op(OP_REQ, target=14, address=spare, expect=old & MASK64, alt=new & MASK64, flags=FLAG_ALT)
+        case.op(OP_REQ, target=15, address=spare, expect=old >> 64, alt=new >> 64, flags=FLAG_SAME)
+        case.bist_exit()
+        case.map_write(spare, new)
+        case.idle(20)
+    case.control(9, True)
+    case.record(spare, source.samples())
+    case.record(pixel, source.samples())
+
+
+def bist_session(case, phase, pixel, spare):
+    """Reads, then an exit or entry that carries an ignored request."""
+    rng = case.rng
+    if phase % 3 == 2:
+        case.bist_enter_requesting(15, spare, rng.getrandbits(64), MASK64)
+    else:
+        case.bist_enter()
+    case.bist_read(14, pixel)
+    case.bist_read(15, spare)
+    case.bist_read(14, spare)
+    if phase % 3 == 0:
+        case.bist_exit_requesting(15, pixel, 0)
+    elif phase % 3 == 1:
+        case.bist_exit_requesting(14, spare, 1, rng.getrandbits(64), MASK64)
+    else:
+        case.bist_exit()
 
 
 # run: xcheck

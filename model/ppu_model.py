@@ -160,6 +160,7 @@ class Ppu:
         self.last_record = None
         self.events = []
         self.allow_ambiguous = False
+        self.counted = {"malformed": 0, "discarded": 0}
         self.reset()
 
     # state cleared by reset
@@ -191,6 +192,7 @@ class Ppu:
     def _count(self, name):
         if self.in_flight and not self.allow_ambiguous:
             raise AmbiguousCount(name)
+        self.counted[name] += 1
         setattr(self, name, min(getattr(self, name) + 1, 255))
 
     def _drop(self, packet):

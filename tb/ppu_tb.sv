@@ -22,6 +22,7 @@ module ppu_tb;
   localparam int CMD_GAPS = 9;
   localparam int CMD_MEASURE = 10;
   localparam int CMD_REPEAT = 11;
+  localparam int CMD_COUNTED = 12;
 
   localparam int RESET_NOW = 0;
   localparam int RESET_HELD = 1;
@@ -42,8 +43,15 @@ module ppu_tb;
   localparam int OP_SLOT_CHECK = 6;
   localparam int OP_RESET = 7;
   localparam int OP_STRAY = 8;
+  localparam int OP_EXIT_REQ = 9;
+
+  localparam int FLAG_ALT = 1;
+  localparam int FLAG_NOCHECK = 2;
+  localparam int FLAG_SAME = 4;
+  localparam int FLAG_WAITING = 8;
 
   localparam int BIST_LATENCY = 8;
+  localparam int COUNT_SETTLE = 8;
   localparam int RING_DRAIN_CYCLES = 1200;
   localparam int LATENCY_LIMIT_8 = 160;
   localparam int LATENCY_LIMIT_4 = 288;
@@ -158,8 +166,9 @@ module ppu_tb;
   int drain_target;
   int drain_idle;
   int gap_percent;
+  int barrier_armed;
   int barrier_events;
-  int barrier_skip;
+  int barrier_beats;
   bit reset_with_beat;
   int reset_with_beat_length;
   int reset_with_beat_keep;
@@ -184,6 +193,7 @@ module ppu_tb;
   int after_keep;
   int after_resume;
   int ingest_beats;
+  int last_transfer;
 
   // consumer
   int ready_mode;
@@ -197,6 +207,13 @@ module ppu_tb;
   int event_beat;
   int event_beats;
   int latency_seen;
+  int offer_edge;
+
+  // counted packets not yet seen in an event, by the edge of their last beat
+  int malformed_ends [$];
+  int discarded_ends [$];
+  int malformed_extra;
+  int discarded_extra;
 
   // measurement windows: records back to back, then records apart
   bit measure_on;
@@ -226,12 +243,16 @@ module ppu_tb;
   int slot_reads [0:3];
   int bist_reads;
   int bist_writes;
+  bit waiting_request;
+  logic [383:0] waiting_op;
+  bit last_alt_taken;
 
   typedef struct {
     int due;
     logic [63:0] expect_data;
     logic [63:0] alt_data;
     bit has_alt;
+    bit same_as_previous;
     bit no_check;
     bit optional;
     int slot;
@@ -333,6 +354,13 @@ module ppu_tb;
       if (event_beat != 0)
         $display("ppu_tb: cycle %0d: event %0d cut by reset after %0d beats", now, event_next, event_beat);
       event_beat = 0;
+      latency_seen = -1;
+      barrier_armed = -1;
+      barrier_events = -1;
+      malformed_ends.delete();
+      discarded_ends.delete();
+      malformed_extra = 0;
+      discarded_extra = 0;
       if (reset_resume >= 0) begin
         if (event_next > reset_resume)
           fail($sformatf("more events than the reset allows: %0d", event_next));
@@ -393,6 +421,12 @@ module ppu_tb;
       slot_reads[pending[index].slot]++;
       if (sample_bist_rdata !== pending[index].expect_data)
         slot_mismatch[pending[index].slot]++;
+    end else if (pending[index].same_as_previous) begin
+      // The word must come from the same write, or lack of one, as the word read before it.
+      if (sample_bist_rdata !== (last_alt_taken ? pending[index].alt_data : pending[index].expect_data))
+        fail($sformatf("BIST read of target %0d address %0d: expected %h to match the previous word, got %h",
+                       pending[index].target, pending[index].address,
+                       last_alt_taken ? pending[index].alt_data : pending[index].expect_data, sample_bist_rdata));
     end else if (!pending[index].no_check) begin
       if (sample_bist_rdata !== pending[index].expect_data
           && !(pending[index].has_alt && sample_bist_rdata === pending[index].alt_data))
@@ -400,6 +434,11 @@ module ppu_tb;
                        pending[index].address, pending[index].expect_data,
                        pending[index].has_alt ? $sformatf(" or %h", pending[index].alt_data) : "",
                        sample_bist_rdata));
+      if (pending[index].has_alt) begin
+        last_alt_taken = sample_bist_rdata === pending[index].alt_data && sample_bist_rdata !== pending[index].expect_data;
+        $display("ppu_tb: cycle %0d: target %0d address %0d reads the %s word", now, pending[index].target,
+                 pending[index].address, last_alt_taken ? "second" : "first");
+      end
     end
     pending.delete(index);
   endtask
@@ -426,9 +465,12 @@ module ppu_tb;
         idle_left = arg0;
         driver_state = D_IDLE;
       end
-      CMD_BARRIER: begin
-        barrier_events = arg0;
-        barrier_skip = 1;
+      CMD_BARRIER: barrier_armed = arg0;
+      CMD_COUNTED: begin
+        if (arg0 == 0)
+          malformed_ends.push_back(last_transfer);
+        else
+          discarded_ends.push_back(last_transfer);
       end
       CMD_RESET: begin
         case (arg1)
@@ -626,6 +668,7 @@ module ppu_tb;
     if (stray) begin
       if (sample_bist_active !== 1'b0)
         fail("test sequence makes a stray BIST request while bist_active is high");
+      bist_req = sample_bist_active === 1'b0;
       return;
     end
     if (sample_bist_active !== 1'b1)
@@ -640,6 +683,7 @@ module ppu_tb;
     entry.alt_data = op[127:64];
     entry.has_alt = op[0];
     entry.no_check = op[1];
+    entry.same_as_previous = op[2];
     entry.optional = 0;
     entry.slot = (int'(op[383:376]) == OP_SLOT_READ) ? int'(op[375:344]) : -1;
     entry.target = int'(op[339:336]);
@@ -655,6 +699,10 @@ module ppu_tb;
     bist_write = 0;
     if (!bist_session)
       return;
+
+    // Requests while bist_active is low must be ignored
+    if (agent_state == A_WAIT_ACTIVE && waiting_request && sample_bist_active !== 1'b1)
+      issue(waiting_op, 1);
     done = 0;
     while (!done) begin
       case (agent_state)
@@ -733,14 +781,28 @@ module ppu_tb;
               OP_ENTER: begin
                 bist_en = 1;
                 enter_events = int'(op[375:344]);
+                waiting_request = op[3];
+                waiting_op = op;
+                if (waiting_request)
+                  issue(op, 1);
                 agent_state = A_WAIT_ACTIVE;
                 done = 1;
               end
-              OP_EXIT: begin
+              OP_EXIT, OP_EXIT_REQ: begin
                 bist_en = 0;
                 active_seen = 0;
                 agent_state = A_WAIT_EXIT;
                 done = 1;
+
+                // A request in the cycle that drops bist_en meets bist_en low at its edge and is ignored.
+                if (code == OP_EXIT_REQ) begin
+                  bist_req = 1;
+                  bist_write = op[343];
+                  bist_target = op[339:336];
+                  bist_addr = op[328:320];
+                  bist_wdata = op[319:256];
+                  bist_wmask = op[255:192];
+                end
               end
               OP_SLOT_CHECK: agent_state = A_SLOT_WAIT;
               OP_RESET: begin
@@ -773,11 +835,61 @@ module ppu_tb;
       bist_en_low_run = 0;
     if (!checks_on || reset_busy)
       return;
-    if (bist_en_low_run >= 3 && sample_bist_active !== 1'b0)
-      fail("bist_active still high two cycles after bist_en fell");
+    if (bist_en_low_run >= 2 && sample_bist_active !== 1'b0)
+      fail("bist_active high after the edge that sampled bist_en low");
     if (active_seen && bist_en && sample_bist_active !== 1'b1)
       fail("bist_active fell while bist_en is high");
   endtask
+
+  // configuration drain: one more beat at most, then s_axis_tready low
+  task automatic check_drain();
+    if (barrier_events < 0)
+      return;
+    if (event_next >= barrier_events) begin
+      barrier_events = -1;
+      return;
+    end
+    if (barrier_beats >= 1 && sample_s_ready === 1'b1)
+      fail($sformatf("s_axis_tready high while a configuration packet waits for %0d events (%0d left), %0d beat after its header",
+                     barrier_events, barrier_events - event_next, barrier_beats));
+  endtask
+
+  // counts of one kind in an event against the packets that ended before it
+  function automatic void check_count(string kind, int received, ref int ends [$], ref int extra);
+    int required;
+    int optional;
+    int low;
+    int high;
+    int taken;
+    required = 0;
+    optional = 0;
+    foreach (ends[i]) begin
+      if (ends[i] <= offer_edge - COUNT_SETTLE)
+        required++;
+      else if (ends[i] < now)
+        optional++;
+    end
+    low = (required > 255) ? 255 : required;
+    high = (required + optional + extra > 255) ? 255 : required + optional + extra;
+    if (received < low || received > high)
+      fail($sformatf("event %0d counts %0d %s packets, expected %0d to %0d", event_next, received, kind, low, high));
+
+    // A saturated count hides which packets it took, so the late ones may show again in the next event.
+    if (received == 255) begin
+      for (int i = 0; i < required + optional; i++)
+        void'(ends.pop_front());
+      extra += optional;
+      return;
+    end
+    taken = received - extra;
+    if (taken < required)
+      taken = required;
+    if (taken > required + optional)
+      taken = required + optional;
+    for (int i = 0; i < taken; i++)
+      void'(ends.pop_front());
+    extra = 0;
+  endfunction
 
   // transfers at the coming edge
   task automatic ingest_transfer();
@@ -785,17 +897,15 @@ module ppu_tb;
       return;
     presented = 0;
     ingest_beats++;
+    last_transfer = now;
     if (held_armed)
       fail("a beat that must be held by the block was accepted");
-    if (barrier_events >= 0) begin
-      if (barrier_skip > 0)
-        barrier_skip--;
-      else begin
-        if (event_next < barrier_events)
-          fail($sformatf("packet accepted while a configuration packet waits for %0d events (%0d left)",
-                         barrier_events, event_next));
-        barrier_events = -1;
-      end
+    if (barrier_events >= 0)
+      barrier_beats++;
+    if (s_axis_tuser && barrier_armed >= 0) begin
+      barrier_events = barrier_armed;
+      barrier_beats = 0;
+      barrier_armed = -1;
     end
     if (s_axis_tuser && bist_en_high_run >= 4)
       fail("packet header accepted after bist_en was raised");
@@ -836,6 +946,7 @@ module ppu_tb;
     // only the records sent apart count there.
     if (event_beat == 0 && latency_seen != event_next) begin
       latency_seen = event_next;
+      offer_edge = now - 1;
       if (tlast_edge[event_next] >= 0 && (lanes == 8 || tlast_apart[event_next])) begin
         int latency;
         latency = (now - 1) - tlast_edge[event_next];
@@ -856,9 +967,15 @@ module ppu_tb;
       if (sample_m_user !== (event_beat == 0) || sample_m_last !== (event_beat == 3))
         fail($sformatf("event %0d beat %0d: tuser %b tlast %b, expected %b %b", event_next, event_beat,
                        sample_m_user, sample_m_last, event_beat == 0, event_beat == 3));
-      else if (got !== want[65:0])
+      else if (event_beat == 3 ? got[47:0] !== want[47:0] : got !== want[65:0])
         fail($sformatf("event %0d beat %0d: expected %h (%s), got %h (%s)", event_next, event_beat, want[63:0],
                        describe(event_beat, want[63:0]), sample_m_data, describe(event_beat, sample_m_data)));
+
+      // The counts may fall into either of two events, so they are checked against the window rule.
+      if (event_beat == 3) begin
+        check_count("malformed", int'(sample_m_data[55:48]), malformed_ends, malformed_extra);
+        check_count("discarded", int'(sample_m_data[63:56]), discarded_ends, discarded_extra);
+      end
     end
     if (trigger_armed && event_next == trigger_event && event_beat == trigger_beat) begin
       trigger_armed = 0;
@@ -987,6 +1104,7 @@ module ppu_tb;
       check_bist_mode();
       check_sustained();
       check_protocol();
+      check_drain();
       ingest_transfer();
       event_transfer();
       check_end();
@@ -1042,8 +1160,16 @@ module ppu_tb;
     drain_target = 0;
     drain_idle = 0;
     gap_percent = 0;
+    barrier_armed = -1;
     barrier_events = -1;
-    barrier_skip = 0;
+    barrier_beats = 0;
+    last_transfer = 0;
+    offer_edge = 0;
+    malformed_extra = 0;
+    discarded_extra = 0;
+    waiting_request = 0;
+    waiting_op = '0;
+    last_alt_taken = 0;
     reset_with_beat = 0;
     held_armed = 0;
     held_stall = 0;
