@@ -123,6 +123,9 @@ feed it with TopMetal2 straps that run east to west across the whole block.
      - 10 um
    * - pitch of each net
      - 200 um, so that a ``VDD`` and a ``VSS`` strap alternate every 100 um
+   * - position
+     - ``VDD`` centred 50 um and ``VSS`` 150 um north of the block's south
+       edge, then every 200 um
    * - connection
      - a TopVia2 array at every crossing with a block TopMetal1 strap of the
        same net

@@ -1,11 +1,19 @@
-include = "signoff/ppu.limits.toml"
+include = ["signoff/ppu.limits.toml", "signoff/ppu.power.toml"]
 design = "design.json"
 patience = 3
 
-[files]
+[vars]
 synth = "build/flow/synth/ppu.v"
-def = "build/flow/results/ppu.def"
-gds = "build/flow/results/ppu.gds"
+layout = "build/flow/results"
+
+[files]
+synth = "$synth"
+def = "$layout/ppu.def"
+gds = "$layout/ppu.gds"
+
+# Leave out the extra rules, as a release of this size does
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -26,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after the floorplan"
+
+# The chip's TopMetal2 grid takes 1% of the 3% per rail, the block the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 2

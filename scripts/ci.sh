@@ -1,0 +1,57 @@
+#!/bin/bash
+# Continuous integration steps
+#
+# Runs every step even after a failure, logs each one to build/ci/, and
+# ends with the usual "N passed, N failed" line.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=$out/$name.log
+    local start=$SECONDS
+    echo "ci: $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Check the installed tools
+step tools bash tools/check_tools.sh
+
+# Check the RTL, the testbench and its mutants
+step function signoff run signoff/ppu.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
+
+# Check the four-lane build and the four-state run after reset
+step lanes4 make bench-lanes4 SIM_OUT="$out/sim"
+step xcheck make xcheck SIM_OUT="$out/sim"
+
+# Build the layout at full size through detailed routing
+step flow make ci-flow
+
+# Check the placed database's constraints early
+step early signoff run signoff/ppu.toml --early build/flow/results/4_place.def --out "$out/signoff-early"
+
+# Prove the routed netlist equal to the RTL
+step equivalence make equiv
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
