@@ -1,8 +1,9 @@
 # Simulation targets
 
 SIM_OUT ?= build/verif
+NETLIST ?= build/flow/results/ppu.v
 
-.PHONY: bench bench-lanes4 model xcheck xcheck-selftest
+.PHONY: bench bench-lanes4 model xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest
 
 # Run every bench run on RTL in Poppy and in Verilator
 bench:
@@ -25,3 +26,11 @@ xcheck:
 # Show that the check fails on a copy whose reset is tied high
 xcheck-selftest:
 	tools/sim_xcheck_selftest.sh $(SIM_OUT)/xcheck-selftest
+
+# Repeat the four-state check on a routed netlist
+xcheck-netlist:
+	tools/sim_bench.sh poppy $(SIM_OUT)/xcheck-netlist xcheck $(NETLIST)
+
+# Show that it fails on a netlist copy whose m_axis_tuser flop never resets
+xcheck-netlist-selftest:
+	tools/sim_xcheck_netlist_selftest.sh $(SIM_OUT)/xcheck-netlist-selftest $(NETLIST)

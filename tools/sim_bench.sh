@@ -3,7 +3,7 @@
 set -uo pipefail
 
 if [ $# -lt 2 ]; then
-  echo "usage: tools/sim_bench.sh poppy|verilator OUT [sign-off|lanes4|xcheck] [RTL_FOLDER]"
+  echo "usage: tools/sim_bench.sh poppy|verilator OUT [sign-off|lanes4|xcheck] [RTL_FOLDER|NETLIST.v]"
   exit 2
 fi
 simulator=$1
@@ -18,10 +18,22 @@ period=7.692
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.rc
 
+# A netlist runs with the kit's cell models, whose specify blocks are left out.
+design=(--rtl "$rtl")
+timing=()
+if [[ "$rtl" == *.v ]]; then
+  if [ "$simulator" != poppy ]; then
+    echo "sim_bench: a netlist runs in Poppy only"
+    exit 2
+  fi
+  design=(--netlist "$rtl")
+  timing=(-nospecify)
+fi
+
 # file list and runs
-python3 model/bench.py files --lanes "$lanes" --out "$out" --rtl "$rtl" > "$out/files.f" || exit 1
+python3 model/bench.py files --lanes "$lanes" --out "$out" "${design[@]}" > "$out/files.f" || exit 1
 mapfile -t runs < <(python3 model/bench.py runs --set "$set_name")
-echo "sim_bench: $simulator, ${#runs[@]} runs, $lanes lanes, logs in $out"
+echo "sim_bench: $simulator on ${design[1]}, ${#runs[@]} runs, $lanes lanes, logs in $out"
 
 # build once for Verilator, as sign-off does
 if [ "$simulator" = verilator ]; then
@@ -45,7 +57,7 @@ for plusargs in "${runs[@]}"; do
     timeout 120 "$out/obj/ppu_tb" $plusargs +period_ns=$period > "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    timeout 120 poppy sim -f "$out/files.f" --top ppu_tb --timescale 1ns/1ps --seed 1 --threads 1 \
+    timeout 120 poppy sim "${timing[@]}" -f "$out/files.f" --top ppu_tb --timescale 1ns/1ps --seed 1 --threads 1 \
       --build-threads 4 --cache "$out/cache" $plusargs +period_ns=$period > "$log" 2>&1
   fi
   echo $? > "$out/$name.rc"
