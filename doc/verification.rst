@@ -225,6 +225,15 @@ states. Every run in that simulator checks for unknown control outputs, so
 copies the RTL under ``build/``, ties the reset high behind the ``rst_n``
 pin and runs the same case, which must fail with an unknown control output.
 
+``make xcheck-netlist`` runs the same case on the routed netlist (``NETLIST``,
+by default ``build/flow/results/ppu.v``) with the PDK's standard-cell and SRAM
+models and their specify blocks left out. Every register starts unknown, and the
+testbench holds ``scan_en`` and ``scan_in`` at 0 throughout. ``make
+xcheck-netlist-selftest`` ties off the reset input in the data logic of the
+``m_axis_tuser`` flop in a copy of the netlist, and the run must then fail
+with an unknown ``m_axis_tuser``. On the routed netlist of about 97,000 cells
+the check passes in about 3 s.
+
 Results
 -------
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Testbench file lists, run lists and verdicts"""
+"""Testbench file lists, run lists, verdicts and netlist copies"""
 
 import argparse
 import glob
@@ -31,9 +31,17 @@ LANES4_RUNS = ["+test=workload +lanes=4", "+test=config +lanes=4"]
 XCHECK_RUNS = ["+test=xcheck"]
 
 
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+CELL_MODELS = [
+    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
+    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
+]
+OUTPUT_PINS = ("Q", "X", "Y", "GCLK", "L_HI", "L_LO")
+RESET_STAGE = re.compile(r"\\u_reset\.stage\[\d+\]$")
+
+
 def sram_folder():
-    kit = os.environ.get("PDK_ROOT", "/opt/pdk")
-    return os.path.join(kit, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+    return os.path.join(KIT, "sg13g2_sram", "verilog")
 
 
 def design_files(rtl_folder):
@@ -55,16 +63,95 @@ def four_lane_bench(out):
     return path
 
 
+def netlist_files(netlist):
+    sram = [os.path.join(sram_folder(), name) for name in SRAM_MODELS]
+    return [os.path.abspath(netlist)] + CELL_MODELS + sram
+
+
 def file_list(options):
     bench = [os.path.join(ROOT, name) for name in BENCH]
     if options.lanes == 4:
         bench[-1] = four_lane_bench(options.out)
-    rtl = options.rtl or os.path.join(ROOT, "rtl")
-    lines = ["+define+FUNCTIONAL"] + bench + design_files(rtl)
+    if options.netlist:
+        design = netlist_files(options.netlist)
+    else:
+        design = design_files(options.rtl or os.path.join(ROOT, "rtl"))
+    lines = ["+define+FUNCTIONAL"] + bench + design
     missing = [name for name in lines[1:] if not os.path.exists(name)]
     if missing:
         raise SystemExit("bench.py: missing %s" % ", ".join(missing))
     print("\n".join(lines))
+
+
+def read_cells(text):
+    """Driver of every net in a flat netlist, with its pins and their text spans."""
+    pattern = re.compile(r"^\s*((?:sg13g2|RM_IHPSG13)_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    drivers = {}
+    for match in pattern.finditer(text):
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)", match.group(3)):
+            pins[pin.group(1)] = (pin.group(2), match.start(3) + pin.start(2), match.start(3) + pin.end(2))
+        cell = {"master": match.group(1), "name": match.group(2), "pins": pins}
+        for name in OUTPUT_PINS:
+            if name in pins:
+                drivers[pins[name][0]] = cell
+    return drivers
+
+
+def is_flop(cell):
+    return cell["master"].startswith(("sg13g2_sdf", "sg13g2_df", "RM_IHPSG13"))
+
+
+def reset_source(net, drivers):
+    """Number of inversions from a reset stage to net, or None."""
+    inversions = 0
+    while not RESET_STAGE.match(net):
+        cell = drivers.get(net)
+        if cell is None or not re.match(r"sg13g2_(buf|inv|dlygate)", cell["master"]):
+            return None
+        if cell["master"].startswith("sg13g2_inv"):
+            inversions += 1
+        net = cell["pins"]["A"][0]
+    return inversions
+
+
+def cut_reset(options):
+    """Copy of a netlist whose output flop for a port no longer sees reset."""
+    text = open(options.netlist).read()
+    drivers = read_cells(text)
+
+    # find the flop behind the port's output buffer
+    net = options.port
+    cell = drivers.get(net)
+    while cell is not None and not is_flop(cell):
+        net = cell["pins"]["A"][0]
+        cell = drivers.get(net)
+    if cell is None:
+        raise SystemExit("bench.py: no flop drives %s" % options.port)
+    flop = cell
+
+    # search its data cone, nearest gate first, for a pin fed by a reset stage
+    queue = [flop["pins"]["D"][0]]
+    seen = set(queue)
+    while queue:
+        gate = drivers.get(queue.pop(0))
+        if gate is None or is_flop(gate):
+            continue
+        for name, (net, start, end) in sorted(gate["pins"].items()):
+            if name in OUTPUT_PINS:
+                continue
+            inversions = reset_source(net, drivers)
+            if inversions is not None:
+                inactive = "1'b0" if inversions % 2 else "1'b1"
+                with open(options.out, "w") as handle:
+                    handle.write(text[:start] + inactive + text[end:])
+                print("cut reset of %s: pin %s of %s (%s) tied to %s instead of %s" % (
+                    flop["name"], name, gate["name"], gate["master"], inactive, net))
+                return 0
+            if net not in seen:
+                seen.add(net)
+                queue.append(net)
+    raise SystemExit("bench.py: no reset pin found in the data cone of %s" % flop["name"])
 
 
 def run_list(options):
@@ -114,12 +201,17 @@ def main():
     files.add_argument("--lanes", type=int, default=8, choices=(4, 8))
     files.add_argument("--out", default=os.path.join(ROOT, "build", "verif"))
     files.add_argument("--rtl", help="RTL folder other than rtl/")
+    files.add_argument("--netlist", help="flat netlist in place of the RTL")
     runs = commands.add_parser("runs", help="print the runs of a set, one per line")
     runs.add_argument("--set", default="sign-off", choices=("sign-off", "lanes4", "xcheck"))
     name = commands.add_parser("name", help="print the log name of a run")
     name.add_argument("plusargs", nargs="+")
     judged = commands.add_parser("verdict", help="judge run logs")
     judged.add_argument("logs", nargs="+")
+    cut = commands.add_parser("cut-reset", help="write a netlist copy whose flop at a port never resets")
+    cut.add_argument("netlist")
+    cut.add_argument("out")
+    cut.add_argument("--port", default="m_axis_tuser")
     options = parser.parse_args()
     if options.command == "files":
         file_list(options)
@@ -127,6 +219,8 @@ def main():
         run_list(options)
     elif options.command == "name":
         print(run_name(" ".join(options.plusargs)))
+    elif options.command == "cut-reset":
+        return cut_reset(options)
     else:
         return verdict(options)
     return 0

@@ -43,6 +43,10 @@ step xcheck make xcheck SIM_OUT="$out/sim"
 # Build the layout at full size through detailed routing
 step flow make ci-flow
 
+# Hold the placed design to the floorplan and scan targets
+step floorplan python3 scripts/check_floorplan.py --floorplan build/flow/results/1_floorplan.def \
+    --placed build/flow/results/4_place.def
+
 # Check the placed database's constraints early
 step early signoff run signoff/ppu.toml --early build/flow/results/4_place.def --out "$out/signoff-early"
 
