@@ -1,0 +1,57 @@
+# Routing
+
+source flow/settings.tcl
+source flow/util.tcl
+
+load_stage 5_cts
+set ::clock_tree_built 1
+read_constraints
+
+# Route globally on Metal1 to Metal5
+# Metal1 carries the rails and a crowded Metal2 slows the router most, so
+# these two keep the largest reserves.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/6_route.congestion.rpt
+
+# Repair antennas on the global routes
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_placement
+
+# Repair slew, load and timing on the global routes
+estimate_parasitics -global_routing
+report_stage 6_route_global
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_route.incremental.rpt
+estimate_parasitics -global_routing
+report_stage 6_route_repaired
+report_paths 6_route_repaired
+
+# Stop here unless timing is nearly met
+set wns [sta::worst_slack -max]
+if {$wns < $route_slack_floor} {
+    error "route: setup slack of [format %.3f $wns] ns on global routes is below $route_slack_floor ns"
+}
+
+# Fill the rows before detailed routing, with plain fill cells only
+# Decap cells break the Metal1 spacing rule against routed wires.
+filler_placement $fill_cells
+check_placement
+
+# Route in detail
+detailed_route -output_drc $reports/6_route.drc.rpt -or_seed $route_seed \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+check_antennas -report_file $reports/6_route.antenna.rpt
+
+# Time the extracted layout
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_stage 6_route
+report_paths 6_route
+save_stage 6_route

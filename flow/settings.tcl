@@ -1,0 +1,106 @@
+# Layout settings
+
+# Design and kit
+set design ppu
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Corners
+set corners {slow fast}
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set rc_scale(slow) 1.11
+set rc_scale(fast) 0.89
+set setup_corner slow
+
+# Constraints
+set sdc_func constraints/func.sdc
+
+# Cells
+set threads 8
+set site CoreSite
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_sdfbbp_1}
+set diode_cell sg13g2_antennanp
+set clock_gate_cell sg13g2_slgcp_1
+set flop_cells {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
+set scan_flop_cells {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+
+# Routing layers
+set signal_layers Metal1-Metal5
+set clock_layers Metal4-Metal5
+set pin_layers {Metal4 Metal2}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Floorplan
+set core_utilization 0.56
+set core_aspect 3.0
+set core_margin 30.0
+set frozen_outline {}
+set ring_pattern *ring*
+set basis_pattern *basis*
+set map_pattern *energy*
+set ingest_gap 420.0
+set ring_bank_gap 30.0
+set spine_row_gap 7.56
+set spine_channel_wires 300
+set spine_channel_use 0.5
+set macro_halo 6.0
+
+# Pins
+# Each field is given as offsets from the die centre.
+set pin_min_distance 0.96
+set pin_fill_limit 0.5
+set south_field {-190 190}
+set event_field {-170 60}
+set bist_field {80 610}
+set scan_field_from_east {260 60}
+
+# Power grid
+set rail_width 0.44
+set strap_tm1_width 4.0
+set strap_tm1_pitch 90.0
+set sram_strap_width 2.0
+set sram_strap_pitch 24.0
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.0
+
+# Placement
+set place_density 0.60
+set place_seed 1
+set capture_band 24.0
+set slice_prefixes {g_slice[0]. g_slice[1]. g_slice[2]. g_slice[3].}
+set north_units {u_energy. u_formatter. u_bist.}
+set south_units {u_ingest. u_sample_path. u_sequencer. u_reset.}
+set unit_density 0.62
+set slice_overhang 200.0
+set setup_margin 0.15
+set hold_margin 0.10
+
+# Clock tree
+set cts_sink_cluster 8
+set cts_max_fanout 8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew 0.15
+set capture_delay_cells {sg13g2_buf_1 sg13g2_buf_2}
+set capture_min_skew 0.08
+set capture_rounds 3
+
+# Routing
+set layer_adjustment {Metal1 0.90 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_margin 15
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_seed 0
+set route_slack_floor -0.40
+
+# Routed fixes
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
