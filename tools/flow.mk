@@ -2,12 +2,10 @@
 
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
-EQUIVALENCE := eqcheck
-PICTURES := openroad
+OPEN_ROAD := openroad
 STREAM := klayout
 
 THREADS := 8
-export FLOW_HOOKS := $(abspath tools/hooks)
 
 # Synthesis inputs
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -51,7 +49,7 @@ define run_image
 	@mkdir -p $(IMAGES) $(LOGS)
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/$(1).def IMAGE_PNG=$@ IMAGE_WIDTH=2400 \
 	    IMAGE_POWER=0 IMAGE_SIGNALS=$(if $(findstring route,$(1)),1,0) \
-	    $(PICTURES) -no_init -exit flow/image.tcl 2>&1 | tee $(LOGS)/image_$(1).log
+	    $(OPEN_ROAD) -no_init -exit flow/image.tcl 2>&1 | tee $(LOGS)/image_$(1).log
 endef
 
 define run_gds
@@ -60,10 +58,11 @@ define run_gds
 endef
 
 # Checks that CI holds the routed layout to
-define run_check
-	@mkdir -p $(LOGS)
-	env CHECK_STAGE=$(1) $(LAYOUT) -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_$(1).log
-endef
+run_check = mkdir -p $(LOGS) && env CHECK_STAGE=$(1) $(LAYOUT) -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_$(1).log
+
+# Clock tree and capture skew on the sign-off parasitics, one corner a session
+run_clock_check = env CLOCK_DEF=$(1) CLOCK_SPEF_DIR=$(2) CLOCK_OUT=$(BUILD)/clock \
+    $(OPEN_ROAD) -exit -no_init scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock.log
 
 # Equivalence of the final netlist with the RTL
 define run_equivalence
