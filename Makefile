@@ -129,9 +129,9 @@ $(IMAGES)/%.png: $(RESULTS)/%.odb
 equiv: $(RESULTS)/$(DESIGN).v
 	$(run_equivalence)
 
-# Whole flow as CI runs it, through detailed routing
-ci-flow: $(RESULTS)/6_route.odb
-	$(call run_check,6_route)
+# Whole flow as CI runs it, through detailed routing and the routed fixes
+ci-flow: $(RESULTS)/7_eco.odb
+	$(call run_check,7_eco)
 
 # Sign-off from a clean build
 # Every check runs, also after one fails, and the target fails at the end.

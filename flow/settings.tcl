@@ -42,7 +42,7 @@ set track_pitch_y 0.42
 set core_utilization 0.56
 set core_aspect 3.0
 set core_margin 30.0
-set frozen_outline {}
+set frozen_outline {8790 373}
 set ring_pattern *ring*
 set basis_pattern *basis*
 set map_pattern *energy*

@@ -1,6 +1,6 @@
 include = ["signoff/ppu.limits.toml", "signoff/ppu.power.toml"]
 design = "design.json"
-patience = 3
+patience = 6
 
 [vars]
 synth = "build/flow/synth/ppu.v"
