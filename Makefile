@@ -149,6 +149,7 @@ signoff:
 	$(call run_clock_check,$(RESULTS)/$(DESIGN).def,$(SIGNOFF_OUT)/parasitics) || status=1; \
 	python3 scripts/scan_shift.py $(RESULTS)/$(DESIGN).v --out $(BUILD)/scan_shift || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) xcheck-netlist NETLIST=$(RESULTS)/$(DESIGN).v || status=1; \
 	echo "signoff: project checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 

@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it step by step and recomputing its budgets. Each finding below comes with
 the case that fails, and the plan was changed to remove every one of them. Rows
 13 and 14 come from a second review of the revised plan. The last column
-holds the result of the test or run that covers the row.
+holds the result of the test or run that covers the row, from the sign-off
+run and project checks recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ holds the result of the test or run that covers the row.
        as a port path.
      - bench run ``+test=backpressure``, placed and routed timing of
        ``m_axis_tready``
-     - open
+     - passed: protocol checker on every run; m_axis_tready port path met at sign-off
    * - 2
      - ``s_axis_tready`` comes from a register, so it falls one cycle after
        ingest decides to stall (configuration header, full ring, BIST). The
@@ -37,7 +38,7 @@ holds the result of the test or run that covers the row.
      - high
      - The ingest slice holds two entries.
      - bench runs ``+test=backpressure`` and ``+test=config``
-     - open
+     - passed
    * - 3
      - At four lanes a record takes 256 steps, and the addresses
        ``set x 128 + step`` and ``128 s + step`` run into the next set and
@@ -46,7 +47,7 @@ holds the result of the test or run that covers the row.
      - At four lanes each address is read once and held for two cycles, and
        step bit 0 selects the half of the beat.
      - bench-lanes4
-     - open
+     - passed: 283 cycles, every event equal to the model
    * - 4
      - A carry-save pair kept at the tree's own 31 bits and then extended
        into the 44-bit accumulator is wrong. A single product of -1 can give
@@ -56,7 +57,7 @@ holds the result of the test or run that covers the row.
        at the full 44 bits.
      - bench runs ``+test=saturate`` and ``+test=workload`` against the
        model
-     - open
+     - passed
    * - 5
      - Registers behind a clock gate that opens only on activity see no edge
        during a synchronous reset. They keep stale or unknown values, and a
@@ -65,7 +66,7 @@ holds the result of the test or run that covers the row.
      - ``ppu_clock_gate`` is forced open during reset, and valid bits sit
        on ungated clocks.
      - xcheck, bench run ``+test=reset``
-     - open
+     - passed: no unknown control output on the RTL and on the routed netlist
    * - 6
      - A reset of the block alone at beat 60 of a record and beat 2 of an
        event leaves the handshakes live while reset is distributed. The
@@ -76,7 +77,7 @@ holds the result of the test or run that covers the row.
        ``s_axis_tuser`` and ``m_axis_tuser`` mark first beats, and ingest
        discards beats after a reset until one with ``s_axis_tuser`` high.
      - bench run ``+test=reset``
-     - open
+     - passed
    * - 7
      - A reset during a BIST write clears ``BIST_EN`` and ``BIST_MEN`` on the
        same edge, so ``BIST_EN`` changes next to an access. In scan shift the
@@ -87,7 +88,7 @@ holds the result of the test or run that covers the row.
        contents are not kept through shift.
      - SRAM ``BIST_EN`` guard assertion in every bench run, bench run
        ``+test=bist``, scan flush script
-     - open
+     - passed: no assertion fired; the scan flush saw every enable low
    * - 8
      - ``bist_en`` rises while a basis-write header waits for the drain.
        The write and the switch to BIST then happen in the same cycle, or
@@ -97,7 +98,7 @@ holds the result of the test or run that covers the row.
      - BIST entry first completes a held configuration packet and waits for
        a packet boundary.
      - bench run ``+test=bist``
-     - open
+     - passed
    * - 9
      - A ring read at the slow corner needs 6.63 x 1.05 + 0.30 + 0.23 =
        7.49 ns of the 7.692 ns period. The 0.2 ns left is less than the
@@ -109,7 +110,7 @@ holds the result of the test or run that covers the row.
        macro.
      - placed and routed timing of the twelve macro read paths,
        capture-skew script
-     - open
+     - passed: setup met at sign-off (+0.031 ns worst, on another path); every capture flop clocked 0.036 ns or more after its macro
    * - 10
      - The north-south traffic over the basis spine (difference bus,
        results of slices 2 and 3, the map entry down and back, basis write
@@ -121,7 +122,7 @@ holds the result of the test or run that covers the row.
        writes go around the ends of the spine. The channels are sized for
        the remaining 200 wires.
      - global-route congestion map and overflow at the first placement
-     - open
+     - passed after the channels were widened to 252 um for the 587 measured crossing nets; no overflow
    * - 11
      - At 3:1 a 7 mm2 die leaves a 6.64 mm2 core, which holds 1.91 mm2 of
        cells at 56%. If the planned 1.8 mm2 of cells excludes scan, which
@@ -130,7 +131,7 @@ holds the result of the test or run that covers the row.
      - Trial synthesis counts cells with scan flops. A cell area above
        1.9 mm2 at eight lanes revises the plan before the outline is fixed.
      - placement report (cell area with scan, utilization, die)
-     - open
+     - passed: 1.519 mm2 with scan flops, die 6.293 mm2
    * - 12
      - The register stages that the 1 mm rule adds (far bank address, far
        bank data, broadcast, slice 3 to the energy unit, energy unit to
@@ -143,7 +144,7 @@ holds the result of the test or run that covers the row.
        kept as a fallback.
      - bench run ``+test=workload`` (``FIGURE latency_cycles``),
        bench-lanes4
-     - open
+     - passed: 155 cycles
    * - 13
      - A dropped record left its entry in the north descriptor queue, so
        later events carried the pixel and timestamp of an earlier header. A set select that returned late after a cut could also be
@@ -156,7 +157,7 @@ holds the result of the test or run that covers the row.
        start the energy unit copies the slot's entry into its in-flight
        queue.
      - bench runs ``+test=dropped`` and ``+test=malformed``
-     - open
+     - passed
    * - 14
      - After a reset of the block alone, or after BIST, a record that the
        builder was already holding is processed with cleared configuration
@@ -166,7 +167,7 @@ holds the result of the test or run that covers the row.
        packet. Records that arrive while it is clear are discarded and
        counted in event beat 3, bits ``[63:56]``.
      - bench runs ``+test=reset`` and ``+test=bist``
-     - open
+     - passed
 
 The review also checked these parts of the plan and found them to hold: the
 baseline, difference, product and accumulator widths, the 129-cycle record

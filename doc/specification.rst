@@ -536,6 +536,31 @@ or 1.91 mm2 of cells beside the macros. Trial synthesis therefore counts
 cells and area with the scan flops. If the placed cell area with scan passes
 1.9 mm2 at eight lanes, the plan is revised before the outline is fixed.
 
+The RTL was frozen at commit ``66708c8``, and the first placed netlist
+fixed the outline with it. A later RTL change needs a reason from a report,
+a review or a failing test. Synthesis gave
+79,283 cells with 13,696 registers, all of them counted as scan flops, and
+1.519 mm2 of cells, well under the 1.9 mm2 trigger, so eight lanes stand.
+Four lanes would have given about 53,000 cells, further from the planned
+100,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - item (RTL freeze)
+     - value
+   * - core at 56%, 3:1
+     - 4,219.68 x 1,410.42 um, 5.951 mm2
+   * - die, with 30 um on every side
+     - 4,279.68 x 1,470.42 um, 6.293 mm2
+   * - utilization at the floorplan, cells with scan and macros
+     - 55.9%
+   * - spine channels
+     - 252 um each, for the 587 nets that cross the spine
+   * - map banks
+     - in the two north corners, pins facing south
+
 Metal5 is the only signal layer over a macro, and it runs east to west, so no
 wire crosses a macro from north to south. Single rows of macros along the
 two long edges would need 9,018 um of edge (2,742 um for the ring and 6,276

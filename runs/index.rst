@@ -26,7 +26,7 @@ figures come from extracted parasitics.
      - 
      - 
      - 1.61
-     - :doc:`r01_capture_flops`
+     - ``r01_capture_flops.rst``
    * - 2
      - global-route probe
      - +0.061 (placement), -1.874 (probe)
@@ -35,7 +35,7 @@ figures come from extracted parasitics.
      - 10,546
      - 
      - 1.61
-     - :doc:`r01_capture_flops`
+     - ``r01_capture_flops.rst``
    * - 3
      - global route
      - 
@@ -44,7 +44,7 @@ figures come from extracted parasitics.
      - 
      - 
      - 
-     - :doc:`r03_clock_tree`
+     - ``r03_clock_tree.rst``
    * - 4
      - global route
      - -3.06 (probe)
@@ -53,7 +53,7 @@ figures come from extracted parasitics.
      - 8,917
      - 
      - 
-     - :doc:`r04_unit_placement`
+     - ``r04_unit_placement.rst``
    * - 5
      - GDS
      - +0.287 (flow), -0.153 (sign-off)
@@ -62,4 +62,31 @@ figures come from extracted parasitics.
      - 2,511 at the probe, 0 after routing
      - 0
      - 1.70
-     - :doc:`r05_spine_channels`
+     - ``r05_spine_channels.rst``
+   * - 6 to 10
+     - GDS
+     - -0.153 (6), -0.128 (8), +0.191 (10), sign-off
+     - 
+     - +0.066 (10), sign-off
+     - 0
+     - 0
+     - 1.69
+     - ``r06_signoff_extraction.rst``
+   * - 11
+     - sign-off
+     - +0.074, sign-off
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 1.694
+     - ``r11_clean_signoff.rst``
+   * - 12
+     - sign-off
+     - +0.031, sign-off
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1.704
+     - ``r11_clean_signoff.rst``
