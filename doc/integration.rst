@@ -12,8 +12,9 @@ final size. *Interface* defines the behaviour at the ports, and the
 Views
 -----
 
-``make handoff`` builds every view from the routed database and places it in
-``build/handoff/``.
+``make views`` builds every view from the routed database and places it in
+``build/flow/views/``. ``make signoff`` writes the sign-off reports to
+``build/signoff/ppu/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +30,10 @@ Views
      - ``ppu.lef``
      - outline, signal pins, TopMetal1 supply pins and obstructions
    * - timing, slow corner
-     - ``ppu_slow_1p08V_125C.lib``
+     - ``ppu_slow.lib``
      - arcs at 1.08 V and 125 C, for setup
    * - timing, fast corner
-     - ``ppu_fast_1p32V_m40C.lib``
+     - ``ppu_fast.lib``
      - arcs at 1.32 V, for hold
    * - netlist
      - ``ppu.v``
@@ -41,11 +42,13 @@ Views
      - ``ppu.spef``
      - parasitics extracted from the routed layout
    * - constraints
-     - ``ppu_func.sdc``, ``ppu_shift.sdc``
-     - the block's constraints for functional mode and scan shift
+     - ``ppu.sdc``
+     - the functional-mode constraints as the flow wrote them; the
+       mode files themselves are ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``
    * - sign-off reports
-     - ``signoff/``
-     - the reports of the sign-off run that passed these views
+     - ``build/signoff/ppu/``
+     - the reports of the sign-off run on these views
 
 The fast corner uses the cell library at -40 C and the SRAM models at -55 C,
 which are the views that the kit provides at 1.32 V. The abstract obstructs

@@ -89,4 +89,4 @@ figures come from extracted parasitics.
      - 0
      - 0
      - 1.704
-     - ``r11_clean_signoff.rst``
+     - ``r11_clean_signoff.rst``, ``r12_signoff_report.rst``
