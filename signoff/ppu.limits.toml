@@ -64,10 +64,10 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Outline ceiling
+# Outline fixed at RTL freeze: 4,279.68 x 1,470.42 um at 56% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6293000
 
 # Twelve SRAM macros at their kit sizes
 [[goal]]
