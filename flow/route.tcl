@@ -7,6 +7,52 @@ load_stage 5_cts
 set ::clock_tree_built 1
 read_constraints
 
+# Place a diode beside the first cell of every input port
+# The abstract view tells the chip's router nothing of the gates behind a
+# pin, so a long wire of the chip that reaches a pin before its driver
+# could charge them. A diode on the port net protects them whatever the
+# chip routes.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diode_width [$diode_master getWidth]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+
+    # Find the load nearest the pin
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set first ""
+    foreach iterm [$net getITerms] {
+        set location [[$iterm getInst] getLocation]
+        set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+        if {$first eq "" || $distance < $nearest} {
+            set first [$iterm getInst]
+            set nearest $distance
+        }
+    }
+    if {$first eq ""} {
+        error "route: input [$bterm getName] drives no cell"
+    }
+
+    # Put the diode on the load's right and join it to the port net
+    set location [$first getLocation]
+    set diode [odb::dbInst_create $block $diode_master input_diode_$diodes]
+    $diode setOrient [$first getOrient]
+    $diode setLocation [expr {[lindex $location 0] + [[$first getMaster] getWidth]}] [lindex $location 1]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+puts "route: placed $diodes input diodes"
+global_connect
+detailed_placement
+check_placement
+
 # Route globally on Metal1 to Metal5
 # Metal1 carries the rails and a crowded Metal2 slows the router most, so
 # these two keep the largest reserves.
