@@ -133,6 +133,20 @@ equiv: $(RESULTS)/$(DESIGN).v
 ci-flow: $(RESULTS)/7_eco.odb
 	$(call run_check,7_eco)
 
+# Stricter antenna check of the layout, outside sign-off (over half an hour)
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(RESULTS)/$(DESIGN).gds
+	env KLAYOUT=$(STREAM) ANTENNA_THREADS=$(THREADS) scripts/antenna_strict.sh $< $(DESIGN) $(BUILD)/antenna
+
+# Show that the check fails on an unprotected input and passes once a diode guards it
+antenna-strict-selftest:
+	env SELFTEST_DIR=$(BUILD)/antenna_selftest $(STREAM) -zz -r scripts/antenna_selftest.py
+	! env KLAYOUT=$(STREAM) ANTENNA_THREADS=1 scripts/antenna_strict.sh $(BUILD)/antenna_selftest/unprotected.gds \
+	    antenna_test $(BUILD)/antenna_selftest/unprotected
+	env KLAYOUT=$(STREAM) ANTENNA_THREADS=1 scripts/antenna_strict.sh $(BUILD)/antenna_selftest/protected.gds \
+	    antenna_test $(BUILD)/antenna_selftest/protected
+	@echo "antenna-strict-selftest: passed"
+
 # Sign-off from a clean build
 # Every check runs, also after one fails, and the target fails at the end.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
