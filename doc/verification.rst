@@ -101,8 +101,143 @@ the first reset on.
        high; requests made while ``bist_active`` or ``bist_en`` is low at
        their edge return nothing and change nothing
 
-The SRAM wrappers hold their own assertion on the ``BIST_EN`` guard, which
-runs in every bench run as well.
+Assertions in the RTL
+---------------------
+
+Some of the intent is not visible at the ports, so the RTL states it as
+concurrent assertions at the end of each module. Every bench run checks them
+in both simulators, and a failed assertion fails the run. Synthesis ignores
+them. The netlist synthesized from the RTL with the assertions, in
+``build/verif3/synth``, is byte for byte the one of run 12, and its register
+record lists every ``checks_armed`` as removed because it has no load.
+
+The handshake checks of a slice are written from its step tags
+(``step_valid``, ``step_last``) and its valid bits, with the offer seven
+cycles after the step. They start at the first reset, because the power-up
+state is random. The flag ``checks_armed`` that starts them has no load, and
+synthesis removes it, as it does the SRAM wrappers' ``guard_armed``.
+
+Every clock gate check is clocked on the gated clock and requires the work of
+its stage from the valid bits that feed it, not from the gate's enable net.
+The gate latches its enable while ``clk`` is low, so the values sampled at a
+gated edge are the ones that the gate saw. The checks are off while the
+reset is asserted, when every gate is open, and while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 44 12
+
+   * - assertion
+     - module
+     - what it states
+     - fails on mutant
+   * - ``offer_after_last_step``
+     - ``ppu_vector_slice``
+     - ``coef_valid`` is high only seven cycles after a step with
+       ``step_last``, so a slice offers at most one coefficient set for each
+       record, and only after its last step
+     - 105
+   * - ``offer_for_every_record``
+     - ``ppu_vector_slice``
+     - every last step that no reset cuts in the next seven cycles is
+       offered, so each record gets exactly one coefficient set
+     - none
+   * - ``multiply_stage_holds_step``, ``pair_``, ``quad_``, ``tree_``
+     - ``ppu_vector_slice``
+     - each of the four step valid bits is set only one to four cycles after
+       a step entered the slice
+     - 24
+   * - ``done_stage_holds_last_step``, ``resolve_``
+     - ``ppu_vector_slice``
+     - ``record_done`` and ``resolve_valid`` are set only five and six cycles
+       after a last step
+     - 105
+   * - ``multiply_clock_idle`` and the six other ``*_clock_idle``
+     - ``ppu_vector_slice``
+     - a stage clock gives an edge only while the stage that feeds it holds a
+       step (``step_valid`` for the multiply stage)
+     - none
+   * - ``first_stage_clock_idle``, ``g_idle_check[2..9].stage_clock_idle``
+     - ``ppu_energy_calc``
+     - stage clock 1 gives an edge only with ``in_valid``, and stage clock *s*
+       only with ``valid[s-1]``
+     - 14
+   * - ``data_clock_idle``
+     - ``ppu_energy``
+     - the data clock gives an edge only while a header or map write is on
+       the bus, a record start or a coefficient set is offered, or a valid bit
+       of the bus, lookup, start or coefficient stages is set
+     - 29
+   * - ``data_clock_idle``
+     - ``ppu_sample_path``
+     - the data clock gives an edge only while a step is in the capture,
+       difference or broadcast stage (``valid_q[3]`` to ``valid_q[5]``)
+     - none
+   * - ``data_clock_idle``
+     - ``ppu_bist``
+     - the data clock gives an edge only once ``bist_en`` is registered or a
+       mode change is under way
+     - none
+   * - ``bist_switch_guarded``
+     - ``ppu_sram_1p``, ``ppu_sram_2p``
+     - ``BIST_EN`` of a macro changes only with both of its enables low in the
+       cycles before and after
+     - none
+
+Each assertion was seen to fail on a copy of the RTL with one fault made by
+hand. To repeat this, copy ``rtl/`` to a folder under ``build/``, make the edit
+in the copy and run ``tools/sim_bench.sh verilator OUT sign-off FOLDER``. A
+fault in slice 1 alone needs a parameter ``INDEX`` in the copy of
+``ppu_vector_slice``, set to ``vector`` in the copy of ``ppu``. Verilator
+stops at the first failed assertion, and the project's simulator goes on and
+reports the others, so the table gives those of the workload run in the
+project's simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - fault in the copy
+     - failing assertions
+     - port checks in the workload run
+   * - slice 1: ``pair_valid <= 1'b1`` outside reset (mutant 24)
+     - ``pair_``, ``quad_`` and ``tree_stage_holds_step``
+     - pass
+   * - slice 1: ``tree_last <= 1'b1`` (mutant 105)
+     - ``done_stage_holds_last_step``, ``resolve_stage_holds_last_step``,
+       ``offer_after_last_step``
+     - pass
+   * - ``test_enable`` of energy stage gate 2 tied to 1 (mutant 14)
+     - ``g_idle_check[2].stage_clock_idle``
+     - pass
+   * - ``lookup_valid != '0`` in the energy unit's ``data_enable`` replaced
+       by 1 (mutant 29)
+     - ``data_clock_idle`` of ``ppu_energy``
+     - pass
+   * - slice 1: ``multiply_valid`` set by reset
+     - ``multiply_``, ``pair_``, ``quad_`` and ``tree_stage_holds_step``
+     - pass
+   * - slice 1: ``coef_valid`` held low
+     - ``offer_for_every_record``
+     - fail (events missing)
+   * - slice 1: ``test_enable`` of all seven gates tied to 1
+     - all seven ``*_clock_idle`` of the slice
+     - pass
+   * - ``test_enable`` of all nine energy stage gates tied to 1
+     - all nine stage clock checks
+     - pass
+   * - ``data_enable`` of the sample path tied to 1
+     - ``data_clock_idle`` of ``ppu_sample_path``
+     - pass
+   * - ``data_enable`` of the BIST unit tied to 1
+     - ``data_clock_idle`` of ``ppu_bist``
+     - pass
+   * - slice 1: ``quad_valid <= pair_valid`` in reset (mutant 2)
+     - none
+     - pass
+
+Every run on every faulty copy failed in Verilator, except on the copy of
+mutant 2, whose ten runs passed.
 
 Runs
 ----
@@ -237,10 +372,12 @@ the check passes in about 3 s.
 Results
 -------
 
-All ten sign-off runs pass on the RTL in both simulators, from zero,
-random and all-ones starts of the Verilator variables, and so do both
-four-lane runs. The ten runs take about 4 s together in Verilator, far
-inside the sign-off budget of 40 s.
+All ten sign-off runs pass on the RTL in both simulators, with the
+assertions in place, and so do both four-lane runs. In Verilator they also
+pass from zero, all-ones and random starts of its variables (seeds 1 to 3),
+and in the project's simulator from three random two-state starts of the
+design. The ten runs take about 4 s together in Verilator, far inside the
+sign-off budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -286,13 +423,51 @@ inside the sign-off budget of 40 s.
      - 10,700
      -
 
-The sign-off coverage check passes. Its mutant check catches 26 of 30
-mutants over all modules, which meets the bar of 26, and 19 of 20 in
-control logic, against a bar of 14. The BIST run catches the two that
-survived before it covered entry timing and a map write cut by a reset: the
-BIST hold that waits for the mode state (a header transfers at edge *n* + 3)
-and map bank M0's macro enable held high (a map write cut by a reset reaches
-M0 and not M1).
+The sign-off coverage check passes, at 99.364% of lines and 98.973% of
+branches in the assertion run below. The mutant check has a bar of 26 of 30
+over all modules and 14 of 20 in control logic. The assertion run is
+``signoff run signoff/ppu.toml -j 4 --only bench,coverage,mutants --out
+build/verif3/signoff-mut``, and the repeat run is the same mutant check
+with ``--only mutants --out build/verif3/signoff-mut2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - run
+     - all modules
+     - control logic
+     - survivors
+   * - run 12, sign-off
+     - 26 of 30
+     - 19 of 20
+     - 2, 14, 24, 29, 105
+   * - assertion run
+     - 25 of 30 (fails)
+     - 19 of 20
+     - 2, 14, 24, 28, 29, 105
+   * - repeat run
+     - 26 of 30
+     - 19 of 20
+     - 2, 14, 24, 29, 105
+
+The assertions do not change the score. The mutant check simulates each
+mutant on a netlist that the sign-off command writes from the RTL with the
+assertions removed, and the testbench cannot reach inside the design, so
+only a port can catch a mutant there. The assertions catch mutants 14, 24, 29
+and 105 in the bench on the RTL, as the faults made by hand show, but that
+does not count in the mutant check. The assertions moved no mutant of the draw.
+Mutant 28 inverts bit 4 of the constant in ``beat_count <
+8'(BASELINE_BEATS)`` in ingest, which changes no output. Its proof finished
+in run 12 and in the repeat run, so it was replaced, but not in the
+assertion run, whose score fell to 25. The bar of 26 is therefore met only
+while that proof finishes in time. The assertion run and the repeat run used
+four cores (``-j 4``) on a machine shared with other jobs.
+
+The BIST run catches the two mutants that survived before it covered entry
+timing and a map write cut by a reset: the BIST hold that waits for the mode
+state (a header transfers at edge *n* + 3) and map bank M0's macro enable
+held high (a map write cut by a reset reaches M0 and not M1).
 
 Known survivors
 ~~~~~~~~~~~~~~~
@@ -300,7 +475,9 @@ Known survivors
 No port shows the five remaining survivors under legal use. Each was also
 made by hand in a copy of the RTL, and every run was repeated with
 ``+trace``: every output, valid or not, matched the unchanged RTL in every
-cycle of every run. This is an experiment, not a proof.
+cycle of every run. This is an experiment, not a proof. The assertions in
+the RTL fail on four of them in the bench on the RTL, but the mutant check
+runs without assertions, so they stay survivors there.
 
 .. list-table::
    :header-rows: 1
@@ -315,12 +492,13 @@ cycle of every run. This is an experiment, not a proof.
        ``quad_valid`` follows it to zero at the second edge, and a reset of
        at least four cycles leaves the same state.
    * - 24
-     - ``multiply_valid`` read as 1 in the reset of slice 1's ``pair_valid``,
-       which sets it at reset
-     - The stray valid leaves slice 1 within six cycles after the reset, well
-       before the first record can start. The energy unit takes coefficients
-       only when all four slices are valid together, and the next record's
-       first step reloads the accumulator.
+     - ``multiply_valid`` stuck at 1 in the logic of slice 1's
+       ``pair_valid``, which is then high in every cycle outside reset
+     - ``quad_valid`` and ``tree_valid`` follow, so the accumulator also
+       takes the held tree sum between records, and the first step of the
+       next record reloads it. ``record_done`` still needs ``tree_last``,
+       which is high only for the true last step, so the offer comes in the
+       right cycle with the right sum.
    * - 105
      - ``quad_last`` of slice 1 stuck at 1
      - Slice 1 then resolves and offers a coefficient after every step, but

@@ -348,4 +348,9 @@ module ppu_bist (
   always_ff @(posedge data_clk)
     bist_rdata <= return_word;
 
+  // Check that the data clock gives an edge only once bist_en is registered or a mode change is under way.
+  // The gate latches its enable while clk is low, so the values sampled at the gated edge are the ones it saw.
+  data_clock_idle: assert property (
+    @(posedge data_clk) core_rst_n && !scan_en |-> enable_q || state != MODE_FUNCTIONAL);
+
 endmodule

@@ -297,4 +297,12 @@ module ppu_energy #(
   assign result_coef = coef_hold;
   assign result_coef_sat = coef_sat_hold;
 
+  // Check that the data clock gives an edge only while a descriptor, a record start or a
+  // coefficient set is in one of its stages. The gate latches its enable while clk is low,
+  // so the values sampled at the gated edge are the ones it saw.
+  data_clock_idle: assert property (
+    @(posedge data_clk) core_rst_n && !scan_en |->
+      (bus_valid && (bus_op == OP_HEADER || bus_op == OP_MAP)) || |bus_q_valid || |lookup_valid
+      || start_valid || |start_q_valid || |coef_valid || |coef_q_valid);
+
 endmodule

@@ -248,4 +248,14 @@ module ppu_energy_calc (
     .saturated(energy_sat)
   );
 
+  // Check that no stage clock gives an edge while the stage that feeds it holds no record.
+  // The gate latches its enable while clk is low, so the values sampled at the gated edge are the ones it saw.
+  first_stage_clock_idle: assert property (
+    @(posedge stage_clk[1]) rst_n && !scan_en |-> in_valid);
+
+  for (genvar stage = 2; stage <= STAGES; stage++) begin : g_idle_check
+    stage_clock_idle: assert property (
+      @(posedge stage_clk[stage]) rst_n && !scan_en |-> valid[stage-1]);
+  end
+
 endmodule

@@ -125,4 +125,10 @@ module ppu_sample_path #(
   assign south_last = last_q[DEPTH];
   assign south_sample = south_q;
 
+  // Check that the data clock gives an edge only while a step is in the capture, difference or
+  // broadcast stage. The gate latches its enable while clk is low, so the values sampled at the
+  // gated edge are the ones it saw.
+  data_clock_idle: assert property (
+    @(posedge data_clk) core_rst_n && !scan_en |-> valid_q[CAPTURE] || valid_q[CAPTURE+1] || valid_q[CAPTURE+2]);
+
 endmodule

@@ -314,4 +314,57 @@ module ppu_vector_slice #(
     coef_sat <= overflow;
   end
 
+  // Judge the handshake from the first reset on, since the power-up state is random.
+  // The flag serves only the assertions and has no load in the netlist.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  // Check that the slice offers a coefficient set only seven cycles after a last step
+  offer_after_last_step: assert property (
+    @(posedge clk) checks_armed && coef_valid |-> $past(step_valid && step_last, 7));
+
+  // Check that every last step that no reset cuts gets its coefficient set
+  offer_for_every_record: assert property (
+    @(posedge clk) checks_armed && $past(step_valid && step_last && rst_n, 7)
+      && $past(rst_n, 6) && $past(rst_n, 5) && $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1)
+      |-> coef_valid);
+
+  // Check that each valid stage holds a step that entered the slice
+  multiply_stage_holds_step: assert property (
+    @(posedge clk) checks_armed && multiply_valid |-> $past(step_valid, 1));
+  pair_stage_holds_step: assert property (
+    @(posedge clk) checks_armed && pair_valid |-> $past(step_valid, 2));
+  quad_stage_holds_step: assert property (
+    @(posedge clk) checks_armed && quad_valid |-> $past(step_valid, 3));
+  tree_stage_holds_step: assert property (
+    @(posedge clk) checks_armed && tree_valid |-> $past(step_valid, 4));
+  done_stage_holds_last_step: assert property (
+    @(posedge clk) checks_armed && record_done |-> $past(step_valid && step_last, 5));
+  resolve_stage_holds_last_step: assert property (
+    @(posedge clk) checks_armed && resolve_valid |-> $past(step_valid && step_last, 6));
+
+  // Check that no stage clock gives an edge while the stage that feeds it holds no step.
+  // The gate latches its enable while clk is low, so the values sampled at the gated edge are the ones it saw.
+  multiply_clock_idle: assert property (
+    @(posedge multiply_clk) rst_n && !scan_en |-> step_valid);
+  pair_clock_idle: assert property (
+    @(posedge pair_clk) rst_n && !scan_en |-> multiply_valid);
+  quad_clock_idle: assert property (
+    @(posedge quad_clk) rst_n && !scan_en |-> pair_valid);
+  tree_clock_idle: assert property (
+    @(posedge tree_clk) rst_n && !scan_en |-> quad_valid);
+  accumulate_clock_idle: assert property (
+    @(posedge accumulate_clk) rst_n && !scan_en |-> tree_valid);
+  resolve_clock_idle: assert property (
+    @(posedge resolve_clk) rst_n && !scan_en |-> record_done);
+  coef_clock_idle: assert property (
+    @(posedge coef_clk) rst_n && !scan_en |-> resolve_valid);
+
 endmodule
