@@ -14,8 +14,9 @@ foreach {layer adjustment} $layer_adjustment {
 # Time the extracted layout at the sign-off RC corners
 read_corner_parasitics 7_eco_before
 report_stage 7_eco_before
-# Keep a margin for the sign-off extraction, whose corners lie about a
-# tenth from the nominal rules, and for hold into the SRAM inputs.
+# Keep a setup margin for the metal fill, which the extraction does not
+# see and which costs the worst paths up to 0.14 ns, and a hold margin for
+# the SRAM inputs.
 set setup_ok [expr {[sta::worst_slack -max] >= $eco_setup_margin}]
 set hold_ok [expr {[sta::worst_slack -min] >= $eco_hold_margin}]
 
@@ -30,6 +31,11 @@ if {!$setup_ok || !$hold_ok} {
     if {!$setup_ok} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
+
+    # Repair loads and slews, then hold
+    # The estimates of the rerouted nets fall short of their extraction, so
+    # they get a margin. Hold comes last, so that no resized driver undoes it.
+    repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
 

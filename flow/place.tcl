@@ -253,6 +253,20 @@ detailed_placement
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
+
+# Buffer the scan inputs at their pins as well
+# buffer_ports leaves them out, and the chain heads lie up to 1.4 mm away,
+# so the abstract would show that wire as one lumped pin load.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach port [get_ports {scan_en scan_in[*]}] {
+    set box [[$block findBTerm [get_full_name $port]] getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / 1000.0}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $row_height) / 1000.0}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] -location [list $x $y] \
+        -buffer_name scan_input
+}
+
 repair_design
 detailed_placement
 

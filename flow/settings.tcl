@@ -15,8 +15,8 @@ set cell_corner(slow) slow_1p08V_125C
 set cell_corner(fast) fast_1p32V_m40C
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
-set rc_scale(slow) 1.11
-set rc_scale(fast) 0.89
+set rc_scale(slow) 1.12
+set rc_scale(fast) 0.88
 set setup_corner slow
 
 # Constraints
@@ -81,6 +81,7 @@ set north_units {u_energy. u_formatter. u_bist.}
 set south_units {u_ingest. u_sample_path. u_sequencer. u_reset.}
 set unit_density 0.62
 set slice_overhang 200.0
+set port_buffer_cell sg13g2_buf_1
 set setup_margin 0.15
 set hold_margin 0.10
 
@@ -102,5 +103,6 @@ set route_seed 0
 set route_slack_floor -0.40
 
 # Routed fixes
-set eco_setup_margin 0.05
+set eco_setup_margin 0.20
 set eco_hold_margin 0.05
+set eco_electrical_margin 20

@@ -12,6 +12,16 @@ proc read_kit {} {
     global cell_corner sram_corner
     read_lef $tech_lef
     read_lef $cell_lef
+
+    # Keep the kit's via resistances
+    # The platform's wire estimate sets a tenth of them in the database, and
+    # each extraction puts them back.
+    set ::kit_via_ohms {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} {
+            dict set ::kit_via_ohms [$layer getName] [$layer getResistance]
+        }
+    }
     foreach master $sram_masters {
         read_lef $sram_ref/lef/$master.lef
     }
@@ -61,10 +71,14 @@ proc save_stage {name} {
 
 # Read the extracted parasitics at each corner's RC
 # Sign-off times the slow corner at the maximum and the fast corner at the
-# minimum RC, each about a tenth from the nominal rules. Each corner gets
-# a copy of the nominal file with its resistances and capacitances scaled.
+# minimum RC, which it takes as the nominal rules' capacitance scaled by
+# about a tenth, with the resistance nominal. Each corner gets a copy of the
+# nominal file with its capacitances scaled the same way.
 proc read_corner_parasitics {name} {
     global results corners rc_rules rc_scale
+    dict for {layer ohms} $::kit_via_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $rc_rules
     write_spef $results/$name.spef
     foreach corner $corners {
@@ -76,11 +90,11 @@ proc read_corner_parasitics {name} {
                 print
                 next
             }
-            (section == "*CAP" || section == "*RES") && NF >= 3 { $NF = sprintf("%.6g", $NF * factor) }
+            section == "*CAP" && NF >= 3 { $NF = sprintf("%.6g", $NF * factor) }
             { print }
         } $results/$name.spef > $scaled
         read_spef -corner $corner $scaled
-        puts "flow: $corner corner parasitics at [expr {$rc_scale($corner)}] times nominal RC"
+        puts "flow: $corner corner parasitics at [expr {$rc_scale($corner)}] times nominal capacitance"
     }
 }
 
