@@ -60,7 +60,9 @@ set pin_fill_limit 0.5
 set south_field {-190 190}
 set event_field {-170 60}
 set bist_field {80 610}
-set scan_field_from_east {260 60}
+# The scan field stands west of the north-east map bank, so that the scan
+# inputs' buffers sit at their pins and not below the macro.
+set scan_field_from_east {1000 940}
 
 # Power grid
 set rail_width 0.44
