@@ -36,8 +36,9 @@ cts: $(RESULTS)/5_cts.odb
 route: $(RESULTS)/6_route.odb
 eco: $(RESULTS)/7_eco.odb
 gds: $(RESULTS)/$(DESIGN).gds
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib \
-    $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+    $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_slow.spef \
+    $(VIEWS)/$(DESIGN)_fast.spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 images: $(IMAGES)/4_place.png $(IMAGES)/6_route.png
 
 # Content stamps
@@ -75,7 +76,7 @@ $(STAMPS)/eco.sum: $(RESULTS)/6_route.odb flow/eco.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Placement Routing Routed_fixes)
 $(STAMPS)/final.sum: $(RESULTS)/7_eco.odb flow/final.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Routing)
-$(STAMPS)/gds.sum: $(RESULTS)/$(DESIGN).def flow/gds.py FORCE
+$(STAMPS)/gds.sum: $(RESULTS)/$(DESIGN).def flow/gds.py flow/fill.py FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),)
 $(STAMPS)/views.sum: $(RESULTS)/8_final.odb flow/views.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Routing)
@@ -104,22 +105,72 @@ $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(RESULTS)/$(DESIGN).v $(RESULTS
     $(RESULTS)/$(DESIGN).sdc &: $(STAMPS)/final.sum
 	$(call run_layout,final)
 
-# Stream out
+# Stream out, then fill
 $(RESULTS)/$(DESIGN).gds: $(STAMPS)/gds.sum
 	$(run_gds)
 
-# Hand-off views, one timing corner a session
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib &: $(STAMPS)/views.sum
-	@mkdir -p $(VIEWS)
-	$(call run_view,slow)
-$(VIEWS)/$(DESIGN)_fast.lib: $(STAMPS)/views.sum $(VIEWS)/$(DESIGN).lef
-	$(call run_view,fast)
+# Hand-off views
+# Each corner's timing model and parasitics come from a session of its own,
+# so that no view takes another corner's delays.
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+
+# Keep the mode stamps, which a pattern rule makes
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(STAMPS)/views_$(mode)_sdc.sum)
+
+$(STAMPS)/views_timing.sum: $(STAMPS)/views.sum constraints/func.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(RESULTS)/$(DESIGN)_abstract.lef &: \
+    $(STAMPS)/views_timing.sum
+	$(call run_view,flow/views.tcl,VIEW_CORNER=slow VIEW_ABSTRACT=$(abspath $(RESULTS)/$(DESIGN)_abstract.lef),views_slow)
+$(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(STAMPS)/views_timing.sum
+	$(call run_view,flow/views.tcl,VIEW_CORNER=fast,views_fast)
+
+$(STAMPS)/views_lef.sum: $(RESULTS)/$(DESIGN)_abstract.lef $(RESULTS)/$(DESIGN).def scripts/lef_antenna.py FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(VIEW_LEFS),)
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views_lef.sum
+	python3 scripts/lef_antenna.py --abstract $(RESULTS)/$(DESIGN)_abstract.lef --def $(RESULTS)/$(DESIGN).def \
+	    --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(addprefix --lef ,$(VIEW_LEFS)) --out $@ 2>&1 | tee $(LOGS)/views_lef.log
+
+$(STAMPS)/views_%_sdc.sum: constraints/%.sdc flow/views_sdc.tcl $(RESULTS)/8_final.odb \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),)
+$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views_%_sdc.sum
+	$(call run_view,flow/views_sdc.tcl,VIEW_MODE=$*,views_$*_sdc)
+
 $(VIEWS)/$(DESIGN).gds: $(RESULTS)/$(DESIGN).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/$(DESIGN).%: $(RESULTS)/$(DESIGN).%
+$(VIEWS)/$(DESIGN).v: $(RESULTS)/$(DESIGN).v
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# Checks of the views
+CHECK_VIEWS := python3 scripts/check_views.py --views $(VIEWS) --def $(RESULTS)/$(DESIGN).def \
+    --site-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --modes $(VIEW_MODES)
+VIEW_SELFTEST := $(BUILD)/views_selftest
+.PHONY: check-views check-views-selftest
+
+check-views: views
+	$(CHECK_VIEWS) 2>&1 | tee $(LOGS)/check_views.log
+
+# Each bad input must fail its check
+check-views-selftest: views
+	@mkdir -p $(VIEW_SELFTEST)
+	@echo "check-views-selftest: antenna values of an input that reaches no gate"
+	if python3 scripts/lef_antenna.py --abstract tests/cases/checks/views_unloaded_input.lef --def tests/cases/checks/views_unloaded_input.def \
+	    --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(addprefix --lef ,$(VIEW_LEFS)) --out $(VIEW_SELFTEST)/unloaded_input.lef \
+	    2>&1 | tee $(LOGS)/views_selftest_lef.log; then \
+	  echo "check-views-selftest: FAILED, the unloaded input passed"; exit 1; fi
+	grep -q "FAIL input spare_in reaches no gate" $(LOGS)/views_selftest_lef.log
+	$(CHECK_VIEWS) --self-test $(VIEW_SELFTEST) 2>&1 | tee $(LOGS)/check_views_selftest.log
+	@echo "check-views-selftest: stand-alone constraints with a larger setup uncertainty"
+	{ cat $(VIEWS)/$(DESIGN)_func.sdc; echo 'set_clock_uncertainty -setup 0.5 [all_clocks]'; } > $(VIEW_SELFTEST)/func_uncertainty.sdc
+	if $(call run_view,flow/views_sdc.tcl,VIEW_MODE=func VIEW_SDC=$(abspath $(VIEW_SELFTEST)/func_uncertainty.sdc),views_selftest_sdc); then \
+	  echo "check-views-selftest: FAILED, the changed constraints passed"; exit 1; fi
+	grep -q "port slacks of .* differ from" $(LOGS)/views_selftest_sdc.log
+	@echo "check-views-selftest: PASSED, every bad input failed"
 
 # Pictures
 $(IMAGES)/%.png: $(RESULTS)/%.odb
@@ -149,14 +200,18 @@ antenna-strict-selftest:
 
 # Sign-off from a clean build
 # Every check runs, also after one fails, and the target fails at the end.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_FLAGS :=
 signoff:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 	$(MAKE) views images
 	status=0; \
 	$(call run_check,7_eco) || status=1; \
 	signoff run signoff/$(DESIGN).toml -D synth=$(SYNTH_DIR)/$(DESIGN).v -D layout=$(RESULTS) \
-	    --out $(SIGNOFF_OUT) || status=1; \
+	    --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-views check-models || status=1; \
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/1_floorplan.def \
 	    --placed $(RESULTS)/$(DESIGN).def || status=1; \
 	python3 scripts/check_tm2.py $(RESULTS)/$(DESIGN).gds || status=1; \
@@ -166,6 +221,76 @@ signoff:
 	$(MAKE) xcheck-netlist NETLIST=$(RESULTS)/$(DESIGN).v || status=1; \
 	echo "signoff: project checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
+
+# Timing model check
+# The Liberty view and the routed netlist with the SPEF of the same corner
+# are timed in one small top of port registers, a session each, and every
+# port path's setup and hold slack must agree within the tolerance.
+MODEL_DIR := build/models
+MODEL_VIEWS := $(VIEWS)
+MODEL_LEF = $(MODEL_VIEWS)/$(DESIGN).lef
+MODEL_NETLIST = $(MODEL_VIEWS)/$(DESIGN).v
+MODEL_LIB_slow = $(MODEL_VIEWS)/$(DESIGN)_slow.lib
+MODEL_LIB_fast = $(MODEL_VIEWS)/$(DESIGN)_fast.lib
+MODEL_SPEF_slow = $(MODEL_VIEWS)/$(DESIGN)_slow.spef
+MODEL_SPEF_fast = $(MODEL_VIEWS)/$(DESIGN)_fast.spef
+MODEL_TOLERANCE_PS := 10
+MODEL_THREADS := 4
+MODEL_SELFTEST := $(MODEL_DIR)/selftest
+.PHONY: check-models check-models-selftest
+
+# Time one top at a corner into a slack table, with the view's files
+time_model_top = env MODEL_CORNER=$(1) MODEL_TOP=$(MODEL_DIR)/top_$(1).v MODEL_OUT=$(MODEL_DIR)/$(2).slack \
+    MODEL_THREADS=$(MODEL_THREADS) $(3) $(OPEN_ROAD) -no_init -no_splash -exit scripts/check_models.tcl 2>&1 \
+    | tee $(MODEL_DIR)/$(2).log | grep '^check_models:'
+compare_models = python3 scripts/compare_models.py --tolerance-ps $(MODEL_TOLERANCE_PS) $(1)
+
+define check_model_corner
+	python3 scripts/model_top.py $(MODEL_LIB_$(1)) --netlist $(MODEL_NETLIST) --out $(MODEL_DIR)/top_$(1).v \
+	    --block-spef $(MODEL_SPEF_$(1)) --top-spef $(MODEL_DIR)/top_$(1).spef
+	$(call time_model_top,$(1),$(1)_model,MODEL_LIB=$(MODEL_LIB_$(1)) MODEL_LEF=$(MODEL_LEF))
+	$(call time_model_top,$(1),$(1)_flat,MODEL_NETLIST=$(MODEL_NETLIST) MODEL_SPEF=$(MODEL_DIR)/top_$(1).spef)
+endef
+
+check-models:
+	@mkdir -p $(MODEL_DIR)
+	rm -f $(MODEL_DIR)/*.slack $(MODEL_DIR)/compare.txt
+	$(call check_model_corner,slow)
+	$(call check_model_corner,fast)
+	$(call compare_models,--out $(MODEL_DIR)/compare.txt \
+	    --corner slow $(MODEL_DIR)/slow_model.slack $(MODEL_DIR)/slow_flat.slack \
+	    --corner fast $(MODEL_DIR)/fast_model.slack $(MODEL_DIR)/fast_flat.slack)
+
+# Each bad input must fail the comparison and show why
+# The bad models are timed against the flat tables of the last check-models.
+expect_model_failure = if $(call compare_models,$(2)) > $(MODEL_SELFTEST)/$(1).txt; then \
+	  echo "check-models-selftest: FAILED, $(1) passed the comparison"; exit 1; fi; \
+	grep -Eq -- '$(strip $(3))' $(MODEL_SELFTEST)/$(1).txt || { \
+	  echo "check-models-selftest: FAILED, $(1) failed without the line '$(strip $(3))'"; exit 1; }; \
+	echo "check-models-selftest: $(1) failed as it must:" "$$(grep -Em1 -- '$(strip $(3))' $(MODEL_SELFTEST)/$(1).txt)"
+
+check-models-selftest:
+	@for file in top_slow.v top_fast.v slow_flat.slack fast_flat.slack; do \
+	  test -s $(MODEL_DIR)/$$file || { echo "check-models-selftest: FAILED, no $(MODEL_DIR)/$$file, run make check-models first"; exit 1; }; \
+	done
+	@mkdir -p $(MODEL_SELFTEST)
+	@echo "check-models-selftest: the slow view with the setup arcs of s_axis_tvalid 50 ps longer"
+	python3 tests/models_check/shift_arc.py $(MODEL_LIB_slow) --pin s_axis_tvalid --timing-type setup_rising \
+	    --shift-ns 0.050 --out $(MODEL_SELFTEST)/shifted_slow.lib
+	$(call time_model_top,slow,selftest/shifted_slow,MODEL_LIB=$(MODEL_SELFTEST)/shifted_slow.lib MODEL_LEF=$(MODEL_LEF))
+	$(call expect_model_failure,shifted_arc,--corner slow $(MODEL_SELFTEST)/shifted_slow.slack $(MODEL_DIR)/slow_flat.slack,\
+	    slow setup: s_axis_tvalid .*difference -(4[5-9]|5[0-5])\.)
+	@echo "check-models-selftest: the slow view timed as the fast one"
+	$(call time_model_top,fast,selftest/slow_as_fast,MODEL_LIB=$(MODEL_LIB_slow) MODEL_LEF=$(MODEL_LEF))
+	$(call expect_model_failure,slow_as_fast,--corner fast $(MODEL_SELFTEST)/slow_as_fast.slack $(MODEL_DIR)/fast_flat.slack,\
+	    compare_models: FAIL)
+	@echo "check-models-selftest: a model top that lost a setup arc"
+	$(call expect_model_failure,untimed_arc,--corner slow tests/models_check/untimed_model.slack tests/models_check/untimed_flat.slack,\
+	    s_axis_tvalid has a path in the flat top only)
+	@echo "check-models-selftest: a slack table that is missing"
+	$(call expect_model_failure,missing_table,--corner slow $(MODEL_SELFTEST)/absent.slack tests/models_check/untimed_flat.slack,\
+	    can.t read)
+	@echo "check-models-selftest: PASSED, every bad input failed"
 
 clean-flow:
 	rm -rf $(BUILD)

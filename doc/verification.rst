@@ -107,9 +107,9 @@ Assertions in the RTL
 Some of the intent is not visible at the ports, so the RTL states it as
 concurrent assertions at the end of each module. Every bench run checks them
 in both simulators, and a failed assertion fails the run. Synthesis ignores
-them. The netlist synthesized from the RTL with the assertions, in
-``build/verif3/synth``, is byte for byte the one of run 12, and its register
-record lists every ``checks_armed`` as removed because it has no load.
+them. The netlist synthesized from the RTL with the assertions is byte for
+byte the one of run 12, and its register record lists every
+``checks_armed`` as removed because it has no load.
 
 The handshake checks of a slice are written from its step tags
 (``step_valid``, ``step_last``) and its valid bits, with the offer seven
@@ -425,10 +425,10 @@ sign-off budget of 40 s.
 
 The sign-off coverage check passes, at 99.364% of lines and 98.973% of
 branches in the assertion run below. The mutant check has a bar of 26 of 30
-over all modules and 14 of 20 in control logic. The assertion run is
-``signoff run signoff/ppu.toml -j 4 --only bench,coverage,mutants --out
-build/verif3/signoff-mut``, and the repeat run is the same mutant check
-with ``--only mutants --out build/verif3/signoff-mut2``.
+over all modules and 14 of 20 in control logic. The assertion run is the
+sign-off command's bench, coverage and mutant checks alone (``--only
+bench,coverage,mutants``) on the RTL with the assertions, and the repeat run
+is its mutant check alone on the same RTL.
 
 .. list-table::
    :header-rows: 1
