@@ -38,11 +38,9 @@ define run_layout
 	$(LAYOUT) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
 
-# One timing corner a session, so that no view mixes corners
-define run_view
-	@mkdir -p $(LOGS)
-	env VIEW_CORNER=$(1) VIEW_DIR=$(abspath $(VIEWS)) $(LAYOUT) -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
-endef
+# View sessions, one corner or mode each
+run_view = mkdir -p $(LOGS) $(VIEWS) && env VIEW_DIR=$(abspath $(VIEWS)) VIEW_THREADS=$(THREADS) $(2) \
+    $(LAYOUT) -exit $(1) 2>&1 | tee $(LOGS)/$(3).log
 
 # Pictures and the stream merge come from the open tools
 define run_image
@@ -54,7 +52,11 @@ endef
 
 define run_gds
 	@mkdir -p $(LOGS)
-	env GDS_DEF=$(RESULTS)/$(DESIGN).def GDS_OUT=$@ $(STREAM) -zz -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
+	rm -f $(RESULTS)/$(DESIGN)_nofill.gds
+	env GDS_DEF=$(RESULTS)/$(DESIGN).def GDS_OUT=$(RESULTS)/$(DESIGN)_nofill.gds \
+	    $(STREAM) -zz -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
+	env FILL_IN=$(RESULTS)/$(DESIGN)_nofill.gds FILL_OUT=$@ FILL_TOP=$(DESIGN) FILL_THREADS=4 \
+	    $(STREAM) -zz -r flow/fill.py 2>&1 | tee $(LOGS)/fill.log
 endef
 
 # Checks that CI holds the routed layout to
