@@ -11,7 +11,10 @@ synth = "$synth"
 def = "$layout/ppu.def"
 gds = "$layout/ppu.gds"
 
-# Leave out the extra rules, as a release of this size does
+# Leave out the extra rules, as a release of this size does. The GDS is
+# filled, and the kit's density rules pass on it except the TopMetal2
+# minimum, which the chip's straps and fill provide, so density stays off
+# here and is run on its own (runs/r13_closure.rst).
 [decks]
 extra_rules = false
 
