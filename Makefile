@@ -186,8 +186,10 @@ ci-flow: $(RESULTS)/7_eco.odb
 
 # Stricter antenna check of the layout, outside sign-off (over half an hour)
 .PHONY: antenna-strict antenna-strict-selftest
+# Fill is left out, since no fill shape joins a gate.
 antenna-strict: $(RESULTS)/$(DESIGN).gds
-	env KLAYOUT=$(STREAM) ANTENNA_THREADS=$(THREADS) scripts/antenna_strict.sh $< $(DESIGN) $(BUILD)/antenna
+	env KLAYOUT=$(STREAM) ANTENNA_THREADS=$(THREADS) scripts/antenna_strict.sh $(RESULTS)/$(DESIGN)_nofill.gds \
+	    $(DESIGN) $(BUILD)/antenna
 
 # Show that the check fails on an unprotected input and passes once a diode guards it
 antenna-strict-selftest:
@@ -197,6 +199,13 @@ antenna-strict-selftest:
 	env KLAYOUT=$(STREAM) ANTENNA_THREADS=1 scripts/antenna_strict.sh $(BUILD)/antenna_selftest/protected.gds \
 	    antenna_test $(BUILD)/antenna_selftest/protected
 	@echo "antenna-strict-selftest: passed"
+
+# The kit's density rules on the filled GDS, outside sign-off
+# TopMetal2's minimum fails by design, since the chip owns that layer.
+.PHONY: density
+density: $(RESULTS)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN)_density.toml -D synth=$(SYNTH_DIR)/$(DESIGN).v -D layout=$(RESULTS) \
+	    --only drc --out build/signoff/$(DESIGN)_density
 
 # Sign-off from a clean build
 # Every check runs, also after one fails, and the target fails at the end.

@@ -13,6 +13,13 @@ def_file = os.environ["GDS_DEF"]
 out_file = os.environ["GDS_OUT"]
 design = os.environ.get("GDS_TOP", "ppu")
 
+
+# Stop with status 1, since the stream tool ends with 0 on sys.exit with a message
+def fail(text):
+    print(text, flush=True)
+    sys.exit(1)
+
+
 # The SRAM layouts hold empty placeholder cells of their bit kit.
 allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr"
                            r"|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
@@ -35,11 +42,11 @@ layout.read(def_file, options)
 # Check that every cell has a layout
 top = layout.top_cell()
 if top.name != design:
-    sys.exit("gds: the top cell is %s, not %s" % (top.name, design))
+    fail("gds: the top cell is %s, not %s" % (top.name, design))
 empty = [cell.name for cell in layout.each_cell()
          if cell.is_empty() and cell.cell_index() != top.cell_index() and not allowed_empty.match(cell.name)]
 if empty:
-    sys.exit("gds: %d cells have no layout, such as %s" % (len(empty), ", ".join(sorted(empty)[:5])))
+    fail("gds: %d cells have no layout, such as %s" % (len(empty), ", ".join(sorted(empty)[:5])))
 
 # Write the merged layout
 layout.write(out_file)

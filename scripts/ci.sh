@@ -53,6 +53,15 @@ step early signoff run signoff/ppu.toml --early build/flow/results/4_place.def -
 # Prove the routed netlist equal to the RTL
 step equivalence make equiv
 
+# Fill the GDS, build the hand-off views and hold them to each other and the block
+step views make check-views
+step models make check-models
+
+# Show that the project's own layout checks fail on bad inputs
+step views-selftest make check-views-selftest
+step models-selftest make check-models-selftest
+step antenna-selftest make antenna-strict-selftest
+
 echo
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
