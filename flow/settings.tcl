@@ -94,8 +94,10 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.15
 set capture_delay_cells {sg13g2_buf_1 sg13g2_buf_2}
-set capture_min_skew 0.08
-set capture_rounds 3
+# Routing and extraction took up to 0.13 ns off the estimated capture skew
+# at the fast corner, so the chains aim well above zero.
+set capture_min_skew 0.15
+set capture_rounds 6
 
 # Routing
 set layer_adjustment {Metal1 0.90 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
