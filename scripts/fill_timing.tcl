@@ -7,9 +7,15 @@ if {![file exists $::env(FILL_BOXES)] || [file size $::env(FILL_BOXES)] == 0} {
     error "fill_timing: $::env(FILL_BOXES) holds no fill"
 }
 set out [file normalize $::env(FILL_OUT)]
+
+# Point the flow's shared steps at FILL_OUT
+# They write their parasitics under FLOW_BUILD, so it must never name the
+# flow's own build folder here.
 set ::env(FLOW_BUILD) $out
 source flow/settings.tcl
 source flow/util.tcl
+
+# Time the setup corner alone
 set corners $setup_corner
 set_thread_count [expr {[info exists ::env(FILL_THREADS)] ? $::env(FILL_THREADS) : 4}]
 set path_count 20
@@ -48,9 +54,6 @@ proc endpoint_slack {pin} {
 
 # Time the layout as routed
 set bare_cap [measure bare]
-foreach entry $paths(bare) {
-    lappend bare_slack [lindex $entry 2]
-}
 
 # Add the fill as wires of a grounded special net
 # The extraction then counts the coupling to every fill box as capacitance
