@@ -200,6 +200,19 @@ antenna-strict-selftest:
 	    antenna_test $(BUILD)/antenna_selftest/protected
 	@echo "antenna-strict-selftest: passed"
 
+# Fill effect on setup, estimated with the fill as grounded wires
+FILL_TIMING_DIR := $(BUILD)/fill_timing
+.PHONY: fill-timing picture
+fill-timing: $(RESULTS)/$(DESIGN).gds
+	@mkdir -p $(FILL_TIMING_DIR)
+	env FILL_GDS=$< FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt $(STREAM) -zz -r scripts/fill_boxes.py
+	env FILL_DEF=$(RESULTS)/$(DESIGN).def FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt FILL_OUT=$(FILL_TIMING_DIR) \
+	    FILL_THREADS=$(THREADS) $(OPEN_ROAD) -no_init -no_splash -exit scripts/fill_timing.tcl 2>&1 | tee $(LOGS)/fill_timing.log
+
+# Small layout picture for the README, scaled from the routed picture
+picture: $(IMAGES)/6_route.png
+	convert $< -resize 800x -colors 256 doc/images/ppu_layout.png
+
 # The kit's density rules on the filled GDS, outside sign-off
 # TopMetal2's minimum fails by design, since the chip owns that layer.
 .PHONY: density

@@ -5,114 +5,200 @@ The block is delivered as one hard macro, ``ppu``, placed unrotated between
 the record builder, which faces its south edge, and the event consumer, which
 faces its north edge. It has one clock, one synchronous reset, two
 AXI4-Stream ports, a BIST port for its twelve SRAMs and eight scan chains.
-The planned die is about 4,454 x 1,525 um, and the abstract view gives the
-final size. *Interface* defines the behaviour at the ports, and the
-*Specification* gives the port budgets and the floorplan behind them.
+The die is 4,279.68 x 1,470.42 um (6.293 mm2), fixed at RTL freeze, with the
+core 30 um inside every edge. *Interface* defines the behaviour at the ports,
+and the *Specification* gives the port budgets and the floorplan behind them.
+Figures in these notes come from run 13 (``runs/r13_closure.rst``) unless
+they name another run.
 
 Views
 -----
 
 ``make views`` builds every view from the routed database and places it in
-``build/flow/views/``. ``make signoff`` writes the sign-off reports to
-``build/signoff/ppu/``.
+``build/flow/views/``. ``make signoff`` rebuilds everything from a clean
+build folder, writes the sign-off reports to ``build/signoff/ppu/`` and runs
+the view checks below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 20 24 40 16
 
    * - view
      - file
      - contents
+     - make target
    * - layout
      - ``ppu.gds``
-     - the full layout, with the SRAM macros merged in
+     - the full layout with the SRAM macros merged in, and fill
+     - ``gds``, ``views``
    * - abstract
      - ``ppu.lef``
-     - outline, signal pins, TopMetal1 supply pins and obstructions
+     - outline, signal pins with antenna values, TopMetal1 supply pins and
+       obstructions
+     - ``views``
    * - timing, slow corner
      - ``ppu_slow.lib``
-     - arcs at 1.08 V and 125 C, for setup
+     - functional-mode arcs at 1.08 V and 125 C
+     - ``views``
    * - timing, fast corner
      - ``ppu_fast.lib``
-     - arcs at 1.32 V, for hold
+     - functional-mode arcs at 1.32 V and -40 C
+     - ``views``
    * - netlist
      - ``ppu.v``
      - the routed netlist with scan inserted and stitched
+     - ``views``
    * - parasitics
-     - ``ppu.spef``
-     - parasitics extracted from the routed layout
+     - ``ppu_slow.spef``, ``ppu_fast.spef``
+     - extracted at the slow corner's maximum RC and the fast corner's
+       minimum RC
+     - ``views``
    * - constraints
-     - ``ppu.sdc``
-     - the functional-mode constraints as the flow wrote them; the
-       mode files themselves are ``constraints/func.sdc`` and
-       ``constraints/shift.sdc``
+     - ``ppu_func.sdc``, ``ppu_shift.sdc``
+     - one stand-alone file for each mode
+     - ``views``
    * - sign-off reports
      - ``build/signoff/ppu/``
      - the reports of the sign-off run on these views
+     - ``signoff``
+
+Each timing corner is written in a session of its own, so no view takes
+another corner's delays. The Liberty views hold the functional mode with
+``scan_en`` at 0 and the clock tree propagated. ``scan_en`` appears as a pin
+with its capacitance and no arcs. ``scan_in[*]`` keep setup and hold arcs to
+``clk``, since the chains' first flops are still checked in that mode, and
+``scan_out[*]`` have clock-to-output arcs. Shift timing is not in the
+models: time scan shift on the netlist with its SPEF and ``ppu_shift.sdc``.
+The setup and hold arcs hold the 5% derates of the block's SDC, and the
+clock-to-output arcs do not, so apply your own derates to them. The views
+were written from constraints without input drivers, so that no driver is
+counted into the arcs.
+
+The SPEF files are extracted with the kit's rules and via resistances. The
+slow file scales the nominal capacitance by 1.12 and the fast one by 0.88,
+as sign-off does, with nominal resistance. The stand-alone SDCs replace the
+sign-off installation's helper for the mean clock arrival by the register
+clock pin that it picks in this layout, so they need no file outside the
+views. In the layout they give the same slack on every port as the mode
+files in ``constraints/``.
 
 The fast corner uses the cell library at -40 C and the SRAM models at -55 C,
 which are the views that the kit provides at 1.32 V. The abstract obstructs
 Metal1 to Metal5 over the whole block. Its only TopMetal1 shapes are the
 supply straps, and TopMetal2 is left to you.
 
-Pins
-----
+View checks
+~~~~~~~~~~~
 
-Signal pins are on Metal4 (vertical), with Metal2 as a second layer where a
-field is dense.
+``make check-views`` holds the views to each other. The LEF's pins, the
+netlist's ports and the pins of both Liberty files must be the same set with
+the same directions and bus widths, the LEF's size must be the frozen
+outline, every input pin must carry ``ANTENNAGATEAREA`` and every output pin
+``ANTENNADIFFAREA``, the supply pins must be on TopMetal1, the fast model
+must hold fast delays and the SDCs must stand alone.
+``make check-views-selftest`` feeds it twelve bad copies of the views, each
+of which fails.
+
+``make check-models`` compares the timing models with the block. One small
+top places a flop on each side of every port, on one clock that also drives
+``clk``. It is timed once with the Liberty view and once with the routed
+netlist and the SPEF of the same corner, one corner in a session, with the
+same derates. Every port path's worst setup and hold slack must agree within
+10 ps. The hold slacks of the top are negative because its flops are clocked
+at the ``clk`` pin, about 2.2 ns ahead of the block's registers at the slow
+corner, which is a property of the small top and not of the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 48 12 10 12
+   :widths: 12 12 10 22 22 22
 
-   * - group
+   * - corner
+     - check
      - ports
+     - worst slack, model top (ns)
+     - worst slack, flat top (ns)
+     - largest difference (ps)
+   * - slow
+     - setup
+     - 427
+     - 1.690 (scan_out[1])
+     - 1.697 (scan_out[1])
+     - -7.3 (scan_out[1])
+   * - slow
+     - hold
+     - 427
+     - -1.319 (s_axis_tdata[15])
+     - -1.314 (s_axis_tdata[15])
+     - -7.3 (s_axis_tdata[87])
+   * - fast
+     - setup
+     - 427
+     - 5.283 (scan_out[1])
+     - 5.284 (scan_out[1])
+     - -5.4 (scan_in[0])
+   * - fast
+     - hold
+     - 427
+     - -0.673 (scan_in[6])
+     - -0.674 (scan_in[6])
+     - +3.9 (bist_wmask[26])
+
+Pins
+----
+
+Signal pins are on Metal4 (vertical). The table is printed by
+``scripts/pin_table.py`` from the abstract, with positions measured from the
+die's west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 22 32
+
+   * - interface
      - edge
      - pins
-     - layer
-   * - clock, reset
-     - ``clk``, ``rst_n``
-     - south, centre
+     - layers
+     - position along the edge (um)
+   * - clock and reset
+     - south
      - 2
      - Metal4
+     - 2073.60 to 2078.40
    * - ingest stream
-     - ``s_axis_tdata[127:0]``, ``s_axis_tuser``, ``s_axis_tlast``,
-       ``s_axis_tvalid``, ``s_axis_tready``
-     - south, centre
+     - south
      - 132
-     - Metal4, Metal2
+     - Metal4
+     - 1950.72 to 2077.44
    * - event stream
-     - ``m_axis_tdata[63:0]``, ``m_axis_tuser``, ``m_axis_tlast``,
-       ``m_axis_tvalid``, ``m_axis_tready``
-     - north, centre
+     - north
      - 68
-     - Metal4, Metal2
+     - Metal4
+     - 1969.92 to 2034.24
    * - SRAM BIST
-     - ``bist_*``
-     - north, east of the event stream
+     - north
      - 210
-     - Metal4, Metal2
+     - Metal4
+     - 2220.48 to 2749.44
    * - scan
-     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - north, east end
+     - north
      - 17
      - Metal4
-   * - supply
-     - ``VDD``, ``VSS``
-     - whole die
-     - straps
-     - TopMetal1
+     - 3280.32 to 3338.88
 
-The block's timing assumes that every input is driven by a cell as strong as
-``sg13g2_buf_2``, that ``clk`` is driven by one as strong as
-``sg13g2_buf_8``, and that no output carries more than 20 fF.
+Every input pin carries an ``sg13g2_antennanp`` diode beside the first cell
+that it drives, and the abstract gives each input pin its gate and diode
+area and each output pin its driver's diffusion area. The block's timing
+assumes that every input is driven by a cell as strong as ``sg13g2_buf_2``,
+that ``clk`` is driven by one as strong as ``sg13g2_buf_8``, and that no
+output carries more than 20 fF.
 
 Power
 -----
 
-The supply pins are TopMetal1 straps of ``VDD`` and ``VSS`` that run north to
-south over the whole height of the die. The block draws no TopMetal2. You
-feed it with TopMetal2 straps that run east to west across the whole block.
+The supply pins are TopMetal1 straps of ``VDD`` and ``VSS``, 4 um wide, that
+run north to south over the whole height of the die at a pitch of 90 um for
+each net. The block draws no TopMetal2. You feed it with TopMetal2 straps
+that run east to west across the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +219,15 @@ feed it with TopMetal2 straps that run east to west across the whole block.
      - a TopVia2 array at every crossing with a block TopMetal1 strap of the
        same net
 
-The block is fed only at those crossings, and its IR drop is computed from
-the crossing points alone, not from the full length of every strap. The
-static IR-drop limit of 3% per rail covers the whole path from the chip's
-supply to each cell of the block. The drops of the two levels add, so the
-limit is shared. The chip's share is 1%, so every crossing point must stay
-within 1% of the supply (12 mV at the nominal 1.2 V). The block's share,
-from the crossing points to its cells, is 2%.
+The block's IR drop is computed from those crossings alone (388 for ``VDD``
+and 344 for ``VSS``, listed in ``signoff/ppu.power.toml``), not from the
+full length of every strap. The static IR-drop limit of 3% per rail covers
+the whole path from the chip's supply to each cell of the block. The drops
+of the two levels add, so the limit is shared. The chip's share is 1%, so
+every crossing point must stay within 1% of the supply (12 mV at the nominal
+1.2 V). The block's share, from the crossing points to its cells, is 2%, and
+the block uses 0.094% (1.13 mV) on ``VDD`` and 0.119% (1.43 mV) on ``VSS`` at
+126.9 mW on the sustained workload.
 
 The kit's rule TM2.bR asks for 5 um between two TopMetal2 lines when one of
 them is wider than 5 um and they run side by side for more than 50 um. The
@@ -152,22 +240,39 @@ Clock
 -----
 
 ``clk`` is driven by your clock tree. Inside the block one tree runs from
-the ``clk`` pin at the south centre to a root at the die centre and on to
-every register. In functional mode the clock runs at 130 MHz, and in scan
-shift at 25 MHz.
+the ``clk`` pin at the south centre to every register. In functional mode
+the clock runs at 130 MHz, and in scan shift at 25 MHz. The insertion delay
+below is the mean arrival at the block's registers after the ``clk`` pin,
+from the sign-off run. The tree is the same in both modes.
 
-The port budgets in the *Specification* (section Clocking) count from the
-mean clock arrival at the block's registers, and each gives the share of the
-period that your side of the path may use. For example, the logic that
-drives ``m_axis_tready`` may take up to 3.8 ns from that arrival to the pin.
-Both directions are budgeted with a minimum of 0 ns, so an input may change
-as early as the mean arrival, and an output may change from that time on.
-Your hold timing must allow for that. The Liberty views give every arc from
-the ``clk`` pin with the block's own tree included, so a chip-level timing
-run needs no further adjustment. When you plan your tree, you get the full
-budgets if the registers next to the block are clocked at the block's mean
-register arrival, which is the arrival at the ``clk`` pin plus the block's
-insertion delay.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - corner
+     - functional mode (ns)
+     - scan shift (ns)
+   * - slow (1.08 V, 125 C)
+     - 2.235
+     - 2.235
+   * - typical (1.2 V, 25 C)
+     - 1.471
+     - 1.471
+   * - fast (1.32 V, -40 C)
+     - 1.031
+     - 1.031
+
+The port budgets in the *Specification* (section Clocking) count from that
+mean arrival, and each gives the share of the period that your side of the
+path may use. For example, the logic that drives ``m_axis_tready`` may take
+up to 3.8 ns from that arrival to the pin. Both directions are budgeted with
+a minimum of 0 ns, so an input may change as early as the mean arrival, and
+an output may change from that time on. Your hold timing must allow for
+that. The Liberty views give every arc from the ``clk`` pin with the block's
+own tree included, so a chip-level timing run needs no further adjustment.
+You get the full budgets if the registers next to the block are clocked at
+the block's mean register arrival, which is the arrival at the ``clk`` pin
+plus the insertion delay above.
 
 In scan shift every port has 40% of the 40 ns period, for your side as for
 the block's.
@@ -176,10 +281,13 @@ Reset and streams
 -----------------
 
 ``rst_n`` is active low and synchronous to ``clk``, so drive it from a
-register on the same clock. Hold it low for at least the number of edges
-that *Interface* (section Reset) gives, which also says when the first beat
-is accepted afterwards. SRAM contents are kept through a reset, so after a
-reset you only send a control packet that sets the run flag.
+register on the same clock. Hold it low for at least 4 consecutive rising
+edges, which covers the block's three-stage reset distribution and the SRAM
+enable guard. ``s_axis_tready`` rises three edges after ``rst_n`` is first
+sampled high, so the first beat can be accepted at the fourth. SRAM contents
+are kept through a reset, so after a reset you only send a control packet
+that sets the run flag. *Interface* (section Reset) gives the cycle-exact
+behaviour.
 
 Each side can be reset alone. If the record builder is reset in the middle
 of a record, the block drops the cut record and counts it as malformed once
@@ -191,12 +299,143 @@ current beat as AXI4-Stream requires, and the consumer finds the start of the
 next event by ``m_axis_tuser``. An event that a reset of the block cuts is
 never completed.
 
+BIST
+----
+
+The SRAM BIST port reaches every word of the twelve macros. Raise
+``bist_en`` to enter BIST mode. The block completes the packet in progress,
+accepts no further header, and raises ``bist_active`` once the SRAMs are
+switched over. A request made while ``bist_active`` and ``bist_en`` are both
+high is taken, and a read returns its data with ``bist_rvalid`` in exactly
+the 8th cycle after the request. Drop ``bist_en`` to leave BIST mode. The
+block then switches the SRAMs back and accepts packets again, unconfigured,
+so you reload the configuration. A reset also ends BIST mode. *Interface*
+(section BIST) gives the targets, addresses and timing.
+
 Scan
 ----
 
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``,
-with ``scan_en`` as the shift enable. Connect them to your scan controller
-and keep ``scan_en`` low whenever the block is used through its streams or
-its BIST port. Capture cycles run with ``scan_en`` low, in the functional
-mode. Shift destroys every register's state and the contents of every SRAM,
-so after a scan test you reset the block and reload its whole configuration.
+with ``scan_en`` as the shift enable. Each chain holds 1,712 flops, so a
+full load takes 1,712 shift cycles at up to 25 MHz. ``scan_en`` and the scan
+ports are timed at 40% of the 40 ns shift period. Connect them to your scan
+controller and keep ``scan_en`` low whenever the block is used through its
+streams or its BIST port. Capture cycles run with ``scan_en`` low, in the
+functional mode. Shift destroys every register's state and the contents of
+every SRAM, so after a scan test you reset the block and reload its whole
+configuration. The scan pins sit on the north edge between the BIST field
+and the north-east map bank, and each scan input has its buffer at the pin.
+
+Fill, density and antennas
+--------------------------
+
+The block's GDS is filled. ``flow/fill.py`` adds fill in 200 um tiles on
+Activ, GatPoly, Metal1 to Metal5 and TopMetal1, away from cell outlines on
+the front-end layers and away from every macro's obstructed layers, with the
+kit's fill spacing to drawn shapes. It fills each layer only up to its
+minimum density plus 2%, and places the shapes farthest from wires first, so
+that fill adds as little capacitance as it can. ``make gds`` writes each
+layer's density to ``build/flow/results/ppu_density.tsv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - layer
+     - drawn (%)
+     - fill (%)
+     - total (%)
+     - kit minimum (%)
+     - kit maximum (%)
+   * - Activ
+     - 32.61
+     - 4.39
+     - 37.00
+     - 35
+     - 55
+   * - GatPoly
+     - 22.90
+     - 0.00
+     - 22.90
+     - 15
+     - none
+   * - Metal1
+     - 26.91
+     - 10.09
+     - 37.00
+     - 35
+     - 60
+   * - Metal2
+     - 16.01
+     - 20.99
+     - 37.00
+     - 35
+     - 60
+   * - Metal3
+     - 21.74
+     - 15.26
+     - 37.00
+     - 35
+     - 60
+   * - Metal4
+     - 19.23
+     - 17.77
+     - 37.00
+     - 35
+     - 60
+   * - Metal5
+     - 15.61
+     - 21.39
+     - 37.00
+     - 35
+     - 60
+   * - TopMetal1
+     - 9.02
+     - 17.98
+     - 27.00
+     - 25
+     - 70
+   * - TopMetal2
+     - 0.00
+     - 0.00
+     - 0.00
+     - 25
+     - 70
+
+The kit's density rules pass on the filled GDS on every layer but
+TopMetal2, whose global minimum of 25% the block can't meet because the
+layer belongs to the chip (run 13's density run). Your straps and fill must
+bring TopMetal2 to at least 25% over the block. The straps above cover 10%
+of it, so your fill must add at least 15% in the gaps between them, keeping
+the TM2.bR spacing to the straps. The sign-off configuration leaves density
+off for this reason, and its DRC and LVS run on the filled GDS.
+
+Sign-off extracts parasitics from the database, which holds no fill. The
+fill's effect on setup was estimated by extracting the routed layout with the
+fill's metal shapes added as grounded wires, which overstates their
+capacitance, and timing it at the slow corner (``scripts/fill_timing.tcl``).
+On the routed layout of run 13 the fill adds 2.7% to the signal nets'
+capacitance and takes the worst setup slack at the slow corner from
++0.238 ns to +0.158 ns. The largest loss on the 20 worst endpoints is
+0.116 ns. The routed fixes keep 0.20 ns of setup margin in the flow for
+this reason, so the block meets setup with fill by this estimate.
+
+Antennas inside the block are clean: the router's check finds none, and the
+kit's antenna deck and a stricter copy of it, which counts a diode only on
+the layers that already join it to the gate (``make antenna-strict``), find
+no marker on the block's GDS. Your router sees the antenna values of every
+pin in the abstract, and every input already has its diode.
+
+What was run and what was not
+-----------------------------
+
+- The kit's extra DRC rules were left out, as the sign-off command does at a
+  release of over 10,000 cells. The main rules, LVS and antennas ran on the
+  filled GDS.
+- The density rules ran once on the filled GDS (run 13), outside the sign-off
+  configuration, and failed only on TopMetal2.
+- The fast corner's SRAM timing comes from the kit's SRAM model at -55 C
+  beside the cells at -40 C, the only fast views that the kit provides.
+- Power and IR drop are computed at the typical corner. The SRAMs' power
+  comes from their Liberty models, so the power figure is an estimate.
+- The fill's timing effect is an estimate, as described above.

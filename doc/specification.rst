@@ -545,8 +545,8 @@ Four lanes would have given about 53,000 cells, further from the planned
 100,000.
 
 The planned size counts the cells of the placed block. Placement, the clock
-tree and timing repair bring the 79,283 synthesized cells to 98,187 placed
-cells (run 12, without fill cells), within 2% of the planned 100,000. The
+tree and timing repair bring the 79,283 synthesized cells to 100,456 placed
+cells (run 13, without fill cells), within 1% of the planned 100,000. The
 sign-off limits set the cell count's ceiling at 200,000, twice the plan,
 since synthesis settings alone move the count by half. The ceiling guards
 against growth and is not a second plan.

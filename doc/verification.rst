@@ -450,6 +450,10 @@ is its mutant check alone on the same RTL.
      - 26 of 30
      - 19 of 20
      - 2, 14, 24, 29, 105
+   * - run 13, sign-off
+     - 26 of 30
+     - 19 of 20
+     - 2, 14, 24, 29, 105
 
 The assertions do not change the score. The mutant check simulates each
 mutant on a netlist that the sign-off command writes from the RTL with the
@@ -459,7 +463,7 @@ and 105 in the bench on the RTL, as the faults made by hand show, but that
 does not count in the mutant check. The assertions moved no mutant of the draw.
 Mutant 28 inverts bit 4 of the constant in ``beat_count <
 8'(BASELINE_BEATS)`` in ingest, which changes no output. Its proof finished
-in run 12 and in the repeat run, so it was replaced, but not in the
+in run 12, in the repeat run and in run 13, so it was replaced, but not in the
 assertion run, whose score fell to 25. The bar of 26 is therefore met only
 while that proof finishes in time. The assertion run and the repeat run used
 four cores (``-j 4``) on a machine shared with other jobs.
