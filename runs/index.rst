@@ -90,3 +90,12 @@ figures come from extracted parasitics.
      - 0
      - 1.704
      - ``r11_clean_signoff.rst``, ``r12_signoff_report.rst``
+   * - 13
+     - sign-off, release
+     - +0.238, sign-off
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1.723
+     - ``r13_closure.rst``
