@@ -264,6 +264,7 @@ Not run or not met
   assertions, and no port shows the survivors (*Verification*). A
   ``--release`` run started while the antenna decks and the project's checks
   loaded the machine left the proof of mutant 28 undecided (25 of 30) and was
-  stopped. The release run was then started alone.
+  stopped. It was started again on an otherwise idle machine, and other
+  jobs were started only after its mutant check had passed (26 of 30).
 - The fill's effect on timing is an estimate with the fill extracted as
   grounded wires (``make fill-timing``); sign-off does not see fill.
