@@ -189,6 +189,15 @@ Density per layer, drawn and with fill (run 13, ``ppu_density.tsv``):
      - 0.00
      - 25
 
+The kit's density rules ran on the filled GDS of run 13 through the
+sign-off command (``make density``), and only TopMetal2's global minimum
+failed, as it must while the chip owns that layer:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1663 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (2139.84, 735.21) in ppu
+
 Sign-off report
 ---------------
 
