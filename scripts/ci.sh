@@ -36,6 +36,9 @@ step tools bash tools/check_tools.sh
 # Check the RTL, the testbench and its mutants
 step function signoff run signoff/ppu.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
 
+# Plant the mutant check's survivors that the bench's assertions catch
+step faults signoff run signoff/ppu.toml --only faults --out "$out/signoff-faults"
+
 # Check the four-lane build and the four-state run after reset
 step lanes4 make bench-lanes4 SIM_OUT="$out/sim"
 step xcheck make xcheck SIM_OUT="$out/sim"

@@ -42,3 +42,22 @@ reason = "scan flops are swapped in and stitched into eight chains after the flo
 [[goal]]
 figure = "ir_drop_pct"
 max = 2
+
+# Four survivors of the mutant check, planted in the RTL
+# The mutant check simulates without assertions, so these show that the
+# bench's run on the RTL catches them through its assertions.
+[[fault]]
+patch = "tests/faults/mutant24_pair_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mutant105_quad_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mutant14_stage_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mutant29_data_gate.patch"
+fails = "bench"
