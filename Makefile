@@ -274,7 +274,8 @@ define check_model_corner
 	$(call time_model_top,$(1),$(1)_flat,MODEL_NETLIST=$(MODEL_NETLIST) MODEL_SPEF=$(MODEL_DIR)/top_$(1).spef)
 endef
 
-check-models:
+# Build the views first unless other view files are given
+check-models: $(if $(filter $(VIEWS),$(MODEL_VIEWS)),views)
 	@mkdir -p $(MODEL_DIR)
 	rm -f $(MODEL_DIR)/*.slack $(MODEL_DIR)/compare.txt
 	$(call check_model_corner,slow)
