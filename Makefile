@@ -200,6 +200,39 @@ antenna-strict-selftest:
 	    antenna_test $(BUILD)/antenna_selftest/protected
 	@echo "antenna-strict-selftest: passed"
 
+# Routing of a small top to the abstract's pins
+# A top that joins each of its pins to one of the block's is placed around
+# the block's LEF and routed on the block's signal layers. Every block pin
+# must be reached with no router violation. The self-test moves one pin under
+# the block's obstruction, where no route reaches it, and one onto another
+# pin, which shorts them.
+ACCESS_DIR := build/pin_access
+.PHONY: pin-access pin-access-selftest
+run_pin_access = mkdir -p $(2) && python3 scripts/model_top.py $(VIEWS)/$(DESIGN)_slow.lib --wrapper --out $(2)/top.v \
+    && env ACCESS_TOP=$(2)/top.v ACCESS_LEF=$(1) ACCESS_LIB=$(VIEWS)/$(DESIGN)_slow.lib ACCESS_OUT=$(2) \
+    ACCESS_THREADS=$(THREADS) $(LAYOUT) -exit scripts/pin_access.tcl > $(2)/pin_access.log 2>&1; \
+    grep '^pin_access:' $(2)/pin_access.log
+
+pin-access: views
+	$(call run_pin_access,$(VIEWS)/$(DESIGN).lef,$(ACCESS_DIR))
+	@grep -q '^pin_access: PASS' $(ACCESS_DIR)/pin_access.log
+
+pin-access-selftest: views
+	@mkdir -p $(ACCESS_DIR)/buried $(ACCESS_DIR)/shorted
+	@echo "pin-access-selftest: the first signal pin moved under the obstruction"
+	python3 tests/pin_access/move_pin.py $(VIEWS)/$(DESIGN).lef --to middle --out $(ACCESS_DIR)/buried/ppu.lef
+	-$(call run_pin_access,$(ACCESS_DIR)/buried/ppu.lef,$(ACCESS_DIR)/buried)
+	@echo "pin-access-selftest: the first signal pin moved onto the second"
+	python3 tests/pin_access/move_pin.py $(VIEWS)/$(DESIGN).lef --to neighbour --out $(ACCESS_DIR)/shorted/ppu.lef
+	-$(call run_pin_access,$(ACCESS_DIR)/shorted/ppu.lef,$(ACCESS_DIR)/shorted)
+	@for case in buried shorted; do \
+	  if grep -q '^pin_access: PASS' $(ACCESS_DIR)/$$case/pin_access.log; then \
+	    echo "pin-access-selftest: FAILED, the $$case pin passed"; exit 1; fi; \
+	  grep -q '^pin_access: FAIL' $(ACCESS_DIR)/$$case/pin_access.log || { \
+	    echo "pin-access-selftest: FAILED, the $$case case ended without a verdict"; exit 1; }; \
+	done
+	@echo "pin-access-selftest: PASSED, both bad abstracts failed"
+
 # Fill effect on setup, estimated with the fill as grounded wires
 FILL_TIMING_DIR := $(BUILD)/fill_timing
 .PHONY: fill-timing picture
@@ -233,7 +266,7 @@ signoff:
 	$(call run_check,7_eco) || status=1; \
 	signoff run signoff/$(DESIGN).toml -D synth=$(SYNTH_DIR)/$(DESIGN).v -D layout=$(RESULTS) \
 	    --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-views check-models || status=1; \
+	$(MAKE) check-views check-models pin-access || status=1; \
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/1_floorplan.def \
 	    --placed $(RESULTS)/$(DESIGN).def || status=1; \
 	python3 scripts/check_tm2.py $(RESULTS)/$(DESIGN).gds || status=1; \

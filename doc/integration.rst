@@ -143,6 +143,17 @@ corner, which is a property of the small top and not of the block.
      - -0.674 (scan_in[6])
      - +3.9 (bist_wmask[26])
 
+``make pin-access`` routes a top to the abstract. The top's pins stand on a
+die 60 um larger than the block on each side, one pin for each of the
+block's, and the router joins them on Metal1 to Metal5 with the block's
+obstructions in place. On the views of run 13, all 429 nets were routed and
+reached every signal pin of the block with no router violation.
+``make pin-access-selftest`` moves one pin under the obstruction, where
+global routing fails, and one onto its neighbour, which the router reports
+as a short. The trial leaves out your clock tree, power grid and the
+TopMetal layers, so it shows that every pin can be reached from the edge,
+not that your floorplan routes.
+
 Pins
 ----
 

@@ -56,13 +56,16 @@ step early signoff run signoff/ppu.toml --early build/flow/results/4_place.def -
 # Prove the routed netlist equal to the RTL
 step equivalence make equiv
 
-# Fill the GDS, build the hand-off views and hold them to each other and the block
+# Fill the GDS, build the hand-off views, hold them to each other and the block,
+# and route a top to the abstract's pins
 step views make check-views
 step models make check-models
+step pin-access make pin-access
 
 # Show that the project's own layout checks fail on bad inputs
 step views-selftest make check-views-selftest
 step models-selftest make check-models-selftest
+step pin-access-selftest make pin-access-selftest
 step antenna-selftest make antenna-strict-selftest
 
 echo

@@ -135,6 +135,26 @@ def write_top(ports, cell, clock, source, out):
         handle.write("\n".join(lines) + "\n")
 
 
+def write_wrapper(ports, cell, clock, source, out):
+    """Write a top whose ports join the block's pins straight, for a routing trial."""
+    names = [CLOCK_NET] + list(ports)
+    lines = [f"// Wrapper top for the pin access check, written by scripts/model_top.py from {source}",
+             f"module {TOP} ({', '.join(names)});",
+             f"  input {CLOCK_NET};"]
+    for base, port in ports.items():
+        bits = port["bits"]
+        width = "" if bits == [None] else f"[{len(bits) - 1}:0] "
+        lines.append(f"  {port['direction']} {width}{base};")
+    lines.append("")
+    connections = [f".{clock}({CLOCK_NET})"] + [f".{base}({base})" for base in ports]
+    lines.append(f"  {cell} {INSTANCE} (")
+    lines.append(",\n".join(f"    {item}" for item in connections))
+    lines.append("  );")
+    lines.append("endmodule")
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def write_top_parasitics(block_spef, ports, clock, out_path):
     """Rename the block's parasitics into the top, which the timer reads flat.
 
@@ -236,6 +256,7 @@ def main():
     parser.add_argument("--netlist", help="routed netlist, whose ports must match the model's")
     parser.add_argument("--block-spef", help="parasitics of the routed block")
     parser.add_argument("--top-spef", help="the same parasitics renamed into the top")
+    parser.add_argument("--wrapper", action="store_true", help="join the top's ports to the block's pins, with no registers")
     args = parser.parse_args()
     for path in (args.liberty, args.netlist, args.block_spef):
         if path and not os.path.isfile(path):
@@ -251,6 +272,10 @@ def main():
     if args.netlist:
         count = check_netlist(args.netlist, args.cell, ports, clock)
         print(f"model_top: {args.netlist}: the {count} ports of {args.cell} match the model")
+    if args.wrapper:
+        write_wrapper(ports, args.cell, clock, args.liberty, args.out)
+        print(f"model_top: {args.out}: wrapper of {args.cell} with {len(ports) + 1} ports")
+        return
     write_top(ports, args.cell, clock, args.liberty, args.out)
 
     if args.block_spef:
