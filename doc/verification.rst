@@ -185,8 +185,13 @@ reset is asserted, when every gate is open, and while ``scan_en`` is high.
      - none
 
 Each assertion was seen to fail on a copy of the RTL with one fault made by
-hand. To repeat this, copy ``rtl/`` to a folder under ``build/``, make the edit
-in the copy and run ``tools/sim_bench.sh verilator OUT sign-off FOLDER``. A
+hand. The four faults that match survivors of the mutant check (mutants 14,
+24, 29 and 105) are patches under ``tests/faults/``, listed as ``[[fault]]``
+in ``signoff/ppu.toml``. The sign-off command's faults check plants each in a
+copy of the project and requires its bench check to fail, so every sign-off
+run and CI repeat them. To repeat one of the others, copy ``rtl/`` to a folder
+under ``build/``, make the edit in the copy and run ``tools/sim_bench.sh
+verilator OUT sign-off FOLDER``. A
 fault in slice 1 alone needs a parameter ``INDEX`` in the copy of
 ``ppu_vector_slice``, set to ``vector`` in the copy of ``ppu``. Verilator
 stops at the first failed assertion, and the project's simulator goes on and
@@ -454,6 +459,14 @@ is its mutant check alone on the same RTL.
      - 26 of 30
      - 19 of 20
      - 2, 14, 24, 29, 105
+   * - run 13, CI of the landing
+     - 25 of 30 (fails)
+     - 19 of 20
+     - 2, 14, 24, 28, 29, 105
+   * - run 13, sign-off again
+     - 26 of 30
+     - 19 of 20
+     - 2, 14, 24, 29, 105
 
 The assertions do not change the score. The mutant check simulates each
 mutant on a netlist that the sign-off command writes from the RTL with the
@@ -466,7 +479,15 @@ Mutant 28 inverts bit 4 of the constant in ``beat_count <
 in run 12, in the repeat run and in run 13, so it was replaced, but not in the
 assertion run, whose score fell to 25. The bar of 26 is therefore met only
 while that proof finishes in time. The assertion run and the repeat run used
-four cores (``-j 4``) on a machine shared with other jobs.
+four cores (``-j 4``) on a machine shared with other jobs. The proof also ran
+past its limit in the CI run of the landing after run 13, so that CI run
+failed at 25 of 30 (``runs/r13_ci_mutants.rst``). The mutant bar is
+therefore listed in ``signoff/pending`` as a fault of the sign-off command,
+whose verdict on the same design depends on the machine's speed.
+
+In the faults check, the bench on the RTL fails on mutants 14, 24, 29 and 105
+through the assertions (4 of 4 caught). That shows the tests that catch them,
+but the mutant score stays 26 of 30 at best.
 
 The BIST run catches the two mutants that survived before it covered entry
 timing and a map write cut by a reset: the BIST hold that waits for the mode
