@@ -54,6 +54,12 @@ the time at which it ended in each run that kept a log:
    * - mutant check alone, with the pending row below
      - cut, 18.1 s at that step
      - 25 of 30 (open)
+   * - run 13, ``--release`` with the pending row, stopped
+     - cut, 18.0 s at that step
+     - 25 of 30 (fails, since a release allows nothing open)
+   * - CI in a clean clone at commit ``e7f6fd2``
+     - proved in 18.6 s
+     - 26 of 30
 
 The proof does the same steps in every run, and only the machine's speed
 moves its time. A slowdown of about a fifth is enough to cut it, and on the
