@@ -98,4 +98,5 @@ figures come from extracted parasitics.
      - 0
      - 0
      - 1.723
-     - ``r13_closure.rst``, ``r13_release_report.rst``
+     - ``r13_closure.rst``, ``r13_release_report.rst``,
+       ``r13_ci_mutants.rst``

@@ -60,6 +60,9 @@ the time at which it ended in each run that kept a log:
    * - CI in a clean clone at commit ``e7f6fd2``
      - proved in 18.6 s
      - 26 of 30
+   * - run 13, ``--release`` at commit ``7d180e0``, with the pending row
+     - proved in 17.1 s
+     - 26 of 30, release passed
 
 The proof does the same steps in every run, and only the machine's speed
 moves its time. A slowdown of about a fifth is enough to cut it, and on the
