@@ -63,6 +63,9 @@ the time at which it ended in each run that kept a log:
    * - run 13, ``--release`` at commit ``7d180e0``, with the pending row
      - proved in 17.1 s
      - 26 of 30, release passed
+   * - CI in a clean clone at commit ``ccee84a``, with the pending row
+     - cut, 18.4 s at that step
+     - 25 of 30 (open), CI passed
 
 The proof does the same steps in every run, and only the machine's speed
 moves its time. A slowdown of about a fifth is enough to cut it, and on the
