@@ -459,7 +459,7 @@ is its mutant check alone on the same RTL.
      - 26 of 30
      - 19 of 20
      - 2, 14, 24, 29, 105
-   * - run 13, CI of the landing
+   * - run 13, CI on commit ``5f6683b``
      - 25 of 30 (fails)
      - 19 of 20
      - 2, 14, 24, 28, 29, 105
@@ -480,7 +480,7 @@ in run 12, in the repeat run and in run 13, so it was replaced, but not in the
 assertion run, whose score fell to 25. The bar of 26 is therefore met only
 while that proof finishes in time. The assertion run and the repeat run used
 four cores (``-j 4``) on a machine shared with other jobs. The proof also ran
-past its limit in the CI run of the landing after run 13, so that CI run
+past its limit in the CI run on commit ``5f6683b``, so that CI run
 failed at 25 of 30 (``runs/r13_ci_mutants.rst``). The mutant bar is
 therefore listed in ``signoff/pending`` as a fault of the sign-off command,
 whose verdict on the same design depends on the machine's speed.

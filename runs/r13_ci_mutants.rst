@@ -33,10 +33,10 @@ the time at which it ended in each run that kept a log:
    * - run 13, ``--release``, with other jobs running
      - proved in 18.5 s
      - 26 of 30
-   * - CI in a clean clone, before landing
+   * - CI in a clean clone at commit ``3d30283``
      - proved in 16.1 s
      - 26 of 30
-   * - CI of the landing
+   * - CI on commit ``5f6683b``
      - cut at the limit, 17.5 s at the step that other runs reached at 14.4 s
      - 25 of 30
    * - mutant check alone, idle machine, next day
