@@ -398,12 +398,84 @@ uncertainty and setup. It is timed as a port path. ``s_axis_tready`` comes from 
 the ingest slice is two entries deep. It absorbs the beat that arrives in the
 cycle after ingest decides to stall.
 
-The clock gates (``ppu_clock_gate``) gate the BIST registers, which are idle
-in normal operation, the configuration registers, the energy unit and the
-projection stages after the SRAM capture flops. Valid bits and the capture
-flops are never gated. A gate is forced open while reset is asserted, so that
-the registers behind it clear too. Its test enable is ``scan_en``, so every
-gated register shifts.
+Clock gates
+-----------
+
+Every register that holds its value over most cycles sits behind a clock
+gate (``ppu_clock_gate``), whose enable is the register's own load
+condition. The gates cover 11,822 of the 13,696 flops (86%). Valid bits, the
+input and output stages at the ports and the SRAM capture flops are never
+gated. A gate is forced open while reset is asserted, so that the registers
+behind it clear too. Its test enable is ``scan_en``, so every gated register
+shifts. Each gate has an assertion in the RTL that its clock gives an edge
+only when its enable is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 12 20
+
+   * - registers
+     - enable
+     - flops
+     - share of the flops
+   * - BIST request and return data
+     - BIST hold asserted
+     - 930
+     - 6.8%
+   * - energy unit descriptors, queue and coefficient data
+     - a bus operation taken or one of their valid bits set
+     - 1,933
+     - 14.1%
+   * - energy calculation stages (nine gates)
+     - the valid bit of the stage before
+     - 1,229
+     - 9.0%
+   * - multiplier, pair, quad, tree, accumulator, resolve and coefficient
+       stages of each slice (seven gates a slice)
+     - the valid bit of the stage before, or the record's end for the
+       resolve stage
+     - 5,940
+     - 43.4%
+   * - sample path difference and broadcast stages
+     - a step in the capture, difference or broadcast stage
+     - 544
+     - 4.0%
+   * - event slots of the formatter (one gate a slot)
+     - result valid and the write pointer on the slot
+     - 454
+     - 3.3%
+   * - basis write data (one gate a bank)
+     - a row beat that carries the bank's half
+     - 384
+     - 2.8%
+   * - ingest bus payload (operation, address, data, beat, slot)
+     - a header, map entry or basis beat sent north
+     - 145
+     - 1.1%
+   * - ingest baseline sums (pairs, quads, beat sum, total, baseline)
+     - one of the first 32 beats of a record, or a sum stage busy
+     - 163
+     - 1.2%
+   * - ingest slot baselines (one gate a slot)
+     - the slot's record complete
+     - 64
+     - 0.5%
+   * - sequencer record registers (slot, set, baseline)
+     - a record start
+     - 20
+     - 0.1%
+   * - sample path baseline
+     - the first step one stage before the capture
+     - 16
+     - 0.1%
+
+The last seven rows were added for release 1.1, because the power check
+showed these registers clocked in every cycle while they load once per
+record or configuration beat. A gated register that has no reset loads
+during reset, since the gate is open then. Its value is never read before
+its first load after reset. The pairs of the ingest baseline load only on
+the 32 beats that the baseline sums, where they loaded on every ring write
+before, since no other stage reads them.
 
 The SRAM reads are the binding paths of the design.
 

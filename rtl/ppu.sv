@@ -160,6 +160,7 @@ module ppu #(
     .clk             (clk),
     .port_rst_n      (port_rst_n),
     .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tuser    (s_axis_tuser),
     .s_axis_tlast    (s_axis_tlast),
@@ -223,6 +224,7 @@ module ppu #(
   ) u_sequencer (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_slot       (head_slot),
     .head_set        (head_set),
@@ -365,6 +367,7 @@ module ppu #(
     .clk               (clk),
     .port_rst_n        (port_rst_n),
     .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
     .result_valid      (result_valid),
     .result_pixel      (result_pixel),
     .result_timestamp  (result_timestamp),

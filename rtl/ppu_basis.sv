@@ -47,6 +47,8 @@ module ppu_basis #(
     logic        ren_q;
     logic [8:0]  addr_q;
     logic [63:0] din_q;
+    logic        din_load;
+    logic        din_clk;
 
     // Stage every macro input beside its bank, so nothing lies between register and pin.
     // Writes come only while no record is in flight, so they never meet a read.
@@ -67,10 +69,23 @@ module ppu_basis #(
     end
 
     // Collect the bank's part of the row from the beat that carries it
-    always_ff @(posedge clk) begin
-      if (row_valid && row_beat == 2'(bank / 2 + 1))
-        din_q <= row_data[64*(bank % 2) +: 64];
-    end
+    // Rows arrive only in configuration packets, so the write data has a
+    // clock of its own that runs on that beat alone.
+    assign din_load = row_valid && row_beat == 2'(bank / 2 + 1);
+
+    ppu_clock_gate u_din_gate (
+      .clk         (clk),
+      .enable      (din_load),
+      .test_enable (scan_en),
+      .rst_n       (core_rst_n),
+      .gated_clk   (din_clk));
+
+    always_ff @(posedge din_clk)
+      din_q <= row_data[64*(bank % 2) +: 64];
+
+    // Check that the write data clock gives an edge only on the bank's beat
+    din_clock_idle: assert property (
+      @(posedge din_clk) core_rst_n && !scan_en |-> din_load);
 
     ppu_sram_1p u_bank (
       .clk        (clk),

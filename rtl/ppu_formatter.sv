@@ -6,6 +6,7 @@ module ppu_formatter #(
   input  logic         clk,
   input  logic         port_rst_n,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // Finished result from the energy unit
   input  logic         result_valid,
@@ -56,9 +57,30 @@ module ppu_formatter #(
   assign event_word = {result_baseline, result_energy_sat, result_coef_sat, result_energy, result_coef, result_timestamp, result_pixel};
 
   // Queue finished events, one for each result slot
-  always_ff @(posedge clk) begin
-    if (result_valid)
-      fifo[fifo_write] <= event_word;
+  // Each slot has a clock of its own, which runs only in the cycle that
+  // writes it, because an event stays for hundreds of cycles.
+  for (genvar slot = 0; slot < RESULT_SLOTS; slot++) begin : g_slot
+    logic                  slot_write;
+    logic                  slot_clk;
+    logic [EVENT_BITS-1:0] slot_word;
+
+    assign slot_write = result_valid && fifo_write == POINTER_BITS'(slot);
+
+    ppu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .rst_n       (core_rst_n),
+      .gated_clk   (slot_clk));
+
+    always_ff @(posedge slot_clk)
+      slot_word <= event_word;
+
+    assign fifo[slot] = slot_word;
+
+    // Check that the slot's clock gives an edge only when the slot is written
+    slot_clock_idle: assert property (
+      @(posedge slot_clk) core_rst_n && !scan_en |-> slot_write);
   end
 
   assign head = fifo[fifo_read];

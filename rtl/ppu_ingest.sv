@@ -4,6 +4,7 @@ module ppu_ingest (
   input  logic         clk,
   input  logic         port_rst_n,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // Ingest stream
   input  logic [127:0] s_axis_tdata,
@@ -159,6 +160,13 @@ module ppu_ingest (
   logic [18:0]  beat_sum_q;
   logic [23:0]  total;
   logic [15:0]  baseline;
+  logic         sum_start;
+  logic         sum_busy;
+  logic         sum_clk;
+
+  // Bus payload
+  logic         bus_load;
+  logic         bus_clk;
 
   // Take a beat whenever the slice has room left after this edge and the parser allows it
   assign push = s_axis_tvalid && s_axis_tready;
@@ -395,14 +403,24 @@ module ppu_ingest (
   end
 
   // Send headers, map entries and basis rows north
+  assign bus_load = emit_header || emit_map || emit_basis;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n)
       bus_valid <= 1'b0;
     else
-      bus_valid <= emit_header || emit_map || emit_basis;
+      bus_valid <= bus_load;
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the payload, which loads once per header or configuration beat
+  ppu_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (scan_en),
+    .rst_n       (core_rst_n),
+    .gated_clk   (bus_clk));
+
+  always_ff @(posedge bus_clk) begin
     if (emit_header) begin
       bus_op <= OP_HEADER;
       bus_addr <= head_data[24:16];
@@ -475,9 +493,30 @@ module ppu_ingest (
     always_ff @(posedge clk) begin
       if (set_q_valid[1] && set_q_slot[1] == 2'(slot) && set_q_generation[1] == slot_generation[slot])
         slot_set[slot] <= set_q_select[1];
-      if (complete && write_slot == 2'(slot))
-        slot_baseline[slot] <= baseline;
     end
+
+    // Gate the slot's baseline, which loads once per record
+    logic        baseline_load;
+    logic        baseline_clk;
+    logic [15:0] held_baseline;
+
+    assign baseline_load = complete && write_slot == 2'(slot);
+
+    ppu_clock_gate u_baseline_gate (
+      .clk         (clk),
+      .enable      (baseline_load),
+      .test_enable (scan_en),
+      .rst_n       (core_rst_n),
+      .gated_clk   (baseline_clk));
+
+    always_ff @(posedge baseline_clk)
+      held_baseline <= baseline;
+
+    assign slot_baseline[slot] = held_baseline;
+
+    // Check that the baseline clock gives an edge only when the slot completes
+    baseline_clock_idle: assert property (
+      @(posedge baseline_clk) core_rst_n && !scan_en |-> baseline_load);
   end
 
   always_ff @(posedge clk) begin
@@ -502,19 +541,35 @@ module ppu_ingest (
     assign pair_sum[pair] = {head_data[32*pair + 15], head_data[32*pair +: 16]} + {head_data[32*pair + 31], head_data[32*pair + 16 +: 16]};
   end
 
+  assign sum_start = ring_write && beat_count < 8'(BASELINE_BEATS);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       sum_valid <= '0;
       sum_final <= '0;
     end else begin
-      sum_valid <= {sum_valid[1:0], ring_write && beat_count < 8'(BASELINE_BEATS)};
+      sum_valid <= {sum_valid[1:0], sum_start};
       sum_final <= {sum_final[2:0], ring_write && beat_count == 8'(BASELINE_BEATS - 1)};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     sum_first <= {sum_first[1:0], beat_count == '0};
-    if (ring_write)
+
+  // Gate the sum stages, which work only on the first beats of a record
+  // The pairs load only on the beats that the baseline sums, since no
+  // other stage reads them.
+  assign sum_busy = sum_start || sum_valid != '0 || sum_final[3];
+
+  ppu_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_busy),
+    .test_enable (scan_en),
+    .rst_n       (core_rst_n),
+    .gated_clk   (sum_clk));
+
+  always_ff @(posedge sum_clk) begin
+    if (sum_start)
       pair_sum_q <= pair_sum;
     if (sum_valid[0]) begin
       quad_sum_q[0] <= {pair_sum_q[0][16], pair_sum_q[0]} + {pair_sum_q[1][16], pair_sum_q[1]};
@@ -525,15 +580,22 @@ module ppu_ingest (
   end
 
   // Accumulate, then round the sum of 256 samples half up by 8 bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (sum_valid[2])
       total <= (sum_first[2] ? 24'd0 : total) + {{5{beat_sum_q[18]}}, beat_sum_q};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (sum_final[3])
       baseline <= total[23:8] + {15'd0, total[7]};
   end
+
+  // Check that the sum and payload clocks give an edge only when a stage loads
+  sum_clock_idle: assert property (
+    @(posedge sum_clk) core_rst_n && !scan_en |-> sum_busy);
+
+  bus_clock_idle: assert property (
+    @(posedge bus_clk) core_rst_n && !scan_en |-> bus_load);
 
   // Report drops to the formatter
   always_ff @(posedge clk) begin

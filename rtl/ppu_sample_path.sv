@@ -64,10 +64,20 @@ module ppu_sample_path #(
   end
 
   // Take the record's baseline one cycle before its first samples arrive
-  always_ff @(posedge clk) begin
-    if (first_q[CAPTURE-1])
-      baseline <= record_baseline;
-  end
+  logic baseline_clk;
+
+  ppu_clock_gate u_baseline_gate (
+    .clk         (clk),
+    .enable      (first_q[CAPTURE-1]),
+    .test_enable (scan_en),
+    .rst_n       (core_rst_n),
+    .gated_clk   (baseline_clk));
+
+  always_ff @(posedge baseline_clk)
+    baseline <= record_baseline;
+
+  baseline_clock_idle: assert property (
+    @(posedge baseline_clk) core_rst_n && !scan_en |-> first_q[CAPTURE-1]);
 
   // Select the lanes of this step
   if (LANES == 8) begin : g_full

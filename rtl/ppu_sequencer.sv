@@ -6,6 +6,7 @@ module ppu_sequencer #(
 ) (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // Oldest complete record from ingest
   input  logic        head_valid,
@@ -80,13 +81,25 @@ module ppu_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      slot <= head_slot;
-      set_select <= head_set;
-      record_baseline <= head_baseline;
-    end
+  // Gate the record's registers, which load once per record
+  logic record_clk;
+
+  ppu_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .rst_n       (core_rst_n),
+    .gated_clk   (record_clk));
+
+  always_ff @(posedge record_clk) begin
+    slot <= head_slot;
+    set_select <= head_set;
+    record_baseline <= head_baseline;
   end
+
+  // Check that the record clock gives an edge only when a record starts
+  record_clock_idle: assert property (
+    @(posedge record_clk) core_rst_n && !scan_en |-> start);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n)
