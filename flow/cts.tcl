@@ -5,11 +5,34 @@ source flow/util.tcl
 
 load_stage 4_place
 
+# Take the SRAMs off the clock net
+# Their read data settle late in the cycle, so each SRAM is clocked from a
+# point of the tree that runs ahead of its capture flops, and the tree is
+# built for the registers alone.
+set block [ord::get_db_block]
+set macros {}
+foreach master $sram_masters {
+    lappend macros {*}[get_cells -filter "ref_name == $master"]
+}
+set macro_clock_pins [dict create]
+foreach macro $macros {
+    set inst [$block findInst [string map {\\ {}} [get_full_name $macro]]]
+    foreach iterm [$inst getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            dict lappend macro_clock_pins [get_full_name $macro] $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [dict size $macro_clock_pins] SRAMs taken off the clock net"
+
 # Build one balanced tree from clk
-# The kit's fanout limit of 8 binds the clock nets too, so no leaf drives
-# more than eight sinks. The trunks keep to the two thick upper layers,
-# which the estimates then price as they will be routed.
-set_max_fanout $cts_max_fanout [current_design]
+# Clusters of eight sinks keep the leaves within the kit's fanout limit,
+# which binds clock nets too, and the slew aim applies to the clock paths
+# alone, so signal nets keep the kit's own limits. The trunks keep to the
+# two thick upper layers, which the estimates then price as they will be
+# routed.
+set_max_transition $cts_sink_slew -clock_path [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_sink_cluster -max_skew $cts_max_skew \
@@ -44,68 +67,94 @@ proc capture_skews {macro flop} {
         [expr {[get_property $clock arrival_min_rise] - $early}]]
 }
 
-# Clock every SRAM's capture flops after their macro
-# The read data pins settle 6.96 ns after the clock with derate, so the
-# capture flops take their edge later by a short chain of buffers on each
-# leaf net that feeds them. The paths that they launch have time to spare.
-# The last buffer of the chain is strong enough to keep the clock slew at
-# the flops under the sign-off limit.
+# Least skew from a macro to its capture flops
+proc least_capture_skew {macro} {
+    set least 1e9
+    foreach flop [capture_flops $macro] {
+        lassign [capture_skews $macro $flop] late early
+        set least [expr {min($least, $late, $early)}]
+    }
+    return $least
+}
+
+# Net one level up the tree from a clock net
+proc parent_clock_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Hang each SRAM on the tree above its earliest capture flop
+# Each SRAM gets a buffer of its own beside its clock pins, fed first from
+# the leaf net of that flop. The buffer's input then climbs one level a
+# round until every capture flop is clocked at least capture_min_skew
+# after the SRAM at both corners.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-set macros {}
-foreach master $sram_masters {
-    lappend macros {*}[get_cells -filter "ref_name == $master"]
-}
-set inserted 0
-set chains {}
+set feeds [dict create]
+set index 0
 foreach macro $macros {
-    set leaves [dict create]
+    set name [get_full_name $macro]
+    set earliest ""
+    set least 1e9
     foreach flop [capture_flops $macro] {
-        set pin [get_pins $flop/CLK]
-        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $flop
-    }
-    dict for {net flops} $leaves {
-        set pins [lmap flop $flops {string cat $flop /CLK}]
-        foreach cell [lreverse $capture_delay_cells] {
-            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
-                -buffer_name "capture_delay_[incr inserted]" -net_name "capture_clock_$inserted"]
-            set pins [get_full_name [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]]
+        set arrival [get_property [get_pins $flop/CLK] arrival_min_rise]
+        if {$arrival < $least} {
+            set least $arrival
+            set earliest $flop
         }
-        lappend chains [list $macro $pins $flops]
     }
-    puts "cts: [get_full_name $macro] capture flops on [dict size $leaves] leaf nets delayed"
+    set net [[$block findITerm [string map {\\ {}} $earliest]/CLK] getNet]
+    set pins {}
+    foreach iterm [dict get $macro_clock_pins $name] {
+        $iterm connect $net
+        lappend pins "$name/[[$iterm getMTerm] getName]"
+    }
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pins] \
+        -buffer_name "sram_clock_[incr index]" -net_name "sram_clock_net_$index"]
+    dict set feeds $name [$block findITerm [string map {\\ {}} [get_full_name [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]]]]
 }
 detailed_placement
-
-# Lengthen each chain whose flops come too close to their macro's edge
-# At the fast corner the buffers speed up more than the tree's own spread,
-# so a chain that serves the slow corner can leave a flop early there.
 for {set round 0} {$round < $capture_rounds} {incr round} {
     estimate_parasitics -placement
-    set longer 0
-    set next {}
-    foreach chain $chains {
-        lassign $chain macro head flops
-        set least 1e9
-        foreach flop $flops {
-            lassign [capture_skews $macro $flop] late early
-            set least [expr {min($least, $late, $early)}]
+    set raised 0
+    foreach macro $macros {
+        set name [get_full_name $macro]
+        if {[least_capture_skew $macro] >= $capture_min_skew} continue
+        set feed [dict get $feeds $name]
+        set parent [parent_clock_net [$feed getNet]]
+        if {$parent eq "NULL"} {
+            puts "cts: $name is at the root and still short of its capture skew"
+            continue
         }
-        if {$least < $capture_min_skew} {
-            set buffer [insert_buffer -buffer_cell [lindex $capture_delay_cells 0] -load_pins [get_pins $head] \
-                -buffer_name "capture_delay_[incr inserted]" -net_name "capture_clock_$inserted"]
-            set head [get_full_name [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]]
-            incr longer
-        }
-        lappend next [list $macro $head $flops]
+        $feed disconnect
+        $feed connect $parent
+        incr raised
     }
-    set chains $next
-    puts "cts: round $round, $longer capture chains lengthened"
-    if {$longer == 0} {
+    puts "cts: round $round, $raised SRAMs raised one level"
+    if {$raised == 0} {
         break
     }
-    detailed_placement
+}
+set short 0
+foreach macro $macros {
+    set name [get_full_name $macro]
+    set net [[dict get $feeds $name] getNet]
+    puts [format "cts: %s clocked from %s, driven by %s" $name [$net getName] [[[$net getFirstOutput] getInst] getName]]
+    if {[least_capture_skew $macro] < $capture_min_skew} {
+        incr short
+    }
+}
+if {$short} {
+    error "cts: $short SRAMs are short of a capture skew of $capture_min_skew ns"
 }
 
 # Report the skew from each macro to its capture flops

@@ -88,16 +88,19 @@ set setup_margin 0.15
 set hold_margin 0.10
 
 # Clock tree
+# The leaves aim at a slew of four fifths of cts_sink_slew at the slow
+# corner. Sign-off allows 150 ps at the typical corner, where the same
+# tree is faster, so this leaves a margin at every corner.
 set cts_sink_cluster 8
-set cts_max_fanout 8
+set cts_sink_slew 0.16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.15
-set capture_delay_cells {sg13g2_buf_1 sg13g2_buf_2}
+set sram_clock_buffer sg13g2_buf_8
 # Routing and extraction took up to 0.13 ns off the estimated capture skew
-# at the fast corner, so the chains aim well above zero.
+# at the fast corner, so the SRAMs climb until it is well above zero.
 set capture_min_skew 0.15
-set capture_rounds 6
+set capture_rounds 12
 
 # Routing
 set layer_adjustment {Metal1 0.90 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
