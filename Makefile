@@ -242,6 +242,38 @@ fill-timing: $(RESULTS)/$(DESIGN).gds
 	env FILL_DEF=$(RESULTS)/$(DESIGN).def FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt FILL_OUT=$(FILL_TIMING_DIR) \
 	    FILL_THREADS=$(THREADS) $(OPEN_ROAD) -no_init -no_splash -exit scripts/fill_timing.tcl 2>&1 | tee $(LOGS)/fill_timing.log
 
+# Power by cell group and the clock tree, from the sign-off reports
+# Both read the power table and the parasitics that the last sign-off run
+# wrote, and fail when one is missing.
+POWER_DIR := $(BUILD)/power
+CLOCK_TREE_DIR := $(BUILD)/clock_tree
+.PHONY: power-groups power-groups-selftest clock-tree clock-tree-selftest
+power-groups:
+	@mkdir -p $(POWER_DIR) $(LOGS)
+	python3 scripts/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv --tsv $(POWER_DIR)/groups.tsv \
+	    --rst $(POWER_DIR)/groups.rst 2>&1 | tee $(LOGS)/power_groups.log
+
+power-groups-selftest:
+	scripts/power_groups_selftest.sh $(POWER_DIR)/selftest
+
+clock-tree: $(RESULTS)/$(DESIGN).def
+	@mkdir -p $(CLOCK_TREE_DIR) $(LOGS)
+	env CLOCK_DEF=$< CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_OUT=$(CLOCK_TREE_DIR) \
+	    $(OPEN_ROAD) -exit -no_init scripts/clock_tree.tcl 2>&1 | tee $(LOGS)/clock_tree.log
+	python3 scripts/clock_tree_power.py $(CLOCK_TREE_DIR)/tree_typ.tsv --power $(SIGNOFF_OUT)/power/instances.tsv \
+	    2>&1 | tee $(LOGS)/clock_tree_power.log
+
+# The clock tree report must fail on a flop that the tree doesn't reach
+clock-tree-selftest: $(RESULTS)/$(DESIGN).def
+	@mkdir -p $(CLOCK_TREE_DIR)/selftest
+	python3 tests/clock_tree/cut_clock_pin.py $< $(CLOCK_TREE_DIR)/selftest/cut.def
+	if env CLOCK_DEF=$(CLOCK_TREE_DIR)/selftest/cut.def CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    CLOCK_OUT=$(CLOCK_TREE_DIR)/selftest CLOCK_CORNERS=slow $(OPEN_ROAD) -exit -no_init scripts/clock_tree.tcl \
+	    > $(LOGS)/clock_tree_selftest.log 2>&1; then \
+	  echo "clock-tree-selftest: FAILED, the cut clock pin passed"; exit 1; fi
+	grep -m1 "not reached from clk" $(LOGS)/clock_tree_selftest.log
+	@echo "clock-tree-selftest: PASSED, the cut clock pin failed the report"
+
 # Small layout picture for the README, scaled from the routed picture
 picture: $(IMAGES)/6_route.png
 	convert $< -resize 800x -colors 256 doc/images/ppu_layout.png
@@ -272,6 +304,7 @@ signoff:
 	python3 scripts/check_tm2.py $(RESULTS)/$(DESIGN).gds || status=1; \
 	$(call run_clock_check,$(RESULTS)/$(DESIGN).def,$(SIGNOFF_OUT)/parasitics) || status=1; \
 	python3 scripts/scan_shift.py $(RESULTS)/$(DESIGN).v --out $(BUILD)/scan_shift || status=1; \
+	$(MAKE) power-groups power-groups-selftest clock-tree clock-tree-selftest || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) xcheck-netlist NETLIST=$(RESULTS)/$(DESIGN).v || status=1; \
 	echo "signoff: project checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \

@@ -67,6 +67,7 @@ step views-selftest make check-views-selftest
 step models-selftest make check-models-selftest
 step pin-access-selftest make pin-access-selftest
 step antenna-selftest make antenna-strict-selftest
+step power-groups-selftest make power-groups-selftest
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
