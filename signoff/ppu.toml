@@ -43,6 +43,12 @@ reason = "scan flops are swapped in and stitched into eight chains after the flo
 figure = "ir_drop_pct"
 max = 2
 
+# Release 1.1 takes the typical power at least 10% under release 1.0's
+# 126.9 mW, on the same workload
+[[goal]]
+figure = "power_mw"
+max = 114
+
 # Four survivors of the mutant check, planted in the RTL
 # The mutant check simulates without assertions, so these show that the
 # bench's run on the RTL catches them through its assertions.
@@ -59,5 +65,5 @@ patch = "tests/faults/mutant14_stage_gate.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/mutant29_data_gate.patch"
+patch = "tests/faults/mutant28_data_gate.patch"
 fails = "bench"
