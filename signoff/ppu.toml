@@ -67,3 +67,34 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/mutant28_data_gate.patch"
 fails = "bench"
+
+# The clock gates of release 1.1, each enabled in every cycle
+# Their assertions must fail the bench on the RTL.
+
+[[fault]]
+patch = "tests/faults/gate_formatter_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_basis_write_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_ingest_bus.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_ingest_sum.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_ingest_slot_baseline.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_sequencer_record.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_sample_baseline.patch"
+fails = "bench"
