@@ -122,6 +122,10 @@ its stage from the valid bits that feed it, not from the gate's enable net.
 The gate latches its enable while ``clk`` is low, so the values sampled at a
 gated edge are the ones that the gate saw. The checks are off while the
 reset is asserted, when every gate is open, and while ``scan_en`` is high.
+The gates added for release 1.1 take a register's own load condition as
+their enable, so their checks state that condition again. They fail when
+the gate opens at any other edge, for example on a stuck test enable, and
+the port checks catch a wrong load condition.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +171,7 @@ reset is asserted, when every gate is open, and while ``scan_en`` is high.
      - the data clock gives an edge only while a header or map write is on
        the bus, a record start or a coefficient set is offered, or a valid bit
        of the bus, lookup, start or coefficient stages is set
-     - 29
+     - 28
    * - ``data_clock_idle``
      - ``ppu_sample_path``
      - the data clock gives an edge only while a step is in the capture,
@@ -178,6 +182,33 @@ reset is asserted, when every gate is open, and while ``scan_en`` is high.
      - the data clock gives an edge only once ``bist_en`` is registered or a
        mode change is under way
      - none
+   * - ``g_slot[0..1].slot_clock_idle``
+     - ``ppu_formatter``
+     - a slot's clock gives an edge only when a result is written to that
+       slot
+     - none
+   * - ``g_bank[0..5].din_clock_idle``
+     - ``ppu_basis``
+     - a bank's write data clock gives an edge only on the row beat that
+       carries the bank's half
+     - none
+   * - ``bus_clock_idle``, ``sum_clock_idle``,
+       ``g_slot[0..3].baseline_clock_idle``
+     - ``ppu_ingest``
+     - the bus payload clock gives an edge only when a header, map entry or
+       basis beat is sent, the sum clock only on the first 32 beats of a
+       record and while a sum stage is busy, and a slot's baseline clock
+       only when the slot's record completes
+     - none
+   * - ``record_clock_idle``
+     - ``ppu_sequencer``
+     - the record clock gives an edge only at a record start
+     - none
+   * - ``baseline_clock_idle``
+     - ``ppu_sample_path``
+     - the baseline clock gives an edge only one stage before a record's
+       first step reaches the capture
+     - none
    * - ``bist_switch_guarded``
      - ``ppu_sram_1p``, ``ppu_sram_2p``
      - ``BIST_EN`` of a macro changes only with both of its enables low in the
@@ -186,8 +217,9 @@ reset is asserted, when every gate is open, and while ``scan_en`` is high.
 
 Each assertion was seen to fail on a copy of the RTL with one fault made by
 hand. The four faults that match survivors of the mutant check (mutants 14,
-24, 29 and 105) are patches under ``tests/faults/``, listed as ``[[fault]]``
-in ``signoff/ppu.toml``. The sign-off command's faults check plants each in a
+24, 28 and 105) and one fault for each clock gate of release 1.1, which
+opens the gate in every cycle, are patches under ``tests/faults/``, listed
+as ``[[fault]]`` in ``signoff/ppu.toml``. The sign-off command's faults check plants each in a
 copy of the project and requires its bench check to fail, so every sign-off
 run and CI repeat them. To repeat one of the others, copy ``rtl/`` to a folder
 under ``build/``, make the edit in the copy and run ``tools/sim_bench.sh
@@ -216,7 +248,7 @@ project's simulator.
      - ``g_idle_check[2].stage_clock_idle``
      - pass
    * - ``lookup_valid != '0`` in the energy unit's ``data_enable`` replaced
-       by 1 (mutant 29)
+       by 1 (mutant 28)
      - ``data_clock_idle`` of ``ppu_energy``
      - pass
    * - slice 1: ``multiply_valid`` set by reset
@@ -433,7 +465,8 @@ branches in the assertion run below. The mutant check has a bar of 26 of 30
 over all modules and 14 of 20 in control logic. The assertion run is the
 sign-off command's bench, coverage and mutant checks alone (``--only
 bench,coverage,mutants``) on the RTL with the assertions, and the repeat run
-is its mutant check alone on the same RTL.
+is its mutant check alone on the same RTL. Mutant numbers are those of each
+run's own draw.
 
 .. list-table::
    :header-rows: 1
@@ -467,27 +500,34 @@ is its mutant check alone on the same RTL.
      - 26 of 30
      - 19 of 20
      - 2, 14, 24, 29, 105
+   * - release 1.1 RTL, mutant check alone
+     - 26 of 30
+     - 19 of 20
+     - 2, 14, 24, 28, 105
 
 The assertions do not change the score. The mutant check simulates each
 mutant on a netlist that the sign-off command writes from the RTL with the
 assertions removed, and the testbench cannot reach inside the design, so
-only a port can catch a mutant there. The assertions catch mutants 14, 24, 29
+only a port can catch a mutant there. The assertions catch mutants 14, 24, 28
 and 105 in the bench on the RTL, as the faults made by hand show, but that
-does not count in the mutant check. The assertions moved no mutant of the draw.
-Mutant 28 inverts bit 4 of the constant in ``beat_count <
-8'(BASELINE_BEATS)`` in ingest, which changes no output. Its proof finished
-in run 12, in the repeat run and in run 13, so it was replaced, but not in the
-assertion run, whose score fell to 25. The bar of 26 is therefore met only
-while that proof finishes in time. The assertion run and the repeat run used
-four cores (``-j 4``) on a machine shared with other jobs. The proof also ran
-past its limit in the CI run on commit ``5f6683b``, so that CI run
-failed at 25 of 30 (``runs/r13_ci_mutants.rst``). The mutant bar is
-therefore listed in ``signoff/pending`` as a fault of the sign-off command,
-whose verdict on the same design depends on the machine's speed.
+does not count in the mutant check.
 
-In the faults check, the bench on the RTL fails on mutants 14, 24, 29 and 105
-through the assertions (4 of 4 caught). That shows the tests that catch them,
-but the mutant score stays 26 of 30 at best.
+Up to release 1.0 the bar of 26 rested on the proof of one mutant that
+changes no output (``beat_count < 8'(BASELINE_BEATS)`` with bit 4 of the
+constant inverted, mutant 28 of that draw). The check cuts each proof at
+21 s of CPU, and that proof took 15 to 19 s, so it was cut in the assertion
+run, in the CI run on commit ``5f6683b`` and in five later runs, which then
+scored 25 of 30 (``runs/r13_ci_mutants.rst``). The clock gates of release
+1.1 moved that expression into the enable of the baseline sums, and the draw
+no longer holds it. In the draw of the release 1.1 RTL, mutant 7 (a bit of
+a compressor input in the energy calculation inverted, which no output
+shows) is the one proved equivalent, in 0.02 s, and the mutant that the
+release 1.0 draw numbered 29 is now 28. The gates were added for power, and
+the move of the draw follows from them.
+
+In the faults check, the bench on the RTL fails on mutants 14, 24, 28 and 105
+through the assertions. That shows the tests that catch them, but the mutant
+score stays 26 of 30.
 
 The BIST run catches the two mutants that survived before it covered entry
 timing and a map write cut by a reset: the BIST hold that waits for the mode
@@ -535,7 +575,7 @@ runs without assertions, so they stay survivors there.
      - Stage 2 takes its inputs only from stage 1 registers, which hold
        between valid inputs, so the free-running stage reloads the values it
        already holds. Every gate is open during reset anyway.
-   * - 29
+   * - 28
      - clock gate of the energy unit's data registers always enabled
      - Every register on that clock is either a pipeline copy that is read
        only with its own valid bit or is written under its own condition, so
