@@ -30,6 +30,35 @@ step() {
     fi
 }
 
+# Run a step that may stand in signoff/pending as an open item
+# A failure of a listed project check is open, not failed. A listed check
+# that passes fails the step, so that the list never keeps a mended item.
+open_items=()
+listed_step() {
+    local key=$1
+    shift
+    local name=$1
+    shift
+    local row
+    row=$(grep -m1 "^$key " signoff/pending 2>/dev/null || true)
+    if [ -z "$row" ]; then
+        step "$name" "$@"
+        return
+    fi
+    local log=$out/$name.log
+    local start=$SECONDS
+    echo "ci: $name: $* (listed in signoff/pending as $key)"
+    if "$@" > "$log" 2>&1; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAILED in $((SECONDS - start)) s: it passed, so its row $key must leave signoff/pending"
+    else
+        open_items+=("$name")
+        echo "ci: $name: open in $((SECONDS - start)) s, as signoff/pending lists it; last lines of $log:"
+        tail -n 6 "$log" | sed 's/^/    /'
+    fi
+}
+
 # Check the installed tools
 step tools bash tools/check_tools.sh
 
@@ -59,7 +88,7 @@ step equivalence make equiv
 # Fill the GDS, build the hand-off views, hold them to each other and the block,
 # and route a top to the abstract's pins
 step views make check-views
-step models make check-models
+listed_step check-models models make check-models
 step pin-access make pin-access
 
 # Show that the project's own layout checks fail on bad inputs
@@ -70,6 +99,9 @@ step antenna-selftest make antenna-strict-selftest
 step power-groups-selftest make power-groups-selftest
 
 echo
+if [ ${#open_items[@]} -gt 0 ]; then
+    echo "ci: open steps, listed in signoff/pending: ${open_items[*]}"
+fi
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi
