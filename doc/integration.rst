@@ -237,8 +237,10 @@ the whole path from the chip's supply to each cell of the block. The drops
 of the two levels add, so the limit is shared. The chip's share is 1%, so
 every crossing point must stay within 1% of the supply (12 mV at the nominal
 1.2 V). The block's share, from the crossing points to its cells, is 2%, and
-the block uses 0.094% (1.13 mV) on ``VDD`` and 0.119% (1.43 mV) on ``VSS`` at
-126.9 mW on the sustained workload.
+the block uses 0.098% (1.17 mV) on ``VDD`` and 0.079% (0.95 mV) on ``VSS`` at
+112.9 mW on the sustained workload (run 14). Of that power, 46.4 mW is the
+SRAMs', 39.1 mW the flip-flops', 16.1 mW the clock tree's and 11.3 mW the
+rest of the logic's.
 
 The kit's rule TM2.bR asks for 5 um between two TopMetal2 lines when one of
 them is wider than 5 um and they run side by side for more than 50 um. The
@@ -254,7 +256,10 @@ Clock
 the ``clk`` pin at the south centre to every register. In functional mode
 the clock runs at 130 MHz, and in scan shift at 25 MHz. The insertion delay
 below is the mean arrival at the block's registers after the ``clk`` pin,
-from the sign-off run. The tree is the same in both modes.
+from the sign-off run of run 14. The tree is the same in both modes. Every
+register on a port path is clocked within 0.307 ns of that mean (the port
+skew, against the sign-off limit of 0.5 ns), and the clock slew at the
+registers is at most 88 ps at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -264,14 +269,14 @@ from the sign-off run. The tree is the same in both modes.
      - functional mode (ns)
      - scan shift (ns)
    * - slow (1.08 V, 125 C)
-     - 2.235
-     - 2.235
+     - 2.098
+     - 2.098
    * - typical (1.2 V, 25 C)
-     - 1.471
-     - 1.471
+     - 1.374
+     - 1.374
    * - fast (1.32 V, -40 C)
-     - 1.031
-     - 1.031
+     - 0.949
+     - 0.949
 
 The port budgets in the *Specification* (section Clocking) count from that
 mean arrival, and each gives the share of the period that your side of the
@@ -359,44 +364,44 @@ layer's density to ``build/flow/results/ppu_density.tsv``.
      - kit minimum (%)
      - kit maximum (%)
    * - Activ
-     - 32.61
-     - 4.39
+     - 32.47
+     - 4.53
      - 37.00
      - 35
      - 55
    * - GatPoly
-     - 22.90
+     - 23.07
      - 0.00
-     - 22.90
+     - 23.07
      - 15
      - none
    * - Metal1
-     - 26.91
-     - 10.09
+     - 26.65
+     - 10.35
      - 37.00
      - 35
      - 60
    * - Metal2
-     - 16.01
-     - 20.99
+     - 15.99
+     - 21.01
      - 37.00
      - 35
      - 60
    * - Metal3
-     - 21.74
-     - 15.26
+     - 21.61
+     - 15.39
      - 37.00
      - 35
      - 60
    * - Metal4
-     - 19.23
-     - 17.77
+     - 18.64
+     - 18.36
      - 37.00
      - 35
      - 60
    * - Metal5
-     - 15.61
-     - 21.39
+     - 15.25
+     - 21.75
      - 37.00
      - 35
      - 60
@@ -425,10 +430,10 @@ Sign-off extracts parasitics from the database, which holds no fill. The
 fill's effect on setup was estimated by extracting the routed layout with the
 fill's metal shapes added as grounded wires, which overstates their
 capacitance, and timing it at the slow corner (``scripts/fill_timing.tcl``).
-On the routed layout of run 13 the fill adds 2.7% to the signal nets'
+On the routed layout of run 14 the fill adds 2.6% to the signal nets'
 capacitance and takes the worst setup slack at the slow corner from
-+0.238 ns to +0.158 ns. The largest loss on the 20 worst endpoints is
-0.116 ns. The routed fixes keep 0.20 ns of setup margin in the flow for
++0.320 ns to +0.272 ns. The largest loss on the 20 worst endpoints is
+0.090 ns. The routed fixes keep 0.20 ns of setup margin in the flow for
 this reason, so the block meets setup with fill by this estimate.
 
 Antennas inside the block are clean: the router's check finds none, and the

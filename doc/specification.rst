@@ -506,17 +506,33 @@ The SRAM reads are the binding paths of the design.
      - 0.36
 
 Clock skew between two leaves of the tree can easily use up this slack, and
-a capture flop clocked before its macro would fail. The capture
-flops therefore hang on their macro's clock branch and are clocked up to
-about 0.3 ns after the macro (useful skew, added after the tree is built).
-The delay adds to the read path's slack, about 0.5 ns on the ring, and is
-taken from the path that the capture flop launches. That path carries one
-17-bit subtraction at most and still has about 6.9 ns. The delay does not
-threaten hold, because read data change no earlier than about 2.3 ns after
-the macro's clock at the fast corner. The address and write inputs of the
-macros have several nanoseconds to spare, so the macro side needs no delay.
-A script reads the skew from each macro's clock pin to its capture flops on
-the built tree and fails wherever a capture flop is clocked before its macro.
+a capture flop clocked before its macro would fail. Each macro is therefore
+clocked ahead of its capture flops (useful skew). The tree is built for the
+registers alone, and each macro then gets a buffer beside its clock pins,
+fed from the tree a few levels above its earliest capture flop. The feed
+climbs one level at a time until every capture flop comes at least 0.15 ns
+after the macro at both the slow and the fast corner, since routing and
+extraction took up to 0.13 ns off the estimated skew in earlier layouts.
+The lead adds to the read path's slack and is taken from the address and
+write paths into the macro, which have several nanoseconds to spare. It
+does not threaten hold on the read path, because read data change no
+earlier than about 2.3 ns after the macro's clock at the fast corner.
+Release 1.0 delayed the capture flops instead, with chains of buffers on
+their clock. Those chains took 1,125 buffers and 3.1 mW and moved some port
+registers away from the mean clock arrival. A script reads the skew from
+each macro's clock pin to its capture flops on the routed tree and fails
+wherever a capture flop is clocked before its macro.
+
+The tree's leaves drive clusters of eight sinks, the kit's fanout limit,
+which binds clock nets too. Their slew aim follows from the sign-off limit
+of 150 ps at the clock pins at the typical corner. The routed tree of
+release 1.0 had 1.55 times the typical slew at the slow corner (120 ps
+against 78 ps). The leaves aim at 123 ps at the slow corner (four fifths of
+a clock-path limit of 0.16 ns). Routed, they reach 138 ps at the slow corner
+and 88 ps at the typical corner in run 14, 41% under the limit. An aim of 139 ps
+saved another 1.6 mW in a trial but cost 25 ps of setup slack and moved the
+port skew from 0.10 to 0.40 ns, against its limit of 0.5 ns, so it is not
+used.
 
 Reset
 -----
@@ -617,8 +633,11 @@ Four lanes would have given about 53,000 cells, further from the planned
 100,000.
 
 The planned size counts the cells of the placed block. Placement, the clock
-tree and timing repair bring the 79,283 synthesized cells to 100,456 placed
+tree and timing repair brought the 79,283 synthesized cells to 100,456 placed
 cells (run 13, without fill cells), within 1% of the planned 100,000. The
+clock gates of release 1.1 take the netlist to 77,257 cells and the layout
+to 95,028 (run 14), since the gated registers lose their enable muxes and
+the tree its delay chains. The
 sign-off limits set the cell count's ceiling at 200,000, twice the plan,
 since synthesis settings alone move the count by half. The ceiling guards
 against growth and is not a second plan.

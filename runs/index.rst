@@ -100,3 +100,12 @@ figures come from extracted parasitics.
      - 1.723
      - ``r13_closure.rst``, ``r13_release_report.rst``,
        ``r13_ci_mutants.rst``
+   * - 14
+     - sign-off, release 1.1
+     - +0.320, sign-off
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1.664
+     - ``r14_power.rst``

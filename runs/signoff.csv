@@ -2,15 +2,15 @@ name,figure,value
 ppu,bench_cycles,8315
 ppu,bench_latency_cycles,155
 ppu,bench_records_per_s,1.00779e+06
-ppu,cell_area_um2,1.7235e+06
+ppu,cell_area_um2,1.66441e+06
 ppu,core_area_um2,5.94882e+06
 ppu,die_area_um2,6.29293e+06
 ppu,excepted_endpoints,0
 ppu,exceptions,2
-ppu,hold_slack_ns,0.09136
+ppu,hold_slack_ns,0.091166
 ppu,period_ns,7.692
-ppu,power_mw,126.927
-ppu,setup_slack_ns,0.237776
-ppu,synth_cells,79283
-ppu,timed_endpoints,55300
-ppu,wire_length_um,8.88323e+06
+ppu,power_mw,112.861
+ppu,setup_slack_ns,0.319508
+ppu,synth_cells,77257
+ppu,timed_endpoints,55332
+ppu,wire_length_um,8.55322e+06
