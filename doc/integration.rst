@@ -8,8 +8,8 @@ AXI4-Stream ports, a BIST port for its twelve SRAMs and eight scan chains.
 The die is 4,279.68 x 1,470.42 um (6.293 mm2), fixed at RTL freeze, with the
 core 30 um inside every edge. *Interface* defines the behaviour at the ports,
 and the *Specification* gives the port budgets and the floorplan behind them.
-Figures in these notes come from run 13 (``runs/r13_closure.rst``) unless
-they name another run.
+Figures in these notes come from run 14 (``runs/r14_power.rst``), the
+layout of release 1.1, unless they name another run.
 
 Views
 -----
@@ -146,7 +146,7 @@ corner, which is a property of the small top and not of the block.
 ``make pin-access`` routes a top to the abstract. The top's pins stand on a
 die 60 um larger than the block on each side, one pin for each of the
 block's, and the router joins them on Metal1 to Metal5 with the block's
-obstructions in place. On the views of run 13, all 429 nets were routed and
+obstructions in place. On the views of run 14, all 429 nets were routed and
 reached every signal pin of the block with no router violation.
 ``make pin-access-selftest`` moves one pin under the obstruction, where
 global routing fails, and one onto its neighbour, which the router reports
@@ -420,7 +420,7 @@ layer's density to ``build/flow/results/ppu_density.tsv``.
 
 The kit's density rules pass on the filled GDS on every layer but
 TopMetal2, whose global minimum of 25% the block can't meet because the
-layer belongs to the chip (run 13's density run). Your straps and fill must
+layer belongs to the chip (run 14's density run). Your straps and fill must
 bring TopMetal2 to at least 25% over the block. The straps above cover 10%
 of it, so your fill must add at least 15% in the gaps between them, keeping
 the TM2.bR spacing to the straps. The sign-off configuration leaves density
@@ -436,10 +436,11 @@ capacitance and takes the worst setup slack at the slow corner from
 0.090 ns. The routed fixes keep 0.20 ns of setup margin in the flow for
 this reason, so the block meets setup with fill by this estimate.
 
-Antennas inside the block are clean: the router's check finds none, and the
-kit's antenna deck and a stricter copy of it, which counts a diode only on
-the layers that already join it to the gate (``make antenna-strict``), find
-no marker on the block's GDS. Your router sees the antenna values of every
+Antennas inside the block are clean: the router's check finds none, and a
+stricter copy of the kit's antenna deck, which counts a diode only on the
+layers that already join it to the gate (``make antenna-strict``), finds no
+marker on the block's GDS. It flags every net that the kit's own deck
+flags. Your router sees the antenna values of every
 pin in the abstract, and every input already has its diode.
 
 What was run and what was not
@@ -448,8 +449,14 @@ What was run and what was not
 - The kit's extra DRC rules were left out, as the sign-off command does at a
   release of over 10,000 cells. The main rules, LVS and antennas ran on the
   filled GDS.
-- The density rules ran once on the filled GDS (run 13), outside the sign-off
+- The density rules ran once on the filled GDS (run 14), outside the sign-off
   configuration, and failed only on TopMetal2.
+- The Liberty views agree with the flat block within 7.7 ps on every port
+  path but one. The slow-corner hold of ``m_axis_tready`` is 39.1 ps more
+  pessimistic in the view than in the flat block timed by OpenSTA, because
+  the two timers take one state-dependent arc of the output stage's load
+  mux differently. Hold fixing on your side of that input may therefore
+  add up to 39 ps more delay than the flat block needs.
 - The fast corner's SRAM timing comes from the kit's SRAM model at -55 C
   beside the cells at -40 C, the only fast views that the kit provides.
 - Power and IR drop are computed at the typical corner. The SRAMs' power
