@@ -190,7 +190,8 @@ The insertion delays are the late arrivals of the rising edge at the flops'
 clock pins. Sign-off's mean arrival is 2.098, 1.374 and 0.949 ns at the slow,
 typical and fast corners. The tree's wire grew by 3%, since the leaves span
 more sinks, but its capacitance fell by 4%, since it has 1,802 fewer cells
-to drive. The leaf level (level 9) takes 8.2 mW of the tree's 16.1 mW.
+to drive. Level 9, which holds most of the leaves, takes 8.2 mW of the
+tree's 16.1 mW.
 
 Trials
 ------
