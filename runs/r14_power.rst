@@ -389,6 +389,14 @@ The stricter copy of the kit's antenna deck (``make antenna-strict``), which
 flags every net that the kit's own deck flags, found no marker on the
 block's GDS in 1,976 s. The kit's own deck did not run on run 14.
 
+CI
+--
+
+``.ci/run`` in a clean clone of commit ``681b4bc``, with an empty ``HOME``
+and its build folder under ``/var/cache``, passed in 22.7 minutes: 16 steps
+passed and none failed. The model check's step was open, as
+``signoff/pending`` lists it, with the same 39.1 ps on ``m_axis_tready``.
+
 What was not run
 ----------------
 
