@@ -33,14 +33,19 @@ define run_synthesis
 endef
 
 # Layout stages, each in a session of its own
+# laypnr times two inputs of one gate that carry one signal as switching
+# together, and OpenSTA, the sign-off timer, does not. Every layout session
+# times each input alone, so that repair, the views and sign-off agree.
+FLOW_TIMER := set_joint_inputs 0
+
 define run_layout
 	@mkdir -p $(LOGS)
-	$(LAYOUT) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+	env FLOW_TIMER='$(FLOW_TIMER)' $(LAYOUT) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
 
 # View sessions, one corner or mode each
-run_view = mkdir -p $(LOGS) $(VIEWS) && env VIEW_DIR=$(abspath $(VIEWS)) VIEW_THREADS=$(THREADS) $(2) \
-    $(LAYOUT) -exit $(1) 2>&1 | tee $(LOGS)/$(3).log
+run_view = mkdir -p $(LOGS) $(VIEWS) && env VIEW_DIR=$(abspath $(VIEWS)) VIEW_THREADS=$(THREADS) \
+    FLOW_TIMER='$(FLOW_TIMER)' $(2) $(LAYOUT) -exit $(1) 2>&1 | tee $(LOGS)/$(3).log
 
 # Pictures and the stream merge come from the open tools
 define run_image
@@ -60,7 +65,7 @@ define run_gds
 endef
 
 # Checks that CI holds the routed layout to
-run_check = mkdir -p $(LOGS) && env CHECK_STAGE=$(1) $(LAYOUT) -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_$(1).log
+run_check = mkdir -p $(LOGS) && env CHECK_STAGE=$(1) FLOW_TIMER='$(FLOW_TIMER)' $(LAYOUT) -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_$(1).log
 
 # Clock tree and capture skew on the sign-off parasitics, one corner a session
 run_clock_check = env CLOCK_DEF=$(1) CLOCK_SPEF_DIR=$(2) CLOCK_OUT=$(BUILD)/clock \
@@ -71,3 +76,10 @@ define run_equivalence
 	@mkdir -p $(LOGS)
 	tools/equiv.sh $(RESULTS)/$(DESIGN).v $(SYNTH_DIR)/stages $(BUILD)/equiv $(RTL_FILES) 2>&1 | tee $(LOGS)/equiv.log
 endef
+
+# Mapping of an ECO cone onto the spare cell types of flow/settings.tcl
+SPARE_LOGIC = $(shell sed -n '/^set spare_cluster {/,/^}/p' flow/settings.tcl | grep -o 'sg13g2_[a-z0-9_]*' \
+    | grep -v -e $(CLOCK_GATE_CELL) -e sdfrbp -e antennanp)
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+run_eco_map = mkdir -p $(LOGS) && tools/eco_map.sh $(1) $(2) $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SPARE_LOGIC) 2>&1 | tee $(LOGS)/eco1_map.log
