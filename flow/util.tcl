@@ -6,6 +6,13 @@ set reports $build/reports
 file mkdir $results $reports
 set_thread_count $threads
 
+# Apply the layout tool's timer settings, which its tool include gives
+# Sessions of the open tools leave FLOW_TIMER unset.
+if {[info exists ::env(FLOW_TIMER)] && $::env(FLOW_TIMER) ne ""} {
+    eval $::env(FLOW_TIMER)
+    puts "flow: timer settings: $::env(FLOW_TIMER)"
+}
+
 # Read the technology, the cells and the SRAMs at both corners
 proc read_kit {} {
     global tech_lef cell_lef sram_ref sram_masters corners platform

@@ -9,6 +9,14 @@ set threads $::env(VIEW_THREADS)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
+# Refuse a session without the timer settings that make the layout tool
+# agree with the sign-off timer, which flow/util.tcl applies. An empty
+# FLOW_TIMER says that none are needed.
+if {![info exists ::env(FLOW_TIMER)]} {
+    puts "views: FAIL, FLOW_TIMER is not set"
+    exit 1
+}
+
 source flow/util.tcl
 
 # Read the routed layout
