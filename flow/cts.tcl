@@ -35,8 +35,18 @@ puts "cts: [dict size $macro_clock_pins] SRAMs taken off the clock net"
 set_max_transition $cts_sink_slew -clock_path [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+set spare_sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch 0
+        lappend spare_sinks $inst
+    }
+}
 clock_tree_synthesis -sink_clustering_size $cts_sink_cluster -max_skew $cts_max_skew \
     -buf_list $cts_buffers -root_buf $cts_root_buffer
+foreach inst $spare_sinks {
+    $inst setDoNotTouch 1
+}
 
 # Find the flops that capture an SRAM's read data
 proc capture_flops {macro} {

@@ -246,6 +246,9 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Add the spare pool ahead of stitching, so that its flops join the chains
+source flow/spares.tcl
+
 # Stitch the scan chains by location, then legalise
 source flow/scan_stitch.tcl
 detailed_placement

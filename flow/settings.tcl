@@ -87,6 +87,24 @@ set port_buffer_cell sg13g2_buf_1
 set setup_margin 0.15
 set hold_margin 0.10
 
+# Spare cells
+# One cluster stands at the centre of each cell of a 12 by 4 grid over the
+# core, about 350 um square, which puts every logic cell within about
+# 350 um of one. Its gates follow the design's own mix, with extra
+# multiplexers for new enables. Its flops sit behind a spare clock gate,
+# held closed, so that they cost no clock power until an ECO opens it.
+set spare_prefix spare
+set spare_columns 12
+set spare_rows 4
+set spare_cluster {
+    sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
+    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 3 sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_a22oi_1 2
+    sg13g2_nand3_1 1 sg13g2_slgcp_1 1 sg13g2_sdfrbpq_1 4 sg13g2_antennanp 1
+}
+set spare_tie_loads 7
+set spare_reach 450.0
+set spare_share {0.8 1.5}
+
 # Clock tree
 # The leaves aim at a slew of four fifths of cts_sink_slew at the slow
 # corner. Sign-off allows 150 ps at the typical corner, where the same
