@@ -31,30 +31,37 @@ step() {
 }
 
 # Run a step that may stand in signoff/pending as an open item
-# A failure of a listed project check is open, not failed. A listed check
-# that passes fails the step, so that the list never keeps a mended item.
+# A listed project check is open only when pending_match.py finds that it
+# failed exactly as its row says. A crash, a missing report or any other
+# failure fails the step, and so does a pass, so that the list never keeps
+# a mended item.
 open_items=()
 listed_step() {
-    local key=$1
-    shift
-    local name=$1
-    shift
-    local row
-    row=$(grep -m1 "^$key " signoff/pending 2>/dev/null || true)
-    if [ -z "$row" ]; then
+    local key=$1 name=$2 report=$3
+    shift 3
+    if ! grep -q "^$key " signoff/pending 2>/dev/null; then
         step "$name" "$@"
         return
     fi
     local log=$out/$name.log
+    local match_log=$out/$name.pending.log
     local start=$SECONDS
     echo "ci: $name: $* (listed in signoff/pending as $key)"
     if "$@" > "$log" 2>&1; then
         failed=$((failed + 1))
         failures+=("$name")
         echo "ci: $name: FAILED in $((SECONDS - start)) s: it passed, so its row $key must leave signoff/pending"
-    else
+    elif python3 scripts/pending_match.py "$key" --pending signoff/pending --log "$log" --report "$report" \
+        > "$match_log" 2>&1; then
         open_items+=("$name")
-        echo "ci: $name: open in $((SECONDS - start)) s, as signoff/pending lists it; last lines of $log:"
+        echo "ci: $name: open in $((SECONDS - start)) s, it failed as signoff/pending lists it:"
+        tail -n 1 "$match_log" | sed 's/^/    /'
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAILED in $((SECONDS - start)) s, not as signoff/pending lists it:"
+        tail -n 1 "$match_log" | sed 's/^/    /'
+        echo "ci: $name: last lines of $log:"
         tail -n 6 "$log" | sed 's/^/    /'
     fi
 }
@@ -88,10 +95,11 @@ step equivalence make equiv
 # Fill the GDS, build the hand-off views, hold them to each other and the block,
 # and route a top to the abstract's pins
 step views make check-views
-listed_step check-models models make check-models
+listed_step check-models models build/models/compare.txt make check-models
 step pin-access make pin-access
 
-# Show that the project's own layout checks fail on bad inputs
+# Show that the project's own checks fail on bad inputs
+step pending-match-selftest tests/pending_match/selftest.sh "$out/pending_match"
 step views-selftest make check-views-selftest
 step models-selftest make check-models-selftest
 step pin-access-selftest make pin-access-selftest
