@@ -64,6 +64,16 @@ eco1-bench: $(ECO1_SRC)/design.json
 	cd $(ECO1_SRC) && $(CURDIR)/tools/sim_bench.sh poppy $(CURDIR)/$(ECO1_DIR)/bench-poppy
 	cd $(ECO1_SRC) && $(CURDIR)/tools/sim_bench.sh verilator $(CURDIR)/$(ECO1_DIR)/bench-verilator
 
+# Check in four states that no control output is unknown after reset, on the
+# copy's RTL and on the ECO's routed netlist
+.PHONY: eco1-xcheck eco1-xcheck-netlist
+eco1-xcheck: $(ECO1_SRC)/design.json
+	cd $(ECO1_SRC) && $(CURDIR)/tools/sim_bench.sh poppy $(CURDIR)/$(ECO1_DIR)/xcheck xcheck
+
+eco1-xcheck-netlist: $(ECO1_SRC)/design.json
+	cd $(ECO1_SRC) && $(CURDIR)/tools/sim_bench.sh poppy $(CURDIR)/$(ECO1_DIR)/xcheck-netlist xcheck \
+	    $(CURDIR)/$(ECO1_DIR)/flow/results/ppu.v
+
 # Regenerate the copy's cases and compare them with its tests/cases
 eco1-model: $(ECO1_SRC)/design.json
 	PYTHONDONTWRITEBYTECODE=1 python3 $(ECO1_SRC)/model/gen_cases.py --check

@@ -1,6 +1,15 @@
+diff -ru a/rtl/ppu.sv b/rtl/ppu.sv
 --- a/rtl/ppu.sv
 +++ b/rtl/ppu.sv
-@@ -121,6 +121,7 @@
+@@ -94,6 +94,7 @@
+   logic [15:0]            record_baseline;
+   logic                   start_valid;
+   logic [1:0]             start_slot;
++  logic [1:0]             start_set;
+   logic [15:0]            start_baseline;
+   logic                   credit_return;
+ 
+@@ -121,6 +122,7 @@
    logic                   result_coef_sat;
    logic [23:0]            result_energy;
    logic                   result_energy_sat;
@@ -8,7 +17,23 @@
    logic [127:0]           map_data;
  
    // BIST to the bank groups
-@@ -352,6 +353,7 @@
+@@ -246,6 +248,7 @@
+     .record_baseline (record_baseline),
+     .start_valid     (start_valid),
+     .start_slot      (start_slot),
++    .start_set       (start_set),
+     .start_baseline  (start_baseline));
+ 
+   ppu_basis #(
+@@ -340,6 +343,7 @@
+     .set_select        (set_select),
+     .start_valid       (start_valid),
+     .start_slot        (start_slot),
++    .start_set         (start_set),
+     .start_baseline    (start_baseline),
+     .coef_valid        (coef_valid),
+     .coef              (coef),
+@@ -352,6 +356,7 @@
      .result_coef_sat   (result_coef_sat),
      .result_energy     (result_energy),
      .result_energy_sat (result_energy_sat),
@@ -16,7 +41,7 @@
      .bist_mode         (map_bist_mode),
      .bist_men          (map_bist_men),
      .bist_wen          (map_bist_wen),
-@@ -376,6 +378,7 @@
+@@ -376,6 +381,7 @@
      .result_coef_sat   (result_coef_sat),
      .result_energy     (result_energy),
      .result_energy_sat (result_energy_sat),
@@ -24,9 +49,18 @@
      .malformed_pulse   (malformed_pulse),
      .discard_pulse     (discard_pulse),
      .credit_return     (credit_return),
+diff -ru a/rtl/ppu_energy.sv b/rtl/ppu_energy.sv
 --- a/rtl/ppu_energy.sv
 +++ b/rtl/ppu_energy.sv
-@@ -42,6 +42,7 @@
+@@ -26,6 +26,7 @@
+   // Record start from the sequencer
+   input  logic         start_valid,
+   input  logic [1:0]   start_slot,
++  input  logic [1:0]   start_set,
+   input  logic [15:0]  start_baseline,
+ 
+   // Coefficients from the four slices
+@@ -42,6 +43,7 @@
    output logic         result_coef_sat,
    output logic [23:0]  result_energy,
    output logic         result_energy_sat,
@@ -34,14 +68,6 @@
  
    // BIST access, targets 14 and 15
    input  logic         bist_mode,
-@@ -72,6 +73,7 @@
-   logic [8:0]             table_pixel [SLOTS];
-   logic [47:0]            table_timestamp [SLOTS];
-   logic [MAP_BITS-1:0]    table_map [SLOTS];
-+  logic [1:0]             table_set [SLOTS];
-   logic [1:0]             start_q_valid;
-   logic [1:0]             start_q_slot [2];
-   logic [15:0]            start_q_baseline [2];
 @@ -79,6 +81,7 @@
    logic [47:0]            queue_timestamp [RESULT_SLOTS];
    logic [15:0]            queue_baseline [RESULT_SLOTS];
@@ -50,29 +76,23 @@
    logic [QUEUE_BITS-1:0]  queue_write;
    logic [QUEUE_BITS-1:0]  queue_read;
    logic [1:0]             coef_q_valid;
-@@ -204,6 +207,13 @@
-     set_select <= map_data[121:120];
+@@ -220,12 +223,15 @@
    end
  
-+  // Keep each slot's basis set from the registered set select, so the map's late read data
-+  // takes no new load. It runs on clk, since the data clock's enable does not cover set_valid.
-+  always_ff @(posedge clk) begin
-+    if (set_valid)
-+      table_set[set_slot] <= set_select;
-+  end
-+
-   // Bring the record start north in two stages
-   always_ff @(posedge clk) begin
-     if (!core_rst_n)
-@@ -226,6 +236,7 @@
+   // Copy the descriptor into the in-flight queue at record start
++  // The sequencer holds the record's basis set from its start until the next
++  // start, a whole record later, so start_set is still this record's here.
+   always_ff @(posedge data_clk) begin
+     if (start_q_valid[1]) begin
+       queue_pixel[queue_write] <= table_pixel[start_q_slot[1]];
        queue_timestamp[queue_write] <= table_timestamp[start_q_slot[1]];
        queue_baseline[queue_write] <= start_q_baseline[1];
        queue_map[queue_write] <= table_map[start_q_slot[1]];
-+      queue_set[queue_write] <= table_set[start_q_slot[1]];
++      queue_set[queue_write] <= start_set;
      end
    end
  
-@@ -296,6 +307,7 @@
+@@ -296,6 +302,7 @@
    assign result_baseline = queue_baseline[queue_read];
    assign result_coef = coef_hold;
    assign result_coef_sat = coef_sat_hold;
@@ -80,6 +100,7 @@
  
    // Check that the data clock gives an edge only while a descriptor, a record start or a
    // coefficient set is in one of its stages. The gate latches its enable while clk is low,
+diff -ru a/rtl/ppu_formatter.sv b/rtl/ppu_formatter.sv
 --- a/rtl/ppu_formatter.sv
 +++ b/rtl/ppu_formatter.sv
 @@ -17,6 +17,7 @@
@@ -117,3 +138,22 @@
      endcase
    end
  
+diff -ru a/rtl/ppu_sequencer.sv b/rtl/ppu_sequencer.sv
+--- a/rtl/ppu_sequencer.sv
++++ b/rtl/ppu_sequencer.sv
+@@ -40,6 +40,7 @@
+   // Record start, to the energy unit
+   output logic        start_valid,
+   output logic [1:0]  start_slot,
++  output logic [1:0]  start_set,
+   output logic [15:0] start_baseline);
+ 
+   localparam int STEPS = 1024 / LANES;
+@@ -109,6 +110,7 @@
+   end
+ 
+   assign start_slot = slot;
++  assign start_set = set_select;
+   assign start_baseline = record_baseline;
+ 
+   // Free the ring slot with its last read
