@@ -27,6 +27,20 @@ export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/$(DESIGN).v)
 include tools/flow.mk
 include tools/sim.mk
 
+# Metal-only ECO 1
+# A make call with BUILD=$(ECO1_BUILD) builds the ECO's layout from the
+# patched RTL and the base's routed database, and every later target (GDS,
+# views, checks) runs on the ECO's results as it does on the base's.
+include eco/eco1.mk
+BASE_BUILD := build/flow
+ECO1_BUILD := $(ECO1_DIR)/flow
+ECO1_PATCH := $(ECO1_DIR)/patch
+ifeq ($(BUILD),$(ECO1_BUILD))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
+export ECO_BASE := $(abspath $(BASE_BUILD)/results)
+export ECO_EDITS := $(abspath $(ECO1_PATCH)/edits.tcl)
+endif
+
 .PHONY: synth floorplan place cts route eco gds views images equiv signoff ci-flow clean-flow
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -53,7 +67,7 @@ define stamp
 	  for section in $(COMMON_SECTIONS) $(2); do \
 	    awk -v name=$$section '/^[#] / && last == "" {title = substr($$0, 3); gsub(/ /, "_", title); on = (title == name)} {last = $$0} on' \
 	      flow/settings.tcl | sha256sum | sed "s|-|settings $$section|"; \
-	  done; echo '$(3)' | sha256sum | sed 's|-|options|'; } > $@.new
+	  done; echo '$(3) $(FLOW_TIMER)' | sha256sum | sed 's|-|options|'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else \
 	  echo "stamp: $(@F) changed:" $$(diff $@ $@.new 2>/dev/null | sed -n 's/^> [0-9a-f]*  //p'); mv $@.new $@; fi
 endef
@@ -66,8 +80,8 @@ $(STAMPS)/pins.sum: $(RESULTS)/1_floorplan.odb flow/pins.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Pins)
 $(STAMPS)/pdn.sum: $(RESULTS)/2_pins.odb flow/pdn.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Power_grid)
-$(STAMPS)/place.sum: $(RESULTS)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS) $(SDC_FILES),Placement Routing)
+$(STAMPS)/place.sum: $(RESULTS)/3_pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS) $(SDC_FILES),Placement Spare_cells Routing)
 $(STAMPS)/cts.sum: $(RESULTS)/4_place.odb flow/cts.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Placement Clock_tree)
 $(STAMPS)/route.sum: $(RESULTS)/5_cts.odb flow/route.tcl FORCE
@@ -101,9 +115,32 @@ $(RESULTS)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_layout,route)
 $(RESULTS)/7_eco.odb: $(STAMPS)/eco.sum
 	$(call run_layout,eco)
+ifeq ($(BUILD),$(ECO1_BUILD))
+$(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(RESULTS)/$(DESIGN).v $(RESULTS)/$(DESIGN).spef \
+    $(RESULTS)/$(DESIGN).sdc &: $(STAMPS)/eco1.sum
+	$(call run_layout,eco1)
+else
 $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(RESULTS)/$(DESIGN).v $(RESULTS)/$(DESIGN).spef \
     $(RESULTS)/$(DESIGN).sdc &: $(STAMPS)/final.sum
 	$(call run_layout,final)
+endif
+
+# ECO edits: the changed logic of the patched netlist, mapped onto spares
+# The base's synthesized netlist and routed layout are compared with the
+# ECO's netlist, and the edits rewire spare cells alone.
+$(STAMPS)/eco1_patch.sum: $(SYNTH_DIR)/$(DESIGN).v $(BASE_BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/results/$(DESIGN).def \
+    scripts/eco_patch.py scripts/eco_netlist.py tools/eco_map.sh FORCE
+	$(call stamp,$(filter-out FORCE,$^),Spare_cells)
+$(ECO1_PATCH)/edits.tcl: $(STAMPS)/eco1_patch.sum
+	@mkdir -p $(ECO1_PATCH)
+	python3 scripts/eco_patch.py cone --base-synth $(BASE_BUILD)/synth/$(DESIGN).v --new-synth $(SYNTH_DIR)/$(DESIGN).v \
+	    $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO1_PATCH) 2>&1 | tee $(LOGS)/eco1_cone.log
+	$(call run_eco_map,$(ECO1_PATCH)/cone.v,$(ECO1_PATCH)/mapped.v)
+	python3 scripts/eco_patch.py assign --cone $(ECO1_PATCH) --mapped $(ECO1_PATCH)/mapped.v \
+	    --base-def $(BASE_BUILD)/results/$(DESIGN).def $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO1_PATCH) \
+	    2>&1 | tee $(LOGS)/eco1_assign.log
+$(STAMPS)/eco1.sum: $(ECO1_PATCH)/edits.tcl $(BASE_BUILD)/results/8_final.odb flow/eco1.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Routing)
 
 # Stream out, then fill
 $(RESULTS)/$(DESIGN).gds: $(STAMPS)/gds.sum
@@ -274,6 +311,43 @@ clock-tree-selftest: $(RESULTS)/$(DESIGN).def
 	grep -m1 "not reached from clk" $(LOGS)/clock_tree_selftest.log
 	@echo "clock-tree-selftest: PASSED, the cut clock pin failed the report"
 
+# Spare cell pool of the placed and the routed layout
+SPARE_DIR := $(BUILD)/spare_pool
+SPARE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+.PHONY: spare-pool spare-pool-selftest
+spare-pool: $(RESULTS)/4_place.odb $(RESULTS)/$(DESIGN).def
+	@mkdir -p $(SPARE_DIR) $(LOGS)
+	status=0; \
+	for layout in 4_place $(DESIGN); do \
+	  python3 scripts/spare_pool.py $(RESULTS)/$$layout.def --lef $(SPARE_LEFS) --out $(SPARE_DIR)/$$layout.txt \
+	    2>&1 | tee $(LOGS)/spare_pool_$$layout.log || status=1; \
+	done; \
+	exit $$status
+
+spare-pool-selftest:
+	@mkdir -p $(LOGS)
+	tests/spare_pool/selftest.sh $(SPARE_DIR)/selftest 2>&1 | tee $(LOGS)/spare_pool_selftest.log
+
+# The pool after the ECO: the same cells, and the used spares listed
+.PHONY: spare-pool-eco
+spare-pool-eco:
+	@mkdir -p $(ECO1_BUILD)/spare_pool $(ECO1_BUILD)/logs
+	python3 scripts/spare_pool.py $(ECO1_BUILD)/results/$(DESIGN).def --eco $(BASE_BUILD)/results/$(DESIGN).def \
+	    --lef $(SPARE_LEFS) --out $(ECO1_BUILD)/spare_pool/$(DESIGN).txt 2>&1 | tee $(ECO1_BUILD)/logs/spare_pool.log
+
+# Picture of the spare pool, the spares in use and the ECO's rerouted nets
+.PHONY: eco1-picture
+eco1-picture:
+	@mkdir -p $(ECO1_BUILD)/images
+	env ECO_DEF=$(ECO1_BUILD)/results/$(DESIGN).def ECO_ASSIGNMENT=$(ECO1_PATCH)/assignment.json \
+	    ECO_NETS=$(ECO1_BUILD)/reports/eco1.nets ECO_LEFS="$(SPARE_LEFS)" ECO_PNG=$(ECO1_BUILD)/images/eco1.png \
+	    ECO_WIDTH=1600 $(STREAM) -zz -r scripts/eco_picture.py
+
+# Pending row matcher self-test
+.PHONY: pending-match-selftest
+pending-match-selftest:
+	tests/pending_match/selftest.sh build/pending_match
+
 # Small layout picture for the README, scaled from the routed picture
 picture: $(IMAGES)/6_route.png
 	convert $< -resize 800x -colors 256 doc/images/ppu_layout.png
@@ -286,29 +360,24 @@ density: $(RESULTS)/$(DESIGN).gds
 	    --only drc --out build/signoff/$(DESIGN)_density
 
 # Sign-off from a clean build
-# Every check runs, also after one fails, and the target fails at the end.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# The base and ECO 1 are built and signed off, and every project check runs
+# on each, also after one fails; the last lines name what failed and what
+# did not run. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# change that moves the main figures.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS :=
 signoff:
-	rm -rf $(BUILD) $(SIGNOFF_OUT)
-	$(MAKE) views images
-	status=0; \
-	$(call run_check,7_eco) || status=1; \
-	signoff run signoff/$(DESIGN).toml -D synth=$(SYNTH_DIR)/$(DESIGN).v -D layout=$(RESULTS) \
-	    --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-views check-models pin-access || status=1; \
-	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/1_floorplan.def \
-	    --placed $(RESULTS)/$(DESIGN).def || status=1; \
-	python3 scripts/check_tm2.py $(RESULTS)/$(DESIGN).gds || status=1; \
-	$(call run_clock_check,$(RESULTS)/$(DESIGN).def,$(SIGNOFF_OUT)/parasitics) || status=1; \
-	python3 scripts/scan_shift.py $(RESULTS)/$(DESIGN).v --out $(BUILD)/scan_shift || status=1; \
-	$(MAKE) power-groups power-groups-selftest clock-tree clock-tree-selftest || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) xcheck-netlist NETLIST=$(RESULTS)/$(DESIGN).v || status=1; \
-	echo "signoff: project checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
-	exit $$status
+	rm -rf $(BUILD) $(ECO1_DIR) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_eco1 build/signoff_steps
+	env SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' scripts/signoff_steps.sh
+
+# Checks of the routed layout that CI holds it to
+.PHONY: route-check clock-check
+route-check:
+	$(call run_check,7_eco)
+
+# Clock tree and capture skew on the sign-off parasitics
+clock-check: $(RESULTS)/$(DESIGN).def
+	$(call run_clock_check,$(RESULTS)/$(DESIGN).def,$(SIGNOFF_OUT)/parasitics)
 
 # Timing model check
 # The Liberty view and the routed netlist with the SPEF of the same corner
@@ -380,6 +449,14 @@ check-models-selftest:
 	$(call expect_model_failure,missing_table,--corner slow $(MODEL_SELFTEST)/absent.slack tests/models_check/untimed_flat.slack,\
 	    can.t read)
 	@echo "check-models-selftest: PASSED, every bad input failed"
+
+# Base, then the ECO on it
+.PHONY: eco1 eco1-views
+eco1: $(RESULTS)/$(DESIGN).gds $(RESULTS)/8_final.odb $(SYNTH_DIR)/$(DESIGN).v $(ECO1_SRC)/design.json
+	$(MAKE) BUILD=$(ECO1_BUILD) $(ECO1_BUILD)/results/$(DESIGN).gds
+
+eco1-views: eco1
+	$(MAKE) BUILD=$(ECO1_BUILD) views
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,0 +1,103 @@
+#!/bin/bash
+# Sign-off steps of the base and of ECO 1
+#
+# Runs every step even after a failure; a step whose build failed does not
+# run. Logs go to build/signoff_steps/, and the last lines name the steps
+# that failed and those that did not run.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flags=${SIGNOFF_FLAGS:-}
+out=build/signoff_steps
+mkdir -p "$out"
+passed=()
+failed=()
+skipped=()
+base=build/flow
+eco=build/eco1/flow
+base_signoff=build/signoff/ppu
+eco_signoff=build/signoff/ppu_eco1
+
+contains() {
+    local item=$1
+    shift
+    local entry
+    for entry in "$@"; do
+        [ "$entry" = "$item" ] && return 0
+    done
+    return 1
+}
+
+# Run one step once the builds that it needs have passed
+step() {
+    local name=$1
+    local needs=$2
+    shift 2
+    local need
+    for need in $needs; do
+        if ! contains "$need" "${passed[@]}"; then
+            skipped+=("$name")
+            echo "signoff: $name: not run, since $need did not pass"
+            return
+        fi
+    done
+    local log=$out/$name.log
+    local start=$SECONDS
+    echo "signoff: $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed+=("$name")
+        echo "signoff: $name: passed in $((SECONDS - start)) s"
+    else
+        failed+=("$name")
+        echo "signoff: $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 12 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Base: layout, sign-off and the project checks
+step base-layout "" make views images
+step route-check base-layout make route-check
+step signoff-ppu base-layout signoff run signoff/ppu.toml -D synth=$base/synth/ppu.v -D layout=$base/results \
+    --out $base_signoff $flags
+step check-views base-layout make check-views
+step check-models base-layout make check-models
+step pin-access base-layout make pin-access
+step floorplan base-layout python3 scripts/check_floorplan.py --floorplan $base/results/1_floorplan.def \
+    --placed $base/results/ppu.def
+step topmetal2 base-layout python3 scripts/check_tm2.py $base/results/ppu.gds
+step clock-check base-layout make clock-check
+step scan-shift base-layout python3 scripts/scan_shift.py $base/results/ppu.v --out $base/scan_shift
+step spare-pool base-layout make spare-pool
+step spare-pool-selftest "" make spare-pool-selftest
+step power-groups base-layout make power-groups
+step power-groups-selftest "" make power-groups-selftest
+step clock-tree base-layout make clock-tree
+step clock-tree-selftest base-layout make clock-tree-selftest
+step xcheck "" make xcheck
+step xcheck-netlist base-layout make xcheck-netlist NETLIST=$base/results/ppu.v
+
+# ECO 1: layout on the base, sign-off and the same project checks
+eco_make=(make BUILD=$eco SIGNOFF_OUT=$eco_signoff MODEL_DIR=build/eco1/models ACCESS_DIR=build/eco1/pin_access)
+step eco1-layout base-layout make eco1-views
+step eco1-bench eco1-layout make eco1-bench
+step signoff-ppu-eco1 eco1-layout signoff run signoff/ppu_eco1.toml --out $eco_signoff $flags
+step eco1-check-views eco1-layout "${eco_make[@]}" check-views
+step eco1-check-models eco1-layout "${eco_make[@]}" check-models
+step eco1-pin-access eco1-layout "${eco_make[@]}" pin-access
+step eco1-floorplan eco1-layout python3 scripts/check_floorplan.py --floorplan $base/results/1_floorplan.def \
+    --placed $eco/results/ppu.def
+step eco1-topmetal2 eco1-layout python3 scripts/check_tm2.py $eco/results/ppu.gds
+step eco1-clock-check eco1-layout "${eco_make[@]}" clock-check
+step eco1-scan-shift eco1-layout python3 scripts/scan_shift.py $eco/results/ppu.v --out $eco/scan_shift
+step eco1-spare-pool eco1-layout make spare-pool-eco
+step eco1-power-groups eco1-layout "${eco_make[@]}" power-groups
+step eco1-clock-tree eco1-layout "${eco_make[@]}" clock-tree
+step eco1-xcheck eco1-layout make eco1-xcheck
+step eco1-xcheck-netlist eco1-layout make eco1-xcheck-netlist
+
+# Say what passed, what failed and what did not run
+echo "signoff: ${#passed[@]} steps passed: ${passed[*]}"
+echo "signoff: ${#failed[@]} steps failed: ${failed[*]:-none}"
+echo "signoff: ${#skipped[@]} steps did not run: ${skipped[*]:-none}"
+[ ${#failed[@]} -eq 0 ] && [ ${#skipped[@]} -eq 0 ]
