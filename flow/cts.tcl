@@ -35,15 +35,69 @@ puts "cts: [dict size $macro_clock_pins] SRAMs taken off the clock net"
 set_max_transition $cts_sink_slew -clock_path [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+
+# Take the spare clock gates off the clock net too
+# A tree built out to every cluster cost 1.5 mW, so each spare clock gate is
+# hung on a nearby leaf of the finished tree instead, and its flops get no
+# tree of their own. The builder refuses a fixed sink, so the spares lose
+# their dont_touch until the tree is built.
 set spare_sinks {}
+set spare_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ${spare_prefix}_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
         $inst setDoNotTouch 0
         lappend spare_sinks $inst
+        if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+            [$inst findITerm CLK] disconnect
+            lappend spare_gates $inst
+        }
     }
 }
+puts "cts: [llength $spare_gates] spare clock gates taken off the clock net"
 clock_tree_synthesis -sink_clustering_size $cts_sink_cluster -max_skew $cts_max_skew \
     -buf_list $cts_buffers -root_buf $cts_root_buffer
+
+# Hang each spare clock gate on the nearest leaf of clk with room left
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_clk [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set sinks [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lappend leaves [list $net $x $y $sinks]
+}
+set spare_buffers 0
+foreach gate $spare_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net x y sinks
+        if {$sinks >= $cts_sink_cluster} {
+            continue
+        }
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $leaf $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of clk has room for [$gate getName]"
+    }
+    set leaf [lindex $best 0]
+    [$gate findITerm CLK] connect [lindex $leaf 0]
+    set index [lsearch -exact $leaves $leaf]
+    lset leaves $index 3 [expr {[lindex $leaf 3] + 1}]
+    set reach [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]
+    puts [format "cts: %s on %s, %.0f um away" [$gate getName] [[lindex $leaf 0] getName] $reach]
+    if {$reach > $spare_clock_reach} {
+        set units [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $spare_clock_buffer -load_pins [get_pins [$gate getName]/CLK] \
+            -location [list [expr {[lindex $leaf 1] / double($units)}] [expr {[lindex $leaf 2] / double($units)}]] \
+            -buffer_name "pool_clock_[incr spare_buffers]" -net_name "pool_clock_net_$spare_buffers"
+    }
+}
+puts "cts: $spare_buffers spare clock gates buffered at their leaf drivers"
 foreach inst $spare_sinks {
     $inst setDoNotTouch 1
 }

@@ -251,6 +251,15 @@ source flow/spares.tcl
 
 # Stitch the scan chains by location, then legalise
 source flow/scan_stitch.tcl
+
+# Keep repair off the stitched spare flops and clock gates too
+# The clock tree step lifts this while it builds the tree, since the
+# builder refuses a fixed sink.
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 detailed_placement
 
 # Buffer the ports and repair slew, load and fanout

@@ -91,18 +91,22 @@ set hold_margin 0.10
 # One cluster stands at the centre of each cell of a 12 by 4 grid over the
 # core, about 350 um square, which puts every logic cell within about
 # 350 um of one. Its gates follow the design's own mix, with extra
-# multiplexers for new enables. Its flops sit behind a spare clock gate,
-# held closed, so that they cost no clock power until an ECO opens it.
+# multiplexers for new enables, an XOR for each of two changed registers
+# and buffers for long nets. Its flops sit behind a spare clock gate, held
+# closed, so that they cost no clock power until an ECO opens it.
 set spare_prefix spare
 set spare_columns 12
 set spare_rows 4
 set spare_cluster {
-    sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
-    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 3 sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_a22oi_1 2
-    sg13g2_nand3_1 1 sg13g2_slgcp_1 1 sg13g2_sdfrbpq_1 4 sg13g2_antennanp 1
+    sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
+    sg13g2_xor2_1 2 sg13g2_mux2_1 3 sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_a22oi_1 2 sg13g2_nand3_1 1
+    sg13g2_slgcp_1 1 sg13g2_sdfrbpq_1 4 sg13g2_antennanp 1
 }
 set spare_tie_loads 7
 set spare_reach 450.0
+# The legalizer lays a cluster into the rows beside its point, up to about
+# 90 um wide, and the pool check holds it to this box.
+set spare_box 100.0
 set spare_share {0.8 1.5}
 
 # Clock tree
@@ -119,6 +123,10 @@ set sram_clock_buffer sg13g2_buf_8
 # at the fast corner, so the SRAMs climb until it is well above zero.
 set capture_min_skew 0.15
 set capture_rounds 12
+# A spare clock gate further than this from its leaf driver gets a buffer
+# beside the driver, so that its wire adds no slew to the leaf.
+set spare_clock_reach 100.0
+set spare_clock_buffer sg13g2_buf_4
 
 # Routing
 set layer_adjustment {Metal1 0.90 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

@@ -130,13 +130,11 @@ for {set row 0} {$row < $spare_rows} {incr row} {
             set name [[$inst getMaster] getName]
             if {$name eq $clock_gate_cell} {
                 set gate $inst
-                lappend kept $inst
                 lappend low_pins [$inst findITerm GATE]
                 [$inst findITerm SCE] connect $scan_enable_net
                 [$inst findITerm CLK] connect $clock_net
             } elseif {[$inst findITerm SCD] ne "NULL"} {
                 lappend flops $inst
-                lappend kept $inst
                 lappend low_pins [$inst findITerm D]
                 lappend high_pins [$inst findITerm RESET_B]
                 [$inst findITerm SCE] connect $scan_enable_net
@@ -168,9 +166,8 @@ for {set row 0} {$row < $spare_rows} {incr row} {
             }
         }
 
-        # Keep repair off the spares, their ties and their nets
-        # The clock tree step lifts this from the flops and the clock gate
-        # while it builds the tree, since the builder refuses a fixed sink.
+        # Keep repair off the spare logic, its ties and their nets
+        # The flops and the clock gate follow once they are stitched.
         foreach inst $kept {
             $inst setDoNotTouch 1
         }
