@@ -8,11 +8,10 @@ import sys
 
 TIE_LOW = "sg13g2_tielo"
 TIE_HIGH = "sg13g2_tiehi"
-CLUSTER_BOX = 80.0
 BUFFER_LEVELS = 8
 PARSE_REPORT_LIMIT = 10
 SETTINGS = ("spare_prefix", "spare_columns", "spare_rows", "spare_cluster", "spare_tie_loads",
-            "spare_reach", "spare_share")
+            "spare_reach", "spare_box", "spare_share")
 PHYSICAL = re.compile(r"fill|filler|decap|tap", re.IGNORECASE)
 SKIPPED_SECTIONS = {"VIAS", "PINS", "SPECIALNETS", "BLOCKAGES", "REGIONS", "GROUPS", "NONDEFAULTRULES",
                     "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS", "STYLES", "PINPROPERTIES", "SLOTS"}
@@ -89,6 +88,7 @@ def read_rule(path):
         for key in ("columns", "rows", "tie_loads"):
             rule[key] = positive(raw["spare_" + key], int, "spare_" + key)
         rule["reach"] = positive(raw["spare_reach"], float, "spare_reach")
+        rule["box"] = positive(raw["spare_box"], float, "spare_box")
         words = raw["spare_cluster"].split()
         if not words or len(words) % 2:
             raise ValueError("setting spare_cluster is not a list of cells and counts")
@@ -174,7 +174,7 @@ def role(name, master):
 
 # DEF
 
-def read_def(path, masters, prefix):
+def read_def(path, masters, prefix, label="DEF"):
     """Reads rows, components and nets in one pass."""
     design = {"units": None, "rows": [], "cells": {}, "physical": 0, "nets": {}, "pins": {},
               "component_count": None, "net_count": None, "sections": set(), "ended": False}
@@ -231,21 +231,21 @@ def read_def(path, masters, prefix):
                         x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
                         design["rows"].append((x, y, x + count * step))
                     except (IndexError, ValueError):
-                        parse_error("DEF line %d: ROW not understood" % number)
+                        parse_error(label + " line %d: ROW not understood" % number)
                 continue
-            parse_error("DEF line %d: '%s' not understood" % (number, line.strip()[:60]))
+            parse_error(label + " line %d: '%s' not understood" % (number, line.strip()[:60]))
             continue
 
         if words[0] == "END" and words[1:] == [section]:
             if statement:
-                parse_error("DEF line %d: %s ends inside a statement" % (number, section))
+                parse_error(label + " line %d: %s ends inside a statement" % (number, section))
             section = None
             statement = []
             continue
 
         if not statement:
             if words[0] != "-":
-                parse_error("DEF line %d: %s line '%s' not understood" % (number, section, line.strip()[:60]))
+                parse_error(label + " line %d: %s line '%s' not understood" % (number, section, line.strip()[:60]))
                 continue
             statement_line = number
 
@@ -257,12 +257,12 @@ def read_def(path, masters, prefix):
             components += 1
             tokens, statement = statement, []
             if len(tokens) < 4:
-                parse_error("DEF line %d: component not understood" % statement_line)
+                parse_error(label + " line %d: component not understood" % statement_line)
                 continue
             name, master_name = tokens[1], tokens[2]
             master = masters.get(master_name)
             if master is None:
-                parse_error("DEF line %d: master %s of %s is in no LEF" % (statement_line, master_name, name))
+                parse_error(label + " line %d: master %s of %s is in no LEF" % (statement_line, master_name, name))
                 continue
             kind = role(master_name, master)
             if kind == "physical":
@@ -277,7 +277,7 @@ def read_def(path, masters, prefix):
                             raise ValueError
                         place = (int(tokens[at + 2]), int(tokens[at + 3]), tokens[at + 5])
                     except (IndexError, ValueError):
-                        parse_error("DEF line %d: placement of %s not understood" % (statement_line, name))
+                        parse_error(label + " line %d: placement of %s not understood" % (statement_line, name))
                     break
             spare = name.replace("\\", "").startswith(spare_head)
             design["cells"][name] = (master_name, kind, place, spare)
@@ -296,12 +296,12 @@ def read_def(path, masters, prefix):
         position = 0
         while position < len(tokens):
             if tokens[position] != "(" or ")" not in tokens[position:]:
-                parse_error("DEF line %d: connections of net %s not understood" % (statement_line, statement[1]))
+                parse_error(label + " line %d: connections of net %s not understood" % (statement_line, statement[1]))
                 connections = []
                 break
             close = tokens.index(")", position)
             if close - position < 3 or tokens[position + 1] == "*":
-                parse_error("DEF line %d: connection of net %s not understood" % (statement_line, statement[1]))
+                parse_error(label + " line %d: connection of net %s not understood" % (statement_line, statement[1]))
             else:
                 connections.append((tokens[position + 1], tokens[position + 2]))
             position = close + 1
@@ -318,17 +318,17 @@ def read_def(path, masters, prefix):
     for name, count, seen in (("COMPONENTS", design["component_count"], components),
                               ("NETS", design["net_count"], nets)):
         if name not in design["sections"]:
-            parse_error("DEF has no %s section" % name)
+            parse_error(label + " has no %s section" % name)
         elif count != seen:
-            parse_error("DEF declares %d %s and holds %d" % (count, name, seen))
+            parse_error(label + " declares %d %s and holds %d" % (count, name, seen))
     if section is not None or skip_end is not None:
-        parse_error("DEF ends inside %s" % (section or skip_end))
+        parse_error(label + " ends inside %s" % (section or skip_end))
     elif not design["ended"]:
-        parse_error("DEF has no END DESIGN after line %d" % number)
+        parse_error(label + " has no END DESIGN after line %d" % number)
     if design["units"] is None:
-        parse_error("DEF has no UNITS DISTANCE MICRONS")
+        parse_error(label + " has no UNITS DISTANCE MICRONS")
     if not design["rows"]:
-        parse_error("DEF has no ROW")
+        parse_error(label + " has no ROW")
     return design
 
 
@@ -357,6 +357,14 @@ class Netlist:
     def net(self, inst, pin):
         return self.pins.get(inst, {}).get(pin)
 
+    def sources(self, net):
+        """Returns the drivers of a net, with a port counted as one."""
+        return [inst for inst, pin in self.nets.get(net, ()) if inst == "PIN" or self.direction(inst, pin) == "OUTPUT"]
+
+    def tie_of(self, net):
+        ties = [inst for inst in self.sources(net) if inst != "PIN" and self.cells[inst][1] == "tie"] if net else []
+        return ties[0] if ties else None
+
     def tied(self, net, tie_master, names):
         sources = self.drivers(net) if net else []
         return len(sources) == 1 and sources[0] in names and self.cells[sources[0]][0] == tie_master
@@ -375,8 +383,85 @@ class Netlist:
             net = self.net(inst, inputs[0])
         return None
 
+    def gate_open(self, gate, names):
+        """Tells whether a clock gate's GATE is on a design net or its cluster's tie-high net."""
+        net = self.net(gate, "GATE")
+        sources = self.sources(net) if net else []
+        if not sources:
+            return False
+        if self.tie_of(net):
+            return self.tied(net, TIE_HIGH, names)
+        return True
 
-def check_cluster(label, names, netlist, rule, masters):
+
+def unused_faults(name, names, gates, netlist, masters):
+    """Returns how a spare departs from the rule for an unused spare."""
+    master_name, kind = netlist.cells[name][0], netlist.cells[name][1]
+    master = masters[master_name]
+    where = "%s (%s)" % (name, master_name)
+    faults = []
+    if kind == "logic":
+        for pin in master["inputs"]:
+            net = netlist.net(name, pin)
+            if not netlist.tied(net, TIE_LOW, names) and not netlist.tied(net, TIE_HIGH, names):
+                faults.append("%s input %s is not tied by its cluster" % (where, pin))
+        for pin in master["outputs"]:
+            count = len(netlist.loads(netlist.net(name, pin)))
+            if count:
+                faults.append("%s output %s drives %s" % (where, pin, plural(count, "input")))
+    elif kind == "flop":
+        if not netlist.tied(netlist.net(name, "D"), TIE_LOW, names):
+            faults.append("%s D is not tied low by its cluster" % where)
+        if not netlist.tied(netlist.net(name, "RESET_B"), TIE_HIGH, names):
+            faults.append("%s RESET_B is not tied high by its cluster" % where)
+        if netlist.clock_source(netlist.net(name, "CLK")) not in gates:
+            faults.append("%s CLK does not come from the clock gate of its cluster" % where)
+    elif kind == "gate":
+        if not netlist.tied(netlist.net(name, "GATE"), TIE_LOW, names):
+            faults.append("%s GATE is not tied low by its cluster" % where)
+        if netlist.net(name, "CLK") is None:
+            faults.append("%s CLK is on no net" % where)
+    elif kind == "diode":
+        for pin in master["pins"]:
+            if netlist.net(name, pin) is not None:
+                faults.append("%s pin %s is on net %s" % (where, pin, netlist.net(name, pin)))
+    return faults
+
+
+def used_faults(name, names, gates, netlist, masters):
+    """Returns how a spare that an ECO took departs from the rule for a used spare."""
+    master_name, kind = netlist.cells[name][0], netlist.cells[name][1]
+    master = masters[master_name]
+    where = "%s (%s) is used, and" % (name, master_name)
+    faults = []
+    for pin in master["inputs"]:
+        net = netlist.net(name, pin)
+        if net is None:
+            faults.append("%s its input %s is on no net" % (where, pin))
+        elif not netlist.sources(net):
+            faults.append("%s its input %s is on net %s, which has no driver" % (where, pin, net))
+    if kind in ("logic", "gate"):
+        for pin in master["outputs"]:
+            if not netlist.loads(netlist.net(name, pin)):
+                faults.append("%s its output %s drives no input" % (where, pin))
+
+    # A used flop's Q may feed the scan chain alone, so only D and the clock are judged
+    if kind == "flop":
+        tie = netlist.tie_of(netlist.net(name, "D"))
+        if tie:
+            faults.append("%s its D is held by the tie cell %s" % (where, tie))
+        gate = netlist.clock_source(netlist.net(name, "CLK"))
+        if gate not in gates:
+            faults.append("%s its CLK does not come from the clock gate of its cluster" % where)
+        elif not netlist.gate_open(gate, names):
+            faults.append("%s the clock gate %s of its cluster is held closed" % (where, gate))
+    elif kind == "gate" and not netlist.gate_open(name, names):
+        faults.append("%s its GATE is on neither a design net nor the tie-high net of its cluster" % where)
+    return faults
+
+
+def check_cluster(label, names, netlist, rule, masters, eco):
+    """Checks one cluster and returns the spares that no longer meet the unused rule."""
     cells = netlist.cells
     by_type = {}
     for name in names:
@@ -393,6 +478,8 @@ def check_cluster(label, names, netlist, rule, masters):
         failures.append("cluster %s holds %s, which the rule doesn't list" % (label, master_name))
 
     # Check the ties
+    # After an ECO a tie drives fewer inputs than the pool was built with,
+    # so only the limit of each tie still holds.
     for tie_master, level in ((TIE_LOW, "low"), (TIE_HIGH, "high")):
         ties = by_type.get(tie_master, [])
         inputs = 0
@@ -403,41 +490,64 @@ def check_cluster(label, names, netlist, rule, masters):
                 failures.append("%s (%s) drives %s, over the limit of %d"
                                 % (tie, tie_master, plural(count, "input"), rule["tie_loads"]))
         needed = math.ceil(inputs / rule["tie_loads"])
-        if len(ties) != needed:
+        if not eco and len(ties) != needed:
             failures.append("cluster %s has %d %s for %d tied-%s inputs, which need %d"
                             % (label, len(ties), tie_master, inputs, level, needed))
 
     # Check the connections
     gates = [name for name in names if cells[name][1] == "gate"]
+    used = []
     for name in sorted(names):
-        master_name, kind = cells[name][0], cells[name][1]
-        master = masters[master_name]
-        where = "%s (%s)" % (name, master_name)
-        if kind == "logic":
-            for pin in master["inputs"]:
-                net = netlist.net(name, pin)
-                if not netlist.tied(net, TIE_LOW, names) and not netlist.tied(net, TIE_HIGH, names):
-                    failures.append("%s input %s is not tied by its cluster" % (where, pin))
-            for pin in master["outputs"]:
-                count = len(netlist.loads(netlist.net(name, pin)))
-                if count:
-                    failures.append("%s output %s drives %s" % (where, pin, plural(count, "input")))
-        elif kind == "flop":
-            if not netlist.tied(netlist.net(name, "D"), TIE_LOW, names):
-                failures.append("%s D is not tied low by its cluster" % where)
-            if not netlist.tied(netlist.net(name, "RESET_B"), TIE_HIGH, names):
-                failures.append("%s RESET_B is not tied high by its cluster" % where)
-            if netlist.clock_source(netlist.net(name, "CLK")) not in gates:
-                failures.append("%s CLK does not come from the clock gate of its cluster" % where)
-        elif kind == "gate":
-            if not netlist.tied(netlist.net(name, "GATE"), TIE_LOW, names):
-                failures.append("%s GATE is not tied low by its cluster" % where)
-            if netlist.net(name, "CLK") is None:
-                failures.append("%s CLK is on no net" % where)
-        elif kind == "diode":
-            for pin in master["pins"]:
-                if netlist.net(name, pin) is not None:
-                    failures.append("%s pin %s is on net %s" % (where, pin, netlist.net(name, pin)))
+        if cells[name][1] == "tie":
+            continue
+        faults = unused_faults(name, names, gates, netlist, masters)
+        if faults and eco:
+            used.append(name)
+            faults = used_faults(name, names, gates, netlist, masters)
+        failures.extend(faults)
+    return used
+
+
+def compare_base(base, design):
+    """Holds the ECO layout's pool to the base's: same cells, masters, places and orientations."""
+    base_spares = {name: cell for name, cell in base["cells"].items() if cell[3]}
+    eco_spares = {name: cell for name, cell in design["cells"].items() if cell[3]}
+    if not base_spares:
+        failures.append("the base has no pool")
+        return
+    if base["units"] != design["units"]:
+        failures.append("the base has %d database units per micron and the ECO layout %d"
+                        % (base["units"], design["units"]))
+        return
+
+    def where(place):
+        if place is None:
+            return "no place"
+        return "%.3f %.3f %s" % (place[0] / base["units"], place[1] / base["units"], place[2])
+
+    faults = {"missing": [], "added": [], "with another master": [], "moved or turned": []}
+    unchanged = 0
+    for name in sorted(set(base_spares) | set(eco_spares)):
+        if name not in eco_spares:
+            faults["missing"].append("%s (%s) of the base is not in the ECO layout" % (name, base_spares[name][0]))
+        elif name not in base_spares:
+            faults["added"].append("%s (%s) is not in the base" % (name, eco_spares[name][0]))
+        elif base_spares[name][0] != eco_spares[name][0]:
+            faults["with another master"].append("%s is %s in the base and %s in the ECO layout"
+                                                 % (name, base_spares[name][0], eco_spares[name][0]))
+        elif base_spares[name][2] != eco_spares[name][2]:
+            faults["moved or turned"].append("%s (%s) stands at %s in the base and at %s in the ECO layout"
+                                             % (name, base_spares[name][0], where(base_spares[name][2]),
+                                                where(eco_spares[name][2])))
+        else:
+            unchanged += 1
+    say("base pool %d cells, ECO layout %d, %d unchanged, %s"
+        % (len(base_spares), len(eco_spares), unchanged,
+           ", ".join("%d %s" % (len(items), kind) for kind, items in faults.items())))
+    for kind, items in faults.items():
+        failures.extend(items[:PARSE_REPORT_LIMIT])
+        if len(items) > PARSE_REPORT_LIMIT:
+            failures.append("%d more spares %s" % (len(items) - PARSE_REPORT_LIMIT, kind))
 
 
 # Report helpers
@@ -461,6 +571,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEF files")
+    parser.add_argument("--eco", metavar="BASE", help="routed DEF that a metal-only ECO of this layout started from")
     parser.add_argument("--out", help="file for a copy of the report")
     args = parser.parse_args()
 
@@ -480,18 +591,16 @@ def main():
 
     say("reading %s" % args.def_file)
     design = read_def(args.def_file, masters, rule["prefix"])
-    if design is None:
-        finish(args.out)
-    for text in parse_errors[:PARSE_REPORT_LIMIT]:
-        failures.append(text)
-    if len(parse_errors) > PARSE_REPORT_LIMIT:
-        failures.append("DEF has %d more lines that are not understood" % (len(parse_errors) - PARSE_REPORT_LIMIT))
-    if parse_errors:
-        finish(args.out)
+    check_read(design, args.out)
     units = design["units"]
     cells = design["cells"]
-    say("%d components, %d nets, %d fill and decap cells" % (design["component_count"], design["net_count"],
-                                                             design["physical"]))
+
+    # Read the base of an ECO
+    base = None
+    if args.eco:
+        say("reading the base %s" % args.eco)
+        base = read_def(args.eco, masters, rule["prefix"], "base DEF")
+        check_read(base, args.out)
 
     # Find the core and the grid
     row_ys = sorted({y for x, y, right in design["rows"]})
@@ -526,6 +635,19 @@ def main():
         clusters.setdefault((column, row), {})[index] = name
     spare_count = sum(len(members) for members in clusters.values())
 
+    # Compare the pool with the base
+    eco = base is not None
+    if eco:
+        compare_base(base, design)
+
+    # Check the cells of each cluster
+    netlist = Netlist(design, masters)
+    order = sorted(clusters, key=lambda key: (key[1], key[0]))
+    used = {}
+    for key in order:
+        used[key] = check_cluster("%d_%d" % key, set(clusters[key].values()), netlist, rule, masters, eco)
+    used_names = {name for names in used.values() for name in names}
+
     # Tabulate the types
     types = list(rule["cluster"]) + [TIE_LOW, TIE_HIGH]
     types += sorted({cells[name][0] for members in clusters.values() for name in members.values()} - set(types))
@@ -542,36 +664,53 @@ def main():
     per_cluster = dict(rule["cluster"])
     per_cluster[TIE_LOW] = math.ceil(tied["low"] / rule["tie_loads"])
     per_cluster[TIE_HIGH] = math.ceil(tied["high"] / rule["tie_loads"])
-    say("%-18s %6s %12s %10s" % ("type", "count", "per cluster", "area um2"))
+    columns = ("%-18s %6s %12s" % ("type", "count", "per cluster")) + (" %6s %6s" % ("used", "free") if eco else "")
+    say(columns + " %10s" % "area um2")
     total_area = 0.0
     for master_name in types:
-        count = sum(1 for members in clusters.values() for name in members.values() if cells[name][0] == master_name)
+        members = [name for names in clusters.values() for name in names.values() if cells[name][0] == master_name]
         width, height = masters[master_name]["size"] or (0.0, 0.0)
-        total_area += count * width * height
-        say("%-18s %6d %12s %10.1f" % (master_name, count, per_cluster.get(master_name, "none"),
-                                       count * width * height))
-    say("%-18s %6d %12d %10.1f" % ("total", spare_count, sum(per_cluster.values()), total_area))
+        total_area += len(members) * width * height
+        row = "%-18s %6d %12s" % (master_name, len(members), per_cluster.get(master_name, "none"))
+        if eco and master_name in (TIE_LOW, TIE_HIGH):
+            row += " %6s %6s" % ("-", "-")
+        elif eco:
+            taken = sum(1 for name in members if name in used_names)
+            row += " %6d %6d" % (taken, len(members) - taken)
+        say(row + " %10.1f" % (len(members) * width * height))
+    row = "%-18s %6d %12d" % ("total", spare_count, sum(per_cluster.values()))
+    if eco:
+        row += " %6d %6s" % (len(used_names), "")
+    say(row + " %10.1f" % total_area)
     say("%d clusters of %d" % (len(clusters), rule["columns"] * rule["rows"]))
+
+    # List the used spares by cluster and type
+    if eco:
+        say("%d spares used in %d clusters" % (len(used_names), sum(1 for names in used.values() if names)))
+        if used_names:
+            say("%-7s %-18s %4s  %s" % ("cluster", "type", "used", "cells"))
+        for key in order:
+            index = {name: number for number, name in clusters[key].items()}
+            for master_name in types:
+                names = sorted((name for name in used[key] if cells[name][0] == master_name), key=index.get)
+                if names:
+                    say("%-7s %-18s %4d  %s" % ("%d_%d" % key, master_name, len(names), " ".join(names)))
 
     if not clusters:
         failures.append("no pool, no instance named %s_COLUMN_ROW_INDEX" % rule["prefix"])
         finish(args.out)
 
-    # Check each cluster
-    netlist = Netlist(design, masters)
+    # Measure the spread of each cluster
     centres = {}
     for column in range(rule["columns"]):
         for row in range(rule["rows"]):
             if (column, row) not in clusters:
                 failures.append("no cluster at column %d row %d" % (column, row))
-    for key in sorted(clusters, key=lambda key: (key[1], key[0])):
+    for key in order:
         label = "%d_%d" % key
         names = set(clusters[key].values())
         if sorted(clusters[key]) != list(range(len(names))):
             failures.append("cluster %s has indices other than 0 to %d" % (label, len(names) - 1))
-        check_cluster(label, names, netlist, rule, masters)
-
-        # Measure the spread
         boxes = [outline(cells[name], masters, units) for name in names]
         box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
@@ -580,9 +719,9 @@ def main():
         say("cluster %-5s centre %7.1f %7.1f um, box %5.1f x %5.1f um, %2d cells, %6.1f um off its grid point"
             % (label, centre[0], centre[1], box[2] - box[0], box[3] - box[1], len(names),
                abs(centre[0] - grid[0]) + abs(centre[1] - grid[1])))
-        if box[2] - box[0] > CLUSTER_BOX or box[3] - box[1] > CLUSTER_BOX:
+        if box[2] - box[0] > rule["box"] or box[3] - box[1] > rule["box"]:
             failures.append("cluster %s spans %.1f x %.1f um, over %.0f x %.0f um"
-                            % (label, box[2] - box[0], box[3] - box[1], CLUSTER_BOX, CLUSTER_BOX))
+                            % (label, box[2] - box[0], box[3] - box[1], rule["box"], rule["box"]))
 
     # Check the distance between clusters
     spacing = min(pitch_x, pitch_y) / 4
@@ -636,9 +775,22 @@ def main():
         failures.append("share %.2f %% is outside %.1f to %.1f %%" % (share, rule["share"][0], rule["share"][1]))
 
     if not failures:
-        say("PASS, %d clusters, %d cells, worst reach %.1f um, share %.2f %%"
-            % (len(clusters), spare_count, worst[0], share))
+        say("PASS, %d clusters, %d cells, %sworst reach %.1f um, share %.2f %%"
+            % (len(clusters), spare_count, "%d used, " % len(used_names) if eco else "", worst[0], share))
     finish(args.out)
+
+
+def check_read(design, out):
+    """Stops at a DEF that can't be read or is not understood."""
+    if design is None:
+        finish(out)
+    failures.extend(parse_errors[:PARSE_REPORT_LIMIT])
+    if len(parse_errors) > PARSE_REPORT_LIMIT:
+        failures.append("%d more DEF lines are not understood" % (len(parse_errors) - PARSE_REPORT_LIMIT))
+    if parse_errors:
+        finish(out)
+    say("%d components, %d nets, %d fill and decap cells" % (design["component_count"], design["net_count"],
+                                                             design["physical"]))
 
 
 def finish(out):

@@ -59,10 +59,22 @@ class Layout:
         self.nets[net].append((inst, pin))
 
     def rewire(self, inst, pin, net):
+        """Moves a pin to another net, or leaves it open when net is None."""
         for connections in self.nets.values():
             if (inst, pin) in connections:
                 connections.remove((inst, pin))
-        self.connect(net, inst, pin)
+        if net is not None:
+            self.connect(net, inst, pin)
+
+    def change(self, name, master=None, move=(0.0, 0.0), orient=None):
+        cell = [cell for cell in self.cells if cell[0] == name][0]
+        self.cells[self.cells.index(cell)] = (name, master or cell[1], cell[2] + move[0], cell[3] + move[1],
+                                              orient or cell[4])
+
+    def drop(self, name):
+        self.cells = [cell for cell in self.cells if cell[0] != name]
+        for connections in self.nets.values():
+            connections[:] = [connection for connection in connections if connection[0] != name]
 
 
 def build_cluster(layout, column, row, changes):
@@ -113,6 +125,7 @@ def build_cluster(layout, column, row, changes):
         layout.connect(clock_net, buffer, "X")
     for flop in flops:
         layout.connect(clock_net, flop, "CLK")
+    layout.connect("scan_in", flops[0], "SCD")
     for first, second in zip(flops, flops[1:]):
         layout.connect(first + "_scan", first, "Q")
         layout.connect(first + "_scan", second, "SCD")
@@ -156,6 +169,7 @@ def build(masters, changes):
     layout = Layout(masters)
     layout.connect("clk", "PIN", "clk")
     layout.connect("scan_en", "PIN", "scan_en")
+    layout.connect("scan_in", "PIN", "scan_in")
     core_right = CORE_ORIGIN[0] + SITES * SITE
 
     # Place the macro and the pool
@@ -217,6 +231,16 @@ def build(masters, changes):
         layout.add(name, "sg13g2_inv_1", MOVED_ORIGIN[0], MOVED_ORIGIN[1] - ROW_HEIGHT)
     for inst, pin, net in changes.get("rewire", []):
         layout.rewire(inst, pin, net)
+
+    # Give spares of an ECO new loads, then move or resize cells
+    for number, (spare, pin) in enumerate(changes.get("eco_outputs", [])):
+        name, master = logic[CHAIN_LENGTH + 10 + number]
+        layout.rewire(spare, pin, "eco_net_%d" % number)
+        layout.connect("eco_net_%d" % number, name, masters[master]["inputs"][0])
+    for name, change in changes.get("change", {}).items():
+        layout.change(name, **change)
+    for name in changes.get("drop", []):
+        layout.drop(name)
     extra = 1 if BUFFERED_CLUSTER != changes.get("skip") and not changes.get("no_pool") else 0
     return layout, len(logic) + extra
 
@@ -245,9 +269,10 @@ def write_def(layout, path, garbage=False):
                 out.write("    + PLACED ( 0 0 ) N ;\n")
             out.write("    - %s %s %s+ %s ( %d %d ) %s ;\n" % (name, master, source, status, dbu(x), dbu(y), orient))
         out.write("END COMPONENTS\n")
-        out.write("PINS 2 ;\n    - clk + NET clk + DIRECTION INPUT + USE SIGNAL\n"
+        out.write("PINS 3 ;\n    - clk + NET clk + DIRECTION INPUT + USE SIGNAL\n"
                   "      + PORT\n        + LAYER Metal2 ( -150 0 ) ( 150 300 )\n        + PLACED ( 600000 0 ) N ;\n"
-                  "    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL ;\nEND PINS\n")
+                  "    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL ;\n"
+                  "    - scan_in + NET scan_in + DIRECTION INPUT + USE SIGNAL ;\nEND PINS\n")
         out.write("SPECIALNETS 1 ;\n    - VDD ( * VDD ) + USE POWER\n      + ROUTED Metal1 440 + SHAPE FOLLOWPIN"
                   " ( 30240 30240 ) ( 1230240 * ) ;\nEND SPECIALNETS\n")
 
@@ -271,7 +296,7 @@ def write_def(layout, path, garbage=False):
 def write_settings(path, skip=None):
     values = [("spare_prefix", "spare"), ("spare_columns", str(COLUMNS)), ("spare_rows", str(GRID_ROWS)),
               ("spare_cluster", "{\n    " + " ".join("%s %d" % item for item in CLUSTER) + "\n}"),
-              ("spare_tie_loads", str(TIE_LOADS)), ("spare_reach", "400.0"), ("spare_share", "{0.8 1.5}")]
+              ("spare_tie_loads", str(TIE_LOADS)), ("spare_reach", "400.0"), ("spare_box", "80.0"), ("spare_share", "{0.8 1.5}")]
     with open(path, "w") as out:
         out.write("# Layout settings\n\nset design spare_test\n\n# Spare cells\n")
         for name, value in values:
@@ -318,6 +343,44 @@ def main():
         "bad_name": {"extra_cells": ["spare_x_0_0"]},
         "outside_grid": {"extra_cells": ["spare_4_0_0"]},
     }
+
+    # Metal-only ECOs of the good layout
+    # eco_used takes five gates of cluster 0_0, which then needs one tie-low
+    # less than it has, a partly used multiplexer, a diode and two flops,
+    # one behind a gate opened by its cluster's tie-high and one behind a
+    # gate on a design net.
+    used_gate = [("spare_0_0_2", "A", "net_000100"), ("spare_0_0_2", "B", "net_000101")]
+    used = used_gate + [
+        ("spare_0_0_3", "A", "net_000102"), ("spare_0_0_3", "B", "net_000103"),
+        ("spare_0_0_4", "A", "net_000104"), ("spare_0_0_4", "B", "net_000105"),
+        ("spare_0_0_5", "A", "net_000106"), ("spare_0_0_5", "B", "net_000107"),
+        ("spare_0_0_8", "A", "net_000108"), ("spare_0_0_8", "B", "net_000109"),
+        ("spare_0_1_10", "A0", "net_000500"), ("spare_0_1_10", "A1", "net_000501"),
+        ("spare_1_0_17", "D", "net_000200"), ("spare_1_0_16", "GATE", "spare_1_0_high_0"),
+        ("spare_2_0_18", "D", "net_000300"), ("spare_2_0_16", "GATE", "net_000301"),
+        ("spare_3_0_21", "A", "net_000400"),
+    ]
+    outputs = [("spare_0_0_2", "Y"), ("spare_0_0_3", "Y"), ("spare_0_0_4", "Y"), ("spare_0_0_5", "Y"),
+               ("spare_0_0_8", "X"), ("spare_0_1_10", "X")]
+    cases.update({
+        "eco_used": {"rewire": used, "eco_outputs": outputs},
+        "eco_moved": {"rewire": used, "eco_outputs": outputs, "change": {"spare_2_1_5": {"move": (SITE, 0.0)}}},
+        "eco_turned": {"rewire": used, "eco_outputs": outputs, "change": {"spare_3_1_13": {"orient": "FN"}}},
+        "eco_master": {"rewire": used, "eco_outputs": outputs,
+                       "change": {"spare_0_1_3": {"master": "sg13g2_nand2_2"}}},
+        "eco_added": {"rewire": used, "eco_outputs": outputs, "extra_cells": ["spare_0_0_29"]},
+        "eco_missing": {"rewire": used, "eco_outputs": outputs, "drop": ["spare_3_1_21"]},
+        "eco_open_input": {"rewire": [("spare_0_0_2", "A", "net_000100"), ("spare_0_0_2", "B", None)],
+                           "eco_outputs": [("spare_0_0_2", "Y")]},
+        "eco_floating_input": {"rewire": [("spare_0_0_2", "A", "net_000100"), ("spare_0_0_2", "B", "eco_floating")],
+                               "eco_outputs": [("spare_0_0_2", "Y")]},
+        "eco_unloaded": {"rewire": used_gate},
+        "eco_closed_gate": {"rewire": [("spare_1_0_17", "D", "net_000200")]},
+        "eco_tied_gate": {"rewire": [("spare_1_0_17", "D", "net_000200"),
+                                     ("spare_1_0_16", "GATE", "spare_0_0_high_0")]},
+        "eco_tied_flop": {"rewire": [("spare_1_0_17", "RESET_B", "net_000200"),
+                                     ("spare_1_0_16", "GATE", "spare_1_0_high_0")]},
+    })
     for name, changes in cases.items():
         layout, logic = build(masters, changes)
         write_def(layout, os.path.join(args.dir, name + ".def"))
