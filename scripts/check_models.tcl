@@ -108,6 +108,10 @@ if {$view eq "flat"} {
         set name [string trim $line]
         if {$name eq "" || [string match Found* $name]} continue
         if {$name in {launch_data register_reset_n} || [string match capture_*/Q $name]} continue
+
+        # Skip a pin on no net, such as a spare cell's open output
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [$pin net] eq "NULL"} continue
         lappend bare $name
     }
     if {[llength $bare]} {
