@@ -129,12 +129,14 @@ endif
 # The base's synthesized netlist and routed layout are compared with the
 # ECO's netlist, and the edits rewire spare cells alone.
 $(STAMPS)/eco1_patch.sum: $(SYNTH_DIR)/$(DESIGN).v $(BASE_BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/results/$(DESIGN).def \
+    $(BASE_BUILD)/results/$(DESIGN).v \
     scripts/eco_patch.py scripts/eco_netlist.py tools/eco_map.sh FORCE
 	$(call stamp,$(filter-out FORCE,$^),Spare_cells)
 $(ECO1_PATCH)/edits.tcl: $(STAMPS)/eco1_patch.sum
 	@mkdir -p $(ECO1_PATCH)
 	python3 scripts/eco_patch.py cone --base-synth $(BASE_BUILD)/synth/$(DESIGN).v --new-synth $(SYNTH_DIR)/$(DESIGN).v \
-	    $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO1_PATCH) 2>&1 | tee $(LOGS)/eco1_cone.log
+	    --base-netlist $(BASE_BUILD)/results/$(DESIGN).v $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO1_PATCH) \
+	    2>&1 | tee $(LOGS)/eco1_cone.log
 	$(call run_eco_map,$(ECO1_PATCH)/cone.v,$(ECO1_PATCH)/mapped.v)
 	python3 scripts/eco_patch.py assign --cone $(ECO1_PATCH) --mapped $(ECO1_PATCH)/mapped.v \
 	    --base-def $(BASE_BUILD)/results/$(DESIGN).def $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO1_PATCH) \
@@ -457,6 +459,11 @@ eco1: $(RESULTS)/$(DESIGN).gds $(RESULTS)/8_final.odb $(SYNTH_DIR)/$(DESIGN).v $
 
 eco1-views: eco1
 	$(MAKE) BUILD=$(ECO1_BUILD) views
+
+# The ECO's routed layout alone, without its GDS, as CI makes it
+.PHONY: eco1-layout
+eco1-layout: $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).v $(ECO1_SRC)/design.json
+	$(MAKE) BUILD=$(ECO1_BUILD) $(ECO1_BUILD)/results/$(DESIGN).def
 
 clean-flow:
 	rm -rf $(BUILD)

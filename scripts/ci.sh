@@ -98,7 +98,17 @@ step views make check-views
 listed_step check-models models build/models/compare.txt make check-models
 step pin-access make pin-access
 
+# Hold the placed and routed layout to the spare pool's rule
+step spare-pool make spare-pool
+
+# Make ECO 1 on the routed base: its bench, its layout in metal alone, and
+# the frozen base
+step eco1-bench signoff run signoff/ppu_eco1.toml --only design,bench --out "$out/signoff-eco1-bench"
+step eco1-layout make eco1-layout
+step eco1-frozen signoff run signoff/ppu_eco1.toml --only frozen --out "$out/signoff-eco1-frozen"
+
 # Show that the project's own checks fail on bad inputs
+step spare-pool-selftest make spare-pool-selftest
 step pending-match-selftest tests/pending_match/selftest.sh "$out/pending_match"
 step views-selftest make check-views-selftest
 step models-selftest make check-models-selftest

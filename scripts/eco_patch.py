@@ -41,6 +41,65 @@ def verilog_expression(function, pins):
     return re.sub(r"[A-Za-z_][A-Za-z0-9_]*", lambda match: pins[match.group(0)], text)
 
 
+def data_input(netlist, library, register):
+    """Where a changed register of the routed netlist best takes its difference.
+
+    A register with an enable is fed by a mux whose select comes late, often
+    from a port. The difference then enters at the mux's data input, off the
+    select's path: the one input of the first gate before D (through buffers
+    and inverters) whose cone reaches no port and which is not the
+    register's own output. Without exactly one such input it enters at D.
+    """
+    drivers = netlist.drivers(library)
+    cells = netlist.instances
+    if register not in cells:
+        fail(TAG, "%s is not in the routed netlist" % register)
+    own = cells[register][1].get("Q")
+
+    def source(net):
+        seen = 0
+        while net in drivers and drivers[net][0] != "port" and seen < 20:
+            inst, _ = drivers[net]
+            cell, pins = cells[inst]
+            inputs = [pin for pin in library.inputs(cell) if pins.get(pin)]
+            if library.kind(cell) != "logic" or len(inputs) != 1:
+                return net
+            net = pins[inputs[0]]
+            seen += 1
+        return net
+
+    def reaches_port(net, depth=0, seen=None):
+        seen = set() if seen is None else seen
+        if net in seen or depth > 40:
+            return False
+        seen.add(net)
+        if net not in drivers:
+            return False
+        inst, _ = drivers[net]
+        if inst == "port":
+            return True
+        cell, pins = cells[inst]
+        if library.kind(cell) != "logic" or not library.inputs(cell):
+            return False
+        return any(reaches_port(pins[pin], depth + 1, seen) for pin in library.inputs(cell) if pins.get(pin))
+
+    net = cells[register][1].get("D")
+    while net in drivers and drivers[net][0] != "port":
+        inst, _ = drivers[net]
+        cell, pins = cells[inst]
+        inputs = [pin for pin in library.inputs(cell) if pins.get(pin)]
+        if library.kind(cell) != "logic" or not inputs:
+            break
+        if len(inputs) == 1:
+            net = pins[inputs[0]]
+            continue
+        candidates = [pin for pin in inputs if source(pins[pin]) != own and not reaches_port(pins[pin])]
+        if len(candidates) == 1:
+            return (inst, candidates[0])
+        break
+    return (register, "D")
+
+
 def cone_command(args):
     library = read_libraries(args.lib)
     base = read_verilog(args.base_synth)
@@ -183,10 +242,17 @@ def cone_command(args):
     # registers change: D = old D ^ (new ^ new with the new registers at zero).
     # The equivalence checks of the result prove that assumption.
     old_d = {}
+    insertion = {}
+    routed = read_verilog(args.base_netlist) if args.base_netlist else None
     for point in changed:
-        net = "%s/D (base)" % point
-        boundary[net] = {"kind": "pin", "instance": point, "pin": "D"}
+        target = (point, "D")
+        if routed is not None:
+            target = data_input(routed, library, point)
+        net = "%s/%s (base)" % target
+        boundary[net] = {"kind": "pin", "instance": target[0], "pin": target[1]}
         old_d[point] = net
+        insertion[point] = {"instance": target[0], "pin": target[1]}
+        say("%s takes its difference at %s/%s" % (point, target[0], target[1]))
 
     inputs = sorted((net for net, entry in boundary.items() if entry["kind"] != "constant"), key=variable)
     lines = ["module eco_cone ("]
@@ -227,6 +293,7 @@ def cone_command(args):
         handle.write("// ECO cone, written by scripts/eco_patch.py from %s\n" % args.new_synth)
         handle.write("\n".join(lines) + "\n")
     description = {
+        "insertion": insertion,
         "new_synth": args.new_synth,
         "added": added,
         "changed": changed,
@@ -334,7 +401,7 @@ def assign_command(args):
         if point in members:
             members[point].setdefault(port, []).append("D")
         else:
-            fixed[port] = components[point][1]
+            fixed[port] = components[cone["insertion"][point]["instance"]][1]
     nets_of_cell = {name: sorted(cell_nets) for name, cell_nets in members.items()}
     cells_of_net = {}
     for name, cell_nets in nets_of_cell.items():
@@ -580,8 +647,11 @@ def assign_command(args):
     tcl.append("")
     tcl.append("# Move the changed registers and the new ones onto the cone's outputs")
     for port, point in sorted(cone["outputs"].items()):
-        target = register_flop.get(point, point)
-        tcl.append("eco_connect {%s} D $net(%s)" % (odb(target), port))
+        if point in cone["insertion"]:
+            entry = cone["insertion"][point]
+            tcl.append("eco_connect {%s} %s $net(%s)" % (odb(entry["instance"]), entry["pin"], port))
+        else:
+            tcl.append("eco_connect {%s} D $net(%s)" % (odb(register_flop.get(point, point)), port))
     tcl.append("")
     tcl.append("# Open the clock gates of the flops in use")
     for gate, key in sorted(cluster_gate.items()):
@@ -632,6 +702,7 @@ def main():
     cone.add_argument("--new-synth", required=True)
     cone.add_argument("--lib", action="append", required=True)
     cone.add_argument("--macro", action="append")
+    cone.add_argument("--base-netlist", help="the routed netlist of the start database, to place each difference")
     cone.add_argument("--out", required=True)
     assign = commands.add_parser("assign", help="map the mapped cone onto spare cells")
     assign.add_argument("--cone", required=True)
