@@ -246,13 +246,13 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Add the spare pool ahead of stitching, so that its flops join the chains
+# Add the spare pool
 source flow/spares.tcl
 
 # Stitch the scan chains by location, then legalise
 source flow/scan_stitch.tcl
 
-# Keep repair off the stitched spare flops and clock gates too
+# Keep repair off the spare flops and clock gates too
 # The clock tree step lifts this while it builds the tree, since the
 # builder refuses a fixed sink.
 foreach inst [$block getInsts] {

@@ -87,6 +87,7 @@ proc scan_bisect {items size} {
 set flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+    if {[string match ${::spare_prefix}_* [$inst getName]]} continue
     lappend flops [list $inst {*}[scan_centre $inst] [[[$inst findITerm CLK] getNet] getName]]
 }
 set flop_count [llength $flops]

@@ -62,19 +62,7 @@ proc spare_free_point {x y} {
     return [lrange $best 1 2]
 }
 
-# Find the clock and the scan enable
 set clock_net [[$block findBTerm clk] getNet]
-set scan_enable_net ""
-foreach inst [$block getInsts] {
-    set sce [$inst findITerm SCE]
-    if {$sce ne "NULL" && [$inst findITerm SCD] ne "NULL" && [$sce getNet] ne "NULL"} {
-        set scan_enable_net [$sce getNet]
-        break
-    }
-}
-if {$scan_enable_net eq ""} {
-    error "spares: no scan flop gives the scan enable net"
-}
 
 proc spare_inputs {inst} {
     set pins {}
@@ -89,10 +77,11 @@ proc spare_inputs {inst} {
 
 # Build each cluster at its grid point
 # Spare logic takes every input from a tie cell and drives nothing. The
-# flops hold D low and stand behind the cluster's clock gate, whose GATE is
-# tied low and whose test enable is the scan enable, so that the flops join
-# the chains and shift with them. The diode waits for an ECO net that
-# breaks the antenna rule.
+# flops hold D, SCD and SCE low and stand behind the cluster's clock gate,
+# whose GATE and test enable are tied low. A flop behind a closed gate
+# launches nothing that timing can check, so the flops stay out of the scan
+# chains, and an ECO that opens the gate gets registers outside the chains.
+# The diode waits for an ECO net that breaks the antenna rule.
 set db [ord::get_db]
 set tie_low [$db findMaster sg13g2_tielo]
 set tie_high [$db findMaster sg13g2_tiehi]
@@ -130,14 +119,12 @@ for {set row 0} {$row < $spare_rows} {incr row} {
             set name [[$inst getMaster] getName]
             if {$name eq $clock_gate_cell} {
                 set gate $inst
-                lappend low_pins [$inst findITerm GATE]
-                [$inst findITerm SCE] connect $scan_enable_net
+                lappend low_pins [$inst findITerm GATE] [$inst findITerm SCE]
                 [$inst findITerm CLK] connect $clock_net
             } elseif {[$inst findITerm SCD] ne "NULL"} {
                 lappend flops $inst
-                lappend low_pins [$inst findITerm D]
+                lappend low_pins [$inst findITerm D] [$inst findITerm SCD] [$inst findITerm SCE]
                 lappend high_pins [$inst findITerm RESET_B]
-                [$inst findITerm SCE] connect $scan_enable_net
             } elseif {$name ne $diode_cell} {
                 lappend low_pins {*}[spare_inputs $inst]
                 lappend kept $inst
