@@ -21,16 +21,27 @@ proc verdict {ok text} {
 }
 
 # Count unconstrained endpoints
-check_setup -unconstrained_endpoints -no_clock > $reports/$stage.check_setup.rpt
+# The spare flops stand behind clock gates held closed, so they alone may
+# have no clock. The listing names every pin, so each one is counted.
+check_setup -verbose -unconstrained_endpoints -no_clock > $reports/$stage.check_setup.rpt
 set unconstrained 0
+set listed 0
+set spares 0
 set report [open $reports/$stage.check_setup.rpt]
 foreach line [split [read $report] \n] {
     if {[regexp {There (?:is|are) (\d+)} $line -> count]} {
-        incr unconstrained $count
+        incr listed $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+        if {[string match ${spare_prefix}_* $pin] && [string match */CLK $pin]} {
+            incr spares
+        } else {
+            incr unconstrained
+        }
     }
 }
 close $report
-verdict [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints or unclocked registers"
+verdict [expr {$unconstrained + $spares == $listed}] "every pin of the $listed in the report listed"
+verdict [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints or unclocked registers, beside $spares spare flops"
 
 # Check the macros: inside the core, on the grid, unrotated, apart
 set core [$block getCoreArea]
