@@ -58,6 +58,8 @@ clock_tree_synthesis -sink_clustering_size $cts_sink_cluster -max_skew $cts_max_
     -buf_list $cts_buffers -root_buf $cts_root_buffer
 
 # Hang each spare clock gate on the nearest leaf of clk with room left
+# One place of each leaf stays free for an SRAM's clock buffer, which the
+# next step hangs on the leaf of the SRAM's earliest capture flop.
 set leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_*_clk [$net getName]] || [$net getFirstOutput] eq "NULL"} {
@@ -73,7 +75,7 @@ foreach gate $spare_gates {
     set best ""
     foreach leaf $leaves {
         lassign $leaf net x y sinks
-        if {$sinks >= $cts_sink_cluster} {
+        if {$sinks >= $cts_sink_cluster - 1} {
             continue
         }
         set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
