@@ -103,8 +103,8 @@ step spare-pool make spare-pool
 
 # Make ECO 1 on the routed base: its bench, its layout in metal alone, and
 # the frozen base
-step eco1-bench signoff run signoff/ppu_eco1.toml --only design,bench --out "$out/signoff-eco1-bench"
 step eco1-layout make eco1-layout
+step eco1-bench signoff run signoff/ppu_eco1.toml --only design,bench --out "$out/signoff-eco1-bench"
 step eco1-frozen signoff run signoff/ppu_eco1.toml --only frozen --out "$out/signoff-eco1-frozen"
 
 # Show that the project's own checks fail on bad inputs
