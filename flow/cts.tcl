@@ -143,6 +143,11 @@ proc least_capture_skew {macro} {
     return $least
 }
 
+# Count the sinks of a clock net
+proc clock_loads {net} {
+    return [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+}
+
 # Net one level up the tree from a clock net
 proc parent_clock_net {net} {
     set driver [$net getFirstOutput]
@@ -187,6 +192,20 @@ foreach macro $macros {
     set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pins] \
         -buffer_name "sram_clock_[incr index]" -net_name "sram_clock_net_$index"]
     dict set feeds $name [$block findITerm [string map {\\ {}} [get_full_name [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]]]]
+
+    # Move the feed up while its leaf is over the fanout limit
+    set feed [dict get $feeds $name]
+    while {[clock_loads [$feed getNet]] > $cts_sink_cluster} {
+        set parent [parent_clock_net [$feed getNet]]
+        while {$parent ne "NULL" && [clock_loads $parent] >= $cts_sink_cluster} {
+            set parent [parent_clock_net $parent]
+        }
+        if {$parent eq "NULL"} {
+            error "cts: no clock net above [[$feed getNet] getName] has room for the clock buffer of $name"
+        }
+        $feed disconnect
+        $feed connect $parent
+    }
 }
 detailed_placement
 for {set round 0} {$round < $capture_rounds} {incr round} {
@@ -196,7 +215,12 @@ for {set round 0} {$round < $capture_rounds} {incr round} {
         set name [get_full_name $macro]
         if {[least_capture_skew $macro] >= $capture_min_skew} continue
         set feed [dict get $feeds $name]
+
+        # Climb past a net that has no room for one more sink
         set parent [parent_clock_net [$feed getNet]]
+        while {$parent ne "NULL" && [clock_loads $parent] >= $cts_sink_cluster} {
+            set parent [parent_clock_net $parent]
+        }
         if {$parent eq "NULL"} {
             puts "cts: $name is at the root and still short of its capture skew"
             continue
