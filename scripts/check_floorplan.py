@@ -252,9 +252,13 @@ def main():
         spread = max(lengths) - min(lengths)
         check(min(lengths) > 0 and spread <= max(1, 0.02 * max(lengths)),
               "chain lengths %d to %d" % (min(lengths), max(lengths)))
+    # The spare pool's flops stay off the chains by the pool's rule
+    spare = re.compile(r"^%s_\d+_\d+_\d+$" % re.escape(settings.get("spare_prefix", "spare")))
     flops = [i for i, m in placed.masters.items() if "SCD" in placed.pins[i] or fnmatch.fnmatch(m, "*_sdf*")]
+    spares = [i for i in flops if spare.match(i)]
     chained = sum(lengths)
-    check(chained == len(flops), "%d of %d scan flops on a chain" % (chained, len(flops)))
+    check(chained == len(flops) - len(spares), "%d of %d scan flops on a chain, beside %d spare flops"
+          % (chained, len(flops) - len(spares), len(spares)))
     unscanned = [i for i, m in placed.masters.items() if re.match(r"sg13g2_df", m)]
     check(not unscanned, "%d flops without scan" % len(unscanned))
 
