@@ -241,6 +241,7 @@ foreach cell $tree {
 }
 set sink_rows {}
 set untimed 0
+set idle_spares 0
 foreach sink $sinks {
     lassign $sink pin type level parent buffers
     dict incr direct $parent
@@ -248,10 +249,18 @@ foreach sink $sinks {
     set arrival [get_property $pin arrival_max_rise]
     set slew [expr {1000.0 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        # A spare flop behind its closed clock gate has no edge, by the pool's rule
+        if {[regexp "^${spare_prefix}_\\d+_\\d+_\\d+/CLK\$" [get_full_name $pin]]} {
+            incr idle_spares
+            continue
+        }
         incr untimed
         continue
     }
     lappend sink_rows [list $type $level $arrival $slew $buffers]
+}
+if {$idle_spares} {
+    puts "clock_tree: $corner $idle_spares spare flops behind closed clock gates have no edge"
 }
 if {$untimed} {
     puts "clock_tree: $corner FAIL, $untimed reached sinks have no clock arrival"
