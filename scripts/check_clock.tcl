@@ -57,18 +57,36 @@ if {$spef ne ""} {
 }
 
 # Measure insertion delay and skew at the flops
+# The spare flops behind their closed clock gates get no edge, by the pool's
+# rule, and every other flop must have one.
 set latencies {}
 set sinks {}
+set idle_spares 0
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq ""} continue
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+        if {[regexp "^${spare_prefix}_\\d+_\\d+_\\d+\$" [get_full_name $cell]]} {
+            incr idle_spares
+        } else {
+            lappend unclocked [get_full_name $pin]
+        }
+        continue
+    }
     lappend latencies $late $early
     dict set sinks [get_full_name $cell] $early
 }
 set report [open $out/clock_$corner\_$mode.rpt w]
+if {[llength $unclocked]} {
+    puts "check_clock: $label FAIL, [llength $unclocked] flops have no clock edge, such as [lrange $unclocked 0 4]"
+    exit 1
+}
+if {$idle_spares} {
+    puts "check_clock: $label $idle_spares spare flops behind closed clock gates have no edge"
+}
 if {![llength $latencies]} {
     puts "check_clock: $label FAIL, no clocked flop found"
     exit 1
