@@ -578,6 +578,18 @@ def assign_command(args):
     tcl.append("    if {$net eq \"NULL\"} { error \"eco: $inst/$pin is on no net\" }")
     tcl.append("    return $net")
     tcl.append("}")
+    tcl.append("proc eco_output_net {inst pin} {")
+    tcl.append("    set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]")
+    tcl.append("    set net [$iterm getNet]")
+    tcl.append("    if {$net eq \"NULL\"} {")
+    tcl.append("        set net [odb::dbNet_create [ord::get_db_block] \"${inst}_[string tolower $pin]\"]")
+    tcl.append("        [$iterm getInst] setDoNotTouch 0")
+    tcl.append("        $iterm connect $net")
+    tcl.append("        [$iterm getInst] setDoNotTouch 1")
+    tcl.append("        lappend ::touched [$net getName]")
+    tcl.append("    }")
+    tcl.append("    return $net")
+    tcl.append("}")
     tcl.append("proc eco_port_net {port} {")
     tcl.append("    set net [[[ord::get_db_block] findBTerm $port] getNet]")
     tcl.append("    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]")
@@ -609,7 +621,7 @@ def assign_command(args):
         elif entry["kind"] == "pin":
             net_expression[variable] = "[eco_net_of {%s} %s]" % (odb(entry["instance"]), entry["pin"])
         elif entry["kind"] == "new":
-            net_expression[variable] = "[eco_net_of {%s} Q]" % register_flop[entry["register"]]
+            net_expression[variable] = "[eco_output_net {%s} Q]" % register_flop[entry["register"]]
         else:
             fail(TAG, "input %s of kind %s" % (variable, entry["kind"]))
         tcl.append("set net(%s) %s" % (variable, net_expression[variable]))
