@@ -657,9 +657,9 @@ def main():
         if kind == "logic":
             tied["low"] += count * len(masters[master_name]["inputs"])
         elif kind == "gate":
-            tied["low"] += count
+            tied["low"] += 2 * count
         elif kind == "flop":
-            tied["low"] += count
+            tied["low"] += 3 * count
             tied["high"] += count
     per_cluster = dict(rule["cluster"])
     per_cluster[TIE_LOW] = math.ceil(tied["low"] / rule["tie_loads"])
