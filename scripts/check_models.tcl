@@ -109,9 +109,12 @@ if {$view eq "flat"} {
         if {$name eq "" || [string match Found* $name]} continue
         if {$name in {launch_data register_reset_n} || [string match capture_*/Q $name]} continue
 
-        # Skip a pin on no net, such as a spare cell's open output
+        # Skip a pin on no net, such as a spare cell's open output, and a
+        # driver whose net has no load, such as a tie that an ECO emptied
         set pin [get_pins -quiet $name]
         if {[llength $pin] == 1 && [$pin net] eq "NULL"} continue
+        if {[llength $pin] == 1 && [get_property $pin direction] eq "output"
+            && ![llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} continue
         lappend bare $name
     }
     if {[llength $bare]} {
