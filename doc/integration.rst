@@ -8,16 +8,18 @@ AXI4-Stream ports, a BIST port for its twelve SRAMs and eight scan chains.
 The die is 4,279.68 x 1,470.42 um (6.293 mm2), fixed at RTL freeze, with the
 core 30 um inside every edge. *Interface* defines the behaviour at the ports,
 and the *Specification* gives the port budgets and the floorplan behind them.
-Figures in these notes come from run 14 (``runs/r14_power.rst``), the
-layout of release 1.1, unless they name another run.
+Figures in these notes come from run 15 (``runs/r15_eco.rst``): release
+1.2 is ECO 1 made in metal on that run's base, and its views are the
+hand-off. Figures name another run where they come from one.
 
 Views
 -----
 
-``make views`` builds every view from the routed database and places it in
-``build/flow/views/``. ``make signoff`` rebuilds everything from a clean
-build folder, writes the sign-off reports to ``build/signoff/ppu/`` and runs
-the view checks below.
+``make eco1-views`` builds every view from ECO 1's routed database and
+places it in ``build/eco1/flow/views/``, and ``make views`` does the same
+for the base in ``build/flow/views/``. ``make signoff`` rebuilds both from a
+clean build folder, writes the sign-off reports to ``build/signoff/ppu/``
+and ``build/signoff/ppu_eco1/`` and runs the view checks below on each.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +60,7 @@ the view checks below.
      - one stand-alone file for each mode
      - ``views``
    * - sign-off reports
-     - ``build/signoff/ppu/``
+     - ``build/signoff/ppu_eco1/`` (``build/signoff/ppu/`` for the base)
      - the reports of the sign-off run on these views
      - ``signoff``
 
@@ -106,7 +108,7 @@ netlist and the SPEF of the same corner, one corner in a session, with the
 same derates. Every port path's worst setup and hold slack must agree within
 10 ps. The hold slacks of the top are negative because its flops are clocked
 at the ``clk`` pin, about 2.2 ns ahead of the block's registers at the slow
-corner, which is a property of the small top and not of the block.
+corner, which is a property of the small top and not of the block. The table gives ECO 1's views (run 15).
 
 .. list-table::
    :header-rows: 1
@@ -121,32 +123,32 @@ corner, which is a property of the small top and not of the block.
    * - slow
      - setup
      - 427
-     - 1.690 (scan_out[1])
-     - 1.697 (scan_out[1])
-     - -7.3 (scan_out[1])
+     - 2.241 (scan_out[0])
+     - 2.246 (scan_out[0])
+     - -6.6 (m_axis_tdata[39])
    * - slow
      - hold
      - 427
-     - -1.319 (s_axis_tdata[15])
-     - -1.314 (s_axis_tdata[15])
-     - -7.3 (s_axis_tdata[87])
+     - -1.039 (bist_wdata[42])
+     - -1.040 (bist_wdata[42])
+     - +4.4 (scan_in[2])
    * - fast
      - setup
      - 427
-     - 5.283 (scan_out[1])
-     - 5.284 (scan_out[1])
-     - -5.4 (scan_in[0])
+     - 5.430 (scan_out[0])
+     - 5.431 (scan_out[0])
+     - -3.6 (scan_in[2])
    * - fast
      - hold
      - 427
-     - -0.673 (scan_in[6])
-     - -0.674 (scan_in[6])
-     - +3.9 (bist_wmask[26])
+     - -0.520 (s_axis_tdata[61])
+     - -0.520 (s_axis_tdata[61])
+     - +3.8 (scan_in[2])
 
 ``make pin-access`` routes a top to the abstract. The top's pins stand on a
 die 60 um larger than the block on each side, one pin for each of the
 block's, and the router joins them on Metal1 to Metal5 with the block's
-obstructions in place. On the views of run 14, all 429 nets were routed and
+obstructions in place. On ECO 1's views (run 15), all 429 nets were routed and
 reached every signal pin of the block with no router violation.
 ``make pin-access-selftest`` moves one pin under the obstruction, where
 global routing fails, and one onto its neighbour, which the router reports
@@ -342,6 +344,51 @@ every SRAM, so after a scan test you reset the block and reload its whole
 configuration. The scan pins sit on the north edge between the BIST field
 and the north-east map bank, and each scan input has its buffer at the pin.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+The base layout carries a pool of spare cells, 48 clusters on a 12 x 4 grid
+(*Specification*, section Spare cells). ``make spare-pool`` reads the pool
+back from the placed and the routed DEF and reports its types, counts, area
+and spread. Release 1.2's event field (*Interface*, section Events) is ECO 1,
+made on the base with these spares and metal alone. To make the next
+metal-only change:
+
+1. Write the change as patches under ``eco/eco2/`` against the files of the
+   database that it starts from (RTL, model, testbench, cases), with a make
+   include like ``eco/eco1.mk`` that applies them to a copy under
+   ``build/eco2/src/``. The base's ``rtl/``, ``tb/`` and ``tests/`` stay as
+   they are. Run the copy's bench in both simulators before any layout.
+2. Synthesize the copy with the base's synthesis script. This netlist is the
+   ECO's ``files.synth``.
+3. ``scripts/eco_patch.py cone`` compares it with the netlist that the start
+   database was built from. It finds the registers that the change adds and
+   the registers whose next state they reach, and writes their logic cones
+   back to registers, ports and macros. A register that the change reaches
+   keeps its old ``D`` net, and only the difference that the new registers
+   bring is added, through an XOR. The script refuses a change that removes
+   a register, gives a new register a reset, or reaches a clock gate or an
+   output port through logic alone.
+4. ``tools/eco_map.sh`` maps the cones onto the spare types, and
+   ``scripts/eco_patch.py assign`` puts the new registers on free spare
+   flops, one cluster's clock gate for each clock, and the gates on free
+   spares, by wire length with the nets on an already timed path weighted
+   most. A cone input whose driver is far from its new loads gets a spare
+   buffer beside the driver. It writes the edits as database commands.
+5. ``flow/eco1.tcl`` applies the edits to the routed database, reroutes only
+   the nets that they touched, stops if any cell was added, moved or
+   resized, checks antennas and writes the layout. Copy it for the next
+   ECO with the new start database.
+6. Sign off with a copy of ``signoff/ppu_eco1.toml`` whose ``[frozen]``
+   start is the database that the ECO started from, and rerun the views and
+   the project checks on the ECO's results (``make signoff`` shows how).
+
+A spare is free while all its inputs sit on its cluster's tie nets, so an
+ECO that starts from ECO 1's database finds the spares that ECO 1 left.
+Spare gates are single drive strength, so keep an ECO's logic near the
+clusters that it uses and read the timing report of the ECO stage before
+sign-off.
+
 Fill, density and antennas
 --------------------------
 
@@ -451,12 +498,11 @@ What was run and what was not
   filled GDS.
 - The density rules ran once on the filled GDS (run 14), outside the sign-off
   configuration, and failed only on TopMetal2.
-- The Liberty views agree with the flat block within 7.7 ps on every port
-  path but one. The slow-corner hold of ``m_axis_tready`` is 39.1 ps more
-  pessimistic in the view than in the flat block timed by OpenSTA, because
-  the two timers take one state-dependent arc of the output stage's load
-  mux differently. Hold fixing on your side of that input may therefore
-  add up to 39 ps more delay than the flat block needs.
+- The Liberty views agree with the flat block within 6.6 ps on every
+  port path. Release 1.1's views were 39.1 ps pessimistic on the
+  slow-corner hold of ``m_axis_tready``, since the layout tool, which
+  writes them, credited two inputs of one gate that carry one signal as
+  switching together; every view session now turns that credit off.
 - The fast corner's SRAM timing comes from the kit's SRAM model at -55 C
   beside the cells at -40 C, the only fast views that the kit provides.
 - Power and IR drop are computed at the typical corner. The SRAMs' power

@@ -26,7 +26,11 @@ differences to four ``ppu_vector_slice`` units, one for each basis vector,
 which multiply and accumulate over the whole record. Each slice then shifts,
 rounds and saturates its sum to a 32-bit coefficient. ``ppu_energy`` applies
 the drift correction and the cubic calibration of the pixel's map entry, and
-``ppu_formatter`` sends the four-beat event north.
+``ppu_formatter`` sends the four-beat event north. From ECO 1 of release 1.2,
+the event also names the basis set that gave the record's coefficients: the
+sequencer holds the record's set from its start, the energy unit queues it
+with the record's descriptor, and the formatter puts it in beat 3, bits
+``[27:26]`` (*Interface*, section Events).
 
 The projection pipeline never stalls. A record starts only when a result slot
 downstream is reserved for it, so backpressure on the event stream first
@@ -78,8 +82,9 @@ stage sit behind wrappers.
        the in-flight queue, and contains ``ppu_energy_calc``, which forms
        the drift-corrected amplitude and evaluates the cubic.
    * - ``ppu_formatter``
-     - Builds the event from tags, coefficients, energy, flags and counts,
-       and holds the output stage beside the north pins.
+     - Builds the event from tags, coefficients, energy, flags, counts and,
+       from ECO 1, the basis set, and holds the output stage beside the
+       north pins.
    * - ``ppu_bist``
      - Gives BIST access to the sixteen targets with a fixed latency and
        switches the macros between their functional and BIST ports under
@@ -726,6 +731,96 @@ That is 134 pins on the south edge and 295 on the north. Pins are on Metal4
 where a field would be too dense. The pin script places each field from the
 die centre by query, so the fields can move with the outline.
 
+Spare cells
+-----------
+
+The base layout holds a pool of spare cells, so that a functional change
+after the layout is made in metal alone. The pool is placed after the first
+global placement, before scan stitching, and is found by name: every spare
+is ``spare_<column>_<row>_<index>``, and no script finds one by its place.
+
+The pool is a grid of 12 x 4 clusters over the core, one at the centre of
+each cell of the grid, about 352 um apart both ways. A grid point that falls
+on a macro or its halo moves to the nearest free place outside it. Each
+cluster holds the 27 cells below and its 10 tie cells, legalized into the
+rows beside its point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_2``
+     - 2 each
+     - inversions, and buffers beside the driver of a long ECO net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - decodes
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``
+     - 1 each
+     - enables
+   * - ``sg13g2_xor2_1``
+     - 2
+     - the difference of a changed register (see below)
+   * - ``sg13g2_mux2_1``
+     - 3
+     - recirculating enables of new registers
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 2 each
+     - AOI, the design's most common cells
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OAI
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate of the cluster's flops
+   * - ``sg13g2_sdfrbpq_1``
+     - 4
+     - new registers
+   * - ``sg13g2_antennanp``
+     - 1
+     - a diode for an ECO net that breaks the antenna rule
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 9 and 1
+     - ties, seven inputs at most each
+
+The 48 clusters hold 1,248 spare logic cells (gates, clock gates and flops),
+about 1.4% of the base's placed logic cells. The rule that the pool check
+holds is 0.8 to 1.5%, every cluster within a box of 80 um, and every logic
+cell within 450 um (Manhattan) of a cluster centre, with the grid of 352 um
+giving 352 um at most before a cluster moves off a macro.
+
+Every spare gate takes its inputs from a tie cell of its own cluster and
+drives no net. Repair never touches the spares, their ties or the tie nets
+(``dont_touch``).
+
+The flops are clocked from the tree through their cluster's clock gate,
+whose ``GATE`` and test enable are tied low, so they cost no clock power
+until an ECO opens the gate. Each clock gate hangs on the nearest leaf of
+the finished tree, through a buffer beside the leaf's driver where it stands
+over 100 um away, since a tree built out to every cluster cost 1.5 mW and a
+long wire on a leaf slowed its edge. The clock gates are sinks of the base's
+tree, so an ECO that uses them leaves the tree as it is. A flop behind a
+closed gate launches nothing that timing can check, so the spare flops
+hold ``D``, ``SCD`` and ``SCE`` low and stay out of the scan chains, and the
+registers that an ECO builds on them are not scanned. The tree builder
+refuses a fixed sink, so the clock tree step lifts the spares'
+``dont_touch`` while it builds the tree and sets it again after.
+
+A metal-only change can't add an antenna diode. The router on the ECO's
+nets jumps layers where a wire would break the antenna rule, which cleared
+every violation in the ECO trials, and the diode of each cluster stands for
+a net that still fails, which the ECO then joins to it.
+
+A metal-only ECO takes its logic from the pool as *Integration notes*
+describe. A register whose next state changes keeps its old ``D`` net, and
+the ECO adds only the difference that the new registers bring, through one
+XOR beside the register. This holds where the old logic equals the new one
+with the new registers at zero, which the equivalence checks of the ECO's
+netlist prove.
+
 Power grid
 ----------
 
@@ -747,8 +842,8 @@ notes* give the chip's strap pitch and the share of each level.
 Scan
 ----
 
-The block has full scan. Every flop is a scan flop, and the flops form
-eight chains of about equal length, from ``scan_in[k]`` to
+The block has full scan. Every flop is a scan flop, and the flops of the
+design (not the spare pool's) form eight chains of about equal length, from ``scan_in[k]`` to
 ``scan_out[k]``, which are stitched by placement after the first global
 placement, so that each chain links neighbouring flops. The chains shift at
 25 MHz with ``scan_en`` high, which reaches every flop through its own buffer

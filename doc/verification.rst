@@ -581,6 +581,43 @@ runs without assertions, so they stay survivors there.
        only with its own valid bit or is written under its own condition, so
        the extra edges change only values that nothing reads.
 
+ECO 1
+~~~~~
+
+ECO 1 (*Interface*, section Events) is verified on a patched copy of the
+project under ``build/eco1/src/``, which ``eco/eco1.mk`` builds from
+``eco/eco1/``. The copy's model puts the record's basis set in beat 3, its
+cases are regenerated from it, and a new case, ``sets``, moves pixels
+between all four sets between their records, once through all twelve set
+changes, with random and long back-pressure on the event stream. The
+testbench compares bits ``[47:0]`` of beat 3 on every event, so bits
+``[27:26]`` are checked on every event of every run. ``make eco1-bench``
+runs the copy's eleven runs in both simulators, and the fault
+``tests/faults/eco1_set_bits.patch``, which queues the set with its two
+bits swapped, fails the bench.
+
+The mutant check on the copy (run 15) drew the same five survivors as the
+base (2, 14, 24, 28 and 105, above) and passed its bar as the base did. An
+earlier form of the patch, with a per-slot set table, drew a sixth that
+inverted the energy unit's ``set_valid``; that form was left for the one
+that takes the set from the sequencer, so no test was added for it.
+
+CI and listed checks
+~~~~~~~~~~~~~~~~~~~~
+
+A project check that ``signoff/pending`` lists counts as open in CI only
+when it fails as its row says. ``scripts/pending_match.py`` holds the
+check's log and report to the row. The step fails on any other failure, on
+a crash, on a missing or partial report, and on a pass while the row is
+still listed. For the timing model check, the reason opens with the failing
+path as ``<corner>-corner <check> of <port>:``, and the first figure in
+picoseconds, written with one decimal as the comparison prints it, is the
+largest difference that stays open. The words "more pessimistic" or "more
+optimistic" also fix the sign of the difference, which is the model minus
+the flat block. A row lists one path, so a second path over the tolerance
+fails CI. ``make pending-match-selftest`` runs the matcher on small made-up
+logs and reports, one for each of these failures. Release 1.2 lists no row.
+
 Where the specification leaves a choice
 ---------------------------------------
 

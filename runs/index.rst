@@ -109,3 +109,12 @@ figures come from extracted parasitics.
      - 0
      - 1.664
      - ``r14_power.rst``
+   * - 15
+     - sign-off of the base and of ECO 1, release 1.2
+     - +0.279 (base), +0.279 (ECO 1), sign-off
+     - 0
+     - +0.052 (base), +0.042 (ECO 1)
+     - 0
+     - 0
+     - 1.681
+     - ``r15_eco.rst``

@@ -367,7 +367,9 @@ constraints, the layout tool's timer puts the hold path of
 ``m_axis_tready`` 42 ps faster than OpenSTA, all of it on the B2 to Y arc of
 one ``sg13g2_a22oi_1`` in the event output stage's load mux (0.090 against
 0.123 ns). That cell has state-dependent arcs for B2, and the two timers
-choose differently among them. The path runs through a 0.51 ns hold delay
+were taken to choose differently among them; run 15 found that both take
+the same arc and the layout tool adds a joint-input credit
+(``runs/r15_eco.rst``). The path runs through a 0.51 ns hold delay
 cell that the repair on the global routes put at the pin, so in run 13 this
 path was not the port's worst. A view written by OpenSTA's own model writer
 missed the flat block by up to 197 ps on setup, so it cannot stand in. The
