@@ -57,7 +57,8 @@
       "+test=saturate",
       "+test=bist",
       "+test=reset",
-      "+test=dropped"
+      "+test=dropped",
+      "+test=sets"
     ]
   },
   "spec": "doc/specification.rst",

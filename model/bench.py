@@ -26,6 +26,7 @@ RUNS = [
     "+test=bist",
     "+test=reset",
     "+test=dropped",
+    "+test=sets",
 ]
 LANES4_RUNS = ["+test=workload +lanes=4", "+test=config +lanes=4"]
 XCHECK_RUNS = ["+test=xcheck"]

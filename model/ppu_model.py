@@ -42,10 +42,11 @@ class AmbiguousCount(Exception):
 
 
 class Event:
-    def __init__(self, pixel, timestamp, trace):
+    def __init__(self, pixel, timestamp, trace, basis_set):
         self.pixel = pixel
         self.timestamp = timestamp
         self.trace = trace
+        self.basis_set = basis_set
         self.malformed = 0
         self.discarded = 0
 
@@ -57,6 +58,7 @@ class Event:
         beat3 = (trace["E"] & 0xFFFFFF)
         beat3 |= int(trace["coef_sat"]) << 24
         beat3 |= int(trace["energy_sat"]) << 25
+        beat3 |= self.basis_set << 26
         beat3 |= (trace["b"] & 0xFFFF) << 32
         beat3 |= self.malformed << 48
         beat3 |= self.discarded << 56
@@ -274,9 +276,10 @@ class Ppu:
             for lane in range(8):
                 samples.append(signed(beat, 16 * lane, 16))
         entry = self.map_entry(pixel)
-        weights = self.weights(field(entry, 120, 2))
+        basis_set = field(entry, 120, 2)
+        weights = self.weights(basis_set)
         trace = project(samples, weights, self.shift, entry)
-        event = Event(pixel, timestamp, trace)
+        event = Event(pixel, timestamp, trace, basis_set)
         event.malformed = self.malformed
         event.discarded = self.discarded
         event.samples = samples

@@ -94,6 +94,7 @@ module ppu #(
   logic [15:0]            record_baseline;
   logic                   start_valid;
   logic [1:0]             start_slot;
+  logic [1:0]             start_set;
   logic [15:0]            start_baseline;
   logic                   credit_return;
 
@@ -121,6 +122,7 @@ module ppu #(
   logic                   result_coef_sat;
   logic [23:0]            result_energy;
   logic                   result_energy_sat;
+  logic [1:0]             result_set;
   logic [127:0]           map_data;
 
   // BIST to the bank groups
@@ -246,6 +248,7 @@ module ppu #(
     .record_baseline (record_baseline),
     .start_valid     (start_valid),
     .start_slot      (start_slot),
+    .start_set       (start_set),
     .start_baseline  (start_baseline));
 
   ppu_basis #(
@@ -340,6 +343,7 @@ module ppu #(
     .set_select        (set_select),
     .start_valid       (start_valid),
     .start_slot        (start_slot),
+    .start_set         (start_set),
     .start_baseline    (start_baseline),
     .coef_valid        (coef_valid),
     .coef              (coef),
@@ -352,6 +356,7 @@ module ppu #(
     .result_coef_sat   (result_coef_sat),
     .result_energy     (result_energy),
     .result_energy_sat (result_energy_sat),
+    .result_set        (result_set),
     .bist_mode         (map_bist_mode),
     .bist_men          (map_bist_men),
     .bist_wen          (map_bist_wen),
@@ -376,6 +381,7 @@ module ppu #(
     .result_coef_sat   (result_coef_sat),
     .result_energy     (result_energy),
     .result_energy_sat (result_energy_sat),
+    .result_set        (result_set),
     .malformed_pulse   (malformed_pulse),
     .discard_pulse     (discard_pulse),
     .credit_return     (credit_return),

@@ -26,6 +26,7 @@ module ppu_energy #(
   // Record start from the sequencer
   input  logic         start_valid,
   input  logic [1:0]   start_slot,
+  input  logic [1:0]   start_set,
   input  logic [15:0]  start_baseline,
 
   // Coefficients from the four slices
@@ -42,6 +43,7 @@ module ppu_energy #(
   output logic         result_coef_sat,
   output logic [23:0]  result_energy,
   output logic         result_energy_sat,
+  output logic [1:0]   result_set,
 
   // BIST access, targets 14 and 15
   input  logic         bist_mode,
@@ -79,6 +81,7 @@ module ppu_energy #(
   logic [47:0]            queue_timestamp [RESULT_SLOTS];
   logic [15:0]            queue_baseline [RESULT_SLOTS];
   logic [MAP_BITS-1:0]    queue_map [RESULT_SLOTS];
+  logic [1:0]             queue_set [RESULT_SLOTS];
   logic [QUEUE_BITS-1:0]  queue_write;
   logic [QUEUE_BITS-1:0]  queue_read;
   logic [1:0]             coef_q_valid;
@@ -220,12 +223,15 @@ module ppu_energy #(
   end
 
   // Copy the descriptor into the in-flight queue at record start
+  // The sequencer holds the record's basis set from its start until the next
+  // start, a whole record later, so start_set is still this record's here.
   always_ff @(posedge data_clk) begin
     if (start_q_valid[1]) begin
       queue_pixel[queue_write] <= table_pixel[start_q_slot[1]];
       queue_timestamp[queue_write] <= table_timestamp[start_q_slot[1]];
       queue_baseline[queue_write] <= start_q_baseline[1];
       queue_map[queue_write] <= table_map[start_q_slot[1]];
+      queue_set[queue_write] <= start_set;
     end
   end
 
@@ -296,6 +302,7 @@ module ppu_energy #(
   assign result_baseline = queue_baseline[queue_read];
   assign result_coef = coef_hold;
   assign result_coef_sat = coef_sat_hold;
+  assign result_set = queue_set[queue_read];
 
   // Check that the data clock gives an edge only while a descriptor, a record start or a
   // coefficient set is in one of its stages. The gate latches its enable while clk is low,

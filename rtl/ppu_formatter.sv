@@ -17,6 +17,7 @@ module ppu_formatter #(
   input  logic         result_coef_sat,
   input  logic [23:0]  result_energy,
   input  logic         result_energy_sat,
+  input  logic [1:0]   result_set,
 
   // Drop counts from ingest
   input  logic [1:0]   malformed_pulse,
@@ -32,7 +33,7 @@ module ppu_formatter #(
   output logic         m_axis_tvalid,
   input  logic         m_axis_tready);
 
-  localparam int EVENT_BITS = 227;
+  localparam int EVENT_BITS = 229;
   localparam int POINTER_BITS = $clog2(RESULT_SLOTS);
 
   logic [EVENT_BITS-1:0]   fifo [RESULT_SLOTS];
@@ -54,7 +55,7 @@ module ppu_formatter #(
   logic [7:0]              discard_count;
 
   // Store the event without its constant and count fields
-  assign event_word = {result_baseline, result_energy_sat, result_coef_sat, result_energy, result_coef, result_timestamp, result_pixel};
+  assign event_word = {result_set, result_baseline, result_energy_sat, result_coef_sat, result_energy, result_coef, result_timestamp, result_pixel};
 
   // Queue finished events, one for each result slot
   // Each slot has a clock of its own, which runs only in the cycle that
@@ -91,7 +92,7 @@ module ppu_formatter #(
       2'd0: beat_data = {head[56:9], 7'd0, head[8:0]};
       2'd1: beat_data = head[120:57];
       2'd2: beat_data = head[184:121];
-      default: beat_data = {discard_count, malformed_count, head[226:211], 6'd0, head[210:185]};
+      default: beat_data = {discard_count, malformed_count, head[226:211], 4'd0, head[228:227], head[210:185]};
     endcase
   end
 

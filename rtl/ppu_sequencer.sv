@@ -40,6 +40,7 @@ module ppu_sequencer #(
   // Record start, to the energy unit
   output logic        start_valid,
   output logic [1:0]  start_slot,
+  output logic [1:0]  start_set,
   output logic [15:0] start_baseline);
 
   localparam int STEPS = 1024 / LANES;
@@ -109,6 +110,7 @@ module ppu_sequencer #(
   end
 
   assign start_slot = slot;
+  assign start_set = set_select;
   assign start_baseline = record_baseline;
 
   // Free the ring slot with its last read

@@ -286,9 +286,9 @@ module ppu_tb;
       0: return $sformatf("pixel %0d timestamp %h", data[15:0], data[63:16]);
       1: return $sformatf("a0 %0d a1 %0d", $signed(data[31:0]), $signed(data[63:32]));
       2: return $sformatf("a2 %0d a3 %0d", $signed(data[31:0]), $signed(data[63:32]));
-      default: return $sformatf("E %0d coef_sat %b energy_sat %b zero %h b %0d malformed %0d discarded %0d",
-                                $signed(data[23:0]), data[24], data[25], data[31:26], $signed(data[47:32]),
-                                data[55:48], data[63:56]);
+      default: return $sformatf("E %0d coef_sat %b energy_sat %b set %0d zero %h b %0d malformed %0d discarded %0d",
+                                $signed(data[23:0]), data[24], data[25], data[27:26], data[31:28],
+                                $signed(data[47:32]), data[55:48], data[63:56]);
     endcase
   endfunction
 
