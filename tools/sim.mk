@@ -3,17 +3,17 @@
 SIM_OUT ?= build/verif
 NETLIST ?= build/flow/results/ppu.v
 
-.PHONY: bench bench-lanes4 model xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest
+.PHONY: bench bench-l4 model xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest
 
 # Run every bench run on RTL in Poppy and in Verilator
 bench:
 	tools/sim_bench.sh poppy $(SIM_OUT)/bench-poppy
 	tools/sim_bench.sh verilator $(SIM_OUT)/bench-verilator
 
-# Run a four-lane build against the model
-bench-lanes4:
-	tools/sim_bench.sh poppy $(SIM_OUT)/lanes4-poppy lanes4
-	tools/sim_bench.sh verilator $(SIM_OUT)/lanes4-verilator lanes4
+# Run the four-lane block from its own design description
+bench-l4:
+	tools/sim_bench.sh poppy $(SIM_OUT)/l4-poppy sign-off "" designs/ppu_l4.json
+	tools/sim_bench.sh verilator $(SIM_OUT)/l4-verilator sign-off "" designs/ppu_l4.json
 
 # Regenerate the cases and compare them with tests/cases
 model:
