@@ -3,32 +3,18 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BENCH = ["tb/ppu_tb_pkg.sv", "tb/ppu_tb.sv"]
 SRAM_MODELS = [
     "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
     "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
-RUNS = [
-    "+test=workload",
-    "+test=config",
-    "+test=backpressure +seed=1",
-    "+test=backpressure +seed=2",
-    "+test=discard",
-    "+test=malformed",
-    "+test=saturate",
-    "+test=bist",
-    "+test=reset",
-    "+test=dropped",
-    "+test=sets",
-]
-LANES4_RUNS = ["+test=workload +lanes=4", "+test=config +lanes=4"]
 XCHECK_RUNS = ["+test=xcheck"]
 
 
@@ -45,23 +31,18 @@ def sram_folder():
     return os.path.join(KIT, "sg13g2_sram", "verilog")
 
 
-def design_files(rtl_folder):
-    files = sorted(glob.glob(os.path.join(rtl_folder, "*.sv")))
+def description(path):
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def design_files(design, rtl_folder):
+    files = list(design["files"])
+    if rtl_folder:
+        files = [os.path.join(rtl_folder, name[4:]) if name.startswith("rtl/") else name for name in files]
     files += sorted(glob.glob(os.path.join(ROOT, "tests", "models", "*.v")))
     files += [os.path.join(sram_folder(), name) for name in SRAM_MODELS]
     return files
-
-
-def four_lane_bench(out):
-    """Copy of the bench whose design instance is built with four lanes."""
-    text = open(os.path.join(ROOT, "tb", "ppu_tb.sv")).read()
-    changed, count = re.subn(r"^(\s*)ppu dut \(", r"\1ppu #(.LANES(4)) dut (", text, flags=re.M)
-    if count != 1:
-        raise SystemExit("bench.py: the design instance was not found in tb/ppu_tb.sv")
-    path = os.path.join(out, "ppu_tb_lanes4.sv")
-    with open(path, "w") as handle:
-        handle.write(changed)
-    return path
 
 
 def netlist_files(netlist):
@@ -70,15 +51,15 @@ def netlist_files(netlist):
 
 
 def file_list(options):
-    bench = [os.path.join(ROOT, name) for name in BENCH]
-    if options.lanes == 4:
-        bench[-1] = four_lane_bench(options.out)
+    design = description(options.design)
+    bench = design["bench"]
+    defines = ["+define+%s=%s" % item for item in sorted(bench.get("defines", {}).items())]
     if options.netlist:
-        design = netlist_files(options.netlist)
+        files = netlist_files(options.netlist)
     else:
-        design = design_files(options.rtl or os.path.join(ROOT, "rtl"))
-    lines = ["+define+FUNCTIONAL"] + bench + design
-    missing = [name for name in lines[1:] if not os.path.exists(name)]
+        files = design_files(design, options.rtl)
+    lines = ["+define+FUNCTIONAL"] + defines + list(bench["files"]) + files
+    missing = [name for name in lines if not name.startswith("+") and not os.path.exists(name)]
     if missing:
         raise SystemExit("bench.py: missing %s" % ", ".join(missing))
     print("\n".join(lines))
@@ -156,8 +137,15 @@ def cut_reset(options):
 
 
 def run_list(options):
-    runs = {"sign-off": RUNS, "lanes4": LANES4_RUNS, "xcheck": XCHECK_RUNS}[options.set]
+    if options.set == "xcheck":
+        runs = XCHECK_RUNS
+    else:
+        runs = description(options.design)["bench"]["plusargs"]
     print("\n".join(runs))
+
+
+def bench_top(options):
+    print(description(options.design)["bench"]["top"])
 
 
 def run_name(plusargs):
@@ -199,12 +187,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     files = commands.add_parser("files", help="print the simulator's file list")
-    files.add_argument("--lanes", type=int, default=8, choices=(4, 8))
-    files.add_argument("--out", default=os.path.join(ROOT, "build", "verif"))
+    files.add_argument("--design", default="design.json", help="design description")
     files.add_argument("--rtl", help="RTL folder other than rtl/")
     files.add_argument("--netlist", help="flat netlist in place of the RTL")
     runs = commands.add_parser("runs", help="print the runs of a set, one per line")
-    runs.add_argument("--set", default="sign-off", choices=("sign-off", "lanes4", "xcheck"))
+    runs.add_argument("--design", default="design.json", help="design description")
+    runs.add_argument("--set", default="sign-off", choices=("sign-off", "xcheck"))
+    top = commands.add_parser("top", help="print the bench's top module")
+    top.add_argument("--design", default="design.json", help="design description")
     name = commands.add_parser("name", help="print the log name of a run")
     name.add_argument("plusargs", nargs="+")
     judged = commands.add_parser("verdict", help="judge run logs")
@@ -218,6 +208,8 @@ def main():
         file_list(options)
     elif options.command == "runs":
         run_list(options)
+    elif options.command == "top":
+        bench_top(options)
     elif options.command == "name":
         print(run_name(" ".join(options.plusargs)))
     elif options.command == "cut-reset":

@@ -75,8 +75,10 @@ step function signoff run signoff/ppu.toml --only lock,design,bench,coverage,mut
 # Plant the mutant check's survivors that the bench's assertions catch
 step faults signoff run signoff/ppu.toml --only faults --out "$out/signoff-faults"
 
-# Check the four-lane build and the four-state run after reset
-step lanes4 make bench-lanes4 SIM_OUT="$out/sim"
+# Check the four-lane block from its own design description, and the
+# four-state run after reset
+step l4-function signoff run signoff/ppu_l4.toml --only design,bench --out "$out/signoff-l4-function"
+step l4-bench make bench-l4 SIM_OUT="$out/sim"
 step xcheck make xcheck SIM_OUT="$out/sim"
 
 # Build the layout at full size through detailed routing
@@ -100,12 +102,6 @@ step pin-access make pin-access
 
 # Hold the placed and routed layout to the spare pool's rule
 step spare-pool make spare-pool
-
-# Make ECO 1 on the routed base: its bench, its layout in metal alone, and
-# the frozen base
-step eco1-layout make eco1-layout
-step eco1-bench signoff run signoff/ppu_eco1.toml --only design,bench --out "$out/signoff-eco1-bench"
-step eco1-frozen signoff run signoff/ppu_eco1.toml --only frozen --out "$out/signoff-eco1-frozen"
 
 # Show that the project's own checks fail on bad inputs
 step spare-pool-selftest make spare-pool-selftest

@@ -1,4 +1,13 @@
 // Purlin-PPU testbench
+
+// The design description names the design's top module and its lane count
+`ifndef PPU_TOP
+`define PPU_TOP ppu
+`endif
+`ifndef PPU_LANES
+`define PPU_LANES 8
+`endif
+
 module ppu_tb;
   import ppu_tb_pkg::*;
 
@@ -84,7 +93,7 @@ module ppu_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  ppu dut (
+  `PPU_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -1226,8 +1235,7 @@ module ppu_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("lanes=%d", lanes))
-      lanes = 8;
+    lanes = `PPU_LANES;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.692;
     trace_on = $test$plusargs("trace");
