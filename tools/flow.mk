@@ -82,4 +82,4 @@ SPARE_LOGIC = $(shell sed -n '/^set spare_cluster {/,/^}/p' flow/settings.tcl | 
     | grep -v -e $(CLOCK_GATE_CELL) -e sdfrbp -e antennanp)
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 run_eco_map = mkdir -p $(LOGS) && tools/eco_map.sh $(1) $(2) $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SPARE_LOGIC) 2>&1 | tee $(LOGS)/eco1_map.log
+    $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SPARE_LOGIC) 2>&1 | tee $(LOGS)/spare_eco_map.log
