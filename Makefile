@@ -27,18 +27,18 @@ export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/$(DESIGN).v)
 include tools/flow.mk
 include tools/sim.mk
 
-# Metal-only ECO 1
-# A make call with BUILD=$(ECO1_BUILD) builds the ECO's layout from the
+# Metal-only ECO
+# A make call with BUILD=$(ECO_BUILD) builds the ECO's layout from the
 # patched RTL and the base's routed database, and every later target (GDS,
 # views, checks) runs on the ECO's results as it does on the base's.
-include eco/eco1.mk
+include eco/eco.mk
 BASE_BUILD := build/flow
-ECO1_BUILD := $(ECO1_DIR)/flow
-ECO1_PATCH := $(ECO1_DIR)/patch
-ifeq ($(BUILD),$(ECO1_BUILD))
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
+ECO_BUILD := $(ECO_DIR)/flow
+ECO_WORK := $(ECO_DIR)/patch
+ifeq ($(BUILD),$(ECO_BUILD))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design_root.json"))["files"]))')
 export ECO_BASE := $(abspath $(BASE_BUILD)/results)
-export ECO_EDITS := $(abspath $(ECO1_PATCH)/edits.tcl)
+export ECO_EDITS := $(abspath $(ECO_WORK)/edits.tcl)
 endif
 
 .PHONY: synth floorplan place cts route eco gds views images equiv signoff ci-flow clean-flow
@@ -115,10 +115,10 @@ $(RESULTS)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_layout,route)
 $(RESULTS)/7_eco.odb: $(STAMPS)/eco.sum
 	$(call run_layout,eco)
-ifeq ($(BUILD),$(ECO1_BUILD))
+ifeq ($(BUILD),$(ECO_BUILD))
 $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(RESULTS)/$(DESIGN).v $(RESULTS)/$(DESIGN).spef \
-    $(RESULTS)/$(DESIGN).sdc &: $(STAMPS)/eco1.sum
-	$(call run_layout,eco1)
+    $(RESULTS)/$(DESIGN).sdc &: $(STAMPS)/spare_eco.sum
+	$(call run_layout,spare_eco)
 else
 $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(RESULTS)/$(DESIGN).v $(RESULTS)/$(DESIGN).spef \
     $(RESULTS)/$(DESIGN).sdc &: $(STAMPS)/final.sum
@@ -128,20 +128,20 @@ endif
 # ECO edits: the changed logic of the patched netlist, mapped onto spares
 # The base's synthesized netlist and routed layout are compared with the
 # ECO's netlist, and the edits rewire spare cells alone.
-$(STAMPS)/eco1_patch.sum: $(SYNTH_DIR)/$(DESIGN).v $(BASE_BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/results/$(DESIGN).def \
+$(STAMPS)/spare_eco_patch.sum: $(SYNTH_DIR)/$(DESIGN).v $(BASE_BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/results/$(DESIGN).def \
     $(BASE_BUILD)/results/$(DESIGN).v \
     scripts/eco_patch.py scripts/eco_netlist.py tools/eco_map.sh FORCE
 	$(call stamp,$(filter-out FORCE,$^),Spare_cells)
-$(ECO1_PATCH)/edits.tcl: $(STAMPS)/eco1_patch.sum
-	@mkdir -p $(ECO1_PATCH)
+$(ECO_WORK)/edits.tcl: $(STAMPS)/spare_eco_patch.sum
+	@mkdir -p $(ECO_WORK)
 	python3 scripts/eco_patch.py cone --base-synth $(BASE_BUILD)/synth/$(DESIGN).v --new-synth $(SYNTH_DIR)/$(DESIGN).v \
-	    --base-netlist $(BASE_BUILD)/results/$(DESIGN).v $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO1_PATCH) \
-	    2>&1 | tee $(LOGS)/eco1_cone.log
-	$(call run_eco_map,$(ECO1_PATCH)/cone.v,$(ECO1_PATCH)/mapped.v)
-	python3 scripts/eco_patch.py assign --cone $(ECO1_PATCH) --mapped $(ECO1_PATCH)/mapped.v \
-	    --base-def $(BASE_BUILD)/results/$(DESIGN).def $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO1_PATCH) \
-	    2>&1 | tee $(LOGS)/eco1_assign.log
-$(STAMPS)/eco1.sum: $(ECO1_PATCH)/edits.tcl $(BASE_BUILD)/results/8_final.odb flow/eco1.tcl FORCE
+	    --base-netlist $(BASE_BUILD)/results/$(DESIGN).v $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO_WORK) \
+	    2>&1 | tee $(LOGS)/spare_eco_cone.log
+	$(call run_eco_map,$(ECO_WORK)/cone.v,$(ECO_WORK)/mapped.v)
+	python3 scripts/eco_patch.py assign --cone $(ECO_WORK) --mapped $(ECO_WORK)/mapped.v \
+	    --base-def $(BASE_BUILD)/results/$(DESIGN).def $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO_WORK) \
+	    2>&1 | tee $(LOGS)/spare_eco_assign.log
+$(STAMPS)/spare_eco.sum: $(ECO_WORK)/edits.tcl $(BASE_BUILD)/results/8_final.odb flow/spare_eco.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Routing)
 
 # Stream out, then fill
@@ -333,16 +333,16 @@ spare-pool-selftest:
 # The pool after the ECO: the same cells, and the used spares listed
 .PHONY: spare-pool-eco
 spare-pool-eco:
-	@mkdir -p $(ECO1_BUILD)/spare_pool $(ECO1_BUILD)/logs
-	python3 scripts/spare_pool.py $(ECO1_BUILD)/results/$(DESIGN).def --eco $(BASE_BUILD)/results/$(DESIGN).def \
-	    --lef $(SPARE_LEFS) --out $(ECO1_BUILD)/spare_pool/$(DESIGN).txt 2>&1 | tee $(ECO1_BUILD)/logs/spare_pool.log
+	@mkdir -p $(ECO_BUILD)/spare_pool $(ECO_BUILD)/logs
+	python3 scripts/spare_pool.py $(ECO_BUILD)/results/$(DESIGN).def --eco $(BASE_BUILD)/results/$(DESIGN).def \
+	    --lef $(SPARE_LEFS) --out $(ECO_BUILD)/spare_pool/$(DESIGN).txt 2>&1 | tee $(ECO_BUILD)/logs/spare_pool.log
 
 # Picture of the spare pool, the spares in use and the ECO's rerouted nets
-.PHONY: eco1-picture
-eco1-picture:
-	@mkdir -p $(ECO1_BUILD)/images
-	env ECO_DEF=$(ECO1_BUILD)/results/$(DESIGN).def ECO_ASSIGNMENT=$(ECO1_PATCH)/assignment.json \
-	    ECO_NETS=$(ECO1_BUILD)/reports/eco1.nets ECO_LEFS="$(SPARE_LEFS)" ECO_PNG=$(ECO1_BUILD)/images/eco1.png \
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p $(ECO_BUILD)/images
+	env ECO_DEF=$(ECO_BUILD)/results/$(DESIGN).def ECO_ASSIGNMENT=$(ECO_WORK)/assignment.json \
+	    ECO_NETS=$(ECO_BUILD)/reports/spare_eco.nets ECO_LEFS="$(SPARE_LEFS)" ECO_PNG=$(ECO_BUILD)/images/$(ECO).png \
 	    ECO_WIDTH=1600 $(STREAM) -zz -r scripts/eco_picture.py
 
 # Pending row matcher self-test
@@ -362,14 +362,14 @@ density: $(RESULTS)/$(DESIGN).gds
 	    --only drc --out build/signoff/$(DESIGN)_density
 
 # Sign-off from a clean build
-# The base and ECO 1 are built and signed off, and every project check runs
-# on each, also after one fails; the last lines name what failed and what
-# did not run. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
-# change that moves the main figures.
+# The base is built and signed off, and every project check runs, also
+# after one fails; the last lines name what failed and what did not run.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS :=
 signoff:
-	rm -rf $(BUILD) $(ECO1_DIR) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_eco1 build/signoff_steps
+	rm -rf $(BUILD) build/signoff/$(DESIGN) build/signoff_steps
 	env SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' scripts/signoff_steps.sh
 
 # Checks of the routed layout that CI holds it to
@@ -453,17 +453,16 @@ check-models-selftest:
 	@echo "check-models-selftest: PASSED, every bad input failed"
 
 # Base, then the ECO on it
-.PHONY: eco1 eco1-views
-eco1: $(RESULTS)/$(DESIGN).gds $(RESULTS)/8_final.odb $(SYNTH_DIR)/$(DESIGN).v $(ECO1_SRC)/design.json
-	$(MAKE) BUILD=$(ECO1_BUILD) $(ECO1_BUILD)/results/$(DESIGN).gds
+.PHONY: eco-gds eco-views eco-layout
+eco-gds: $(RESULTS)/$(DESIGN).gds $(RESULTS)/8_final.odb $(SYNTH_DIR)/$(DESIGN).v $(ECO_SRC)/design.json
+	$(MAKE) BUILD=$(ECO_BUILD) $(ECO_BUILD)/results/$(DESIGN).gds
 
-eco1-views: eco1
-	$(MAKE) BUILD=$(ECO1_BUILD) views
+eco-views: eco-gds
+	$(MAKE) BUILD=$(ECO_BUILD) views
 
-# The ECO's routed layout alone, without its GDS, as CI makes it
-.PHONY: eco1-layout
-eco1-layout: $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).v $(ECO1_SRC)/design.json
-	$(MAKE) BUILD=$(ECO1_BUILD) $(ECO1_BUILD)/results/$(DESIGN).def
+# The ECO's routed layout alone, without its GDS
+eco-layout: $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).v $(ECO_SRC)/design.json
+	$(MAKE) BUILD=$(ECO_BUILD) $(ECO_BUILD)/results/$(DESIGN).def
 
 clean-flow:
 	rm -rf $(BUILD)

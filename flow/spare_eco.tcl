@@ -36,11 +36,11 @@ foreach name $touched {
     incr rerouted
 }
 puts "eco: $rerouted nets lose their wires"
-set list [open $reports/eco1.nets w]
+set list [open $reports/spare_eco.nets w]
 puts $list [join $touched \n]
 close $list
-global_route -end_incremental -congestion_report_file $reports/eco1.congestion.rpt
-detailed_route -output_drc $reports/eco1.drc.rpt -or_seed $route_seed \
+global_route -end_incremental -congestion_report_file $reports/spare_eco.congestion.rpt
+detailed_route -output_drc $reports/spare_eco.drc.rpt -or_seed $route_seed \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1]
 global_connect
@@ -61,7 +61,7 @@ if {$changed > 0 || [dict size $before] != [llength [$block getInsts]]} {
 puts "eco: [dict size $before] cells, none added, moved or resized"
 
 # Check the rerouted nets against the antenna rule
-check_antennas -report_file $reports/eco1.antenna.rpt
+check_antennas -report_file $reports/spare_eco.antenna.rpt
 
 # Time the extracted layout at the sign-off RC corners
 read_corner_parasitics $design

@@ -635,7 +635,7 @@ def assign_command(args):
                 internal.add(net)
     net_names = {}
     for index, net in enumerate(sorted(internal)):
-        net_names[net] = "eco1_net_%d" % index
+        net_names[net] = "eco_net_%d" % index
         tcl.append("set net(%s) [odb::dbNet_create $block %s]" % (net, net_names[net]))
     for left, right in mapped.assigns:
         fail(TAG, "the mapped cone joins %s to %s without a cell; not handled" % (left, right))

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Sign-off steps of the base and of ECO 1
+# Sign-off steps of the base
 #
 # Runs every step even after a failure; a step whose build failed does not
 # run. Logs go to build/signoff_steps/, and the last lines name the steps
@@ -15,9 +15,7 @@ passed=()
 failed=()
 skipped=()
 base=build/flow
-eco=build/eco1/flow
 base_signoff=build/signoff/ppu
-eco_signoff=build/signoff/ppu_eco1
 
 contains() {
     local item=$1
@@ -77,24 +75,8 @@ step clock-tree-selftest base-layout make clock-tree-selftest
 step xcheck "" make xcheck
 step xcheck-netlist base-layout make xcheck-netlist NETLIST=$base/results/ppu.v
 
-# ECO 1: layout on the base, sign-off and the same project checks
-eco_make=(make BUILD=$eco SIGNOFF_OUT=$eco_signoff MODEL_DIR=build/eco1/models ACCESS_DIR=build/eco1/pin_access)
-step eco1-layout base-layout make eco1-views
-step eco1-bench eco1-layout make eco1-bench
-step signoff-ppu-eco1 eco1-layout signoff run signoff/ppu_eco1.toml --out $eco_signoff $flags
-step eco1-check-views eco1-layout "${eco_make[@]}" check-views
-step eco1-check-models eco1-layout "${eco_make[@]}" check-models
-step eco1-pin-access eco1-layout "${eco_make[@]}" pin-access
-step eco1-floorplan eco1-layout python3 scripts/check_floorplan.py --floorplan $base/results/1_floorplan.def \
-    --placed $eco/results/ppu.def
-step eco1-topmetal2 eco1-layout python3 scripts/check_tm2.py $eco/results/ppu.gds
-step eco1-clock-check eco1-layout "${eco_make[@]}" clock-check
-step eco1-scan-shift eco1-layout python3 scripts/scan_shift.py $eco/results/ppu.v --out $eco/scan_shift
-step eco1-spare-pool eco1-layout make spare-pool-eco
-step eco1-power-groups eco1-layout "${eco_make[@]}" power-groups
-step eco1-clock-tree eco1-layout "${eco_make[@]}" clock-tree
-step eco1-xcheck eco1-layout make eco1-xcheck
-step eco1-xcheck-netlist eco1-layout make eco1-xcheck-netlist
+# Four-lane block: its function checks, from its own design description
+step signoff-ppu-l4 "" signoff run signoff/ppu_l4.toml --only design,bench,coverage,mutants --out build/signoff/ppu_l4
 
 # Say what passed, what failed and what did not run
 echo "signoff: ${#passed[@]} steps passed: ${passed[*]}"

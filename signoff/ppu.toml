@@ -98,3 +98,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/gate_sample_baseline.patch"
 fails = "bench"
+
+# The set field taken from the wrong bits must fail the bench
+[[fault]]
+patch = "tests/faults/set_bits.patch"
+fails = "bench"
