@@ -345,6 +345,11 @@ eco-picture:
 	    ECO_NETS=$(ECO_BUILD)/reports/spare_eco.nets ECO_LEFS="$(SPARE_LEFS)" ECO_PNG=$(ECO_BUILD)/images/$(ECO).png \
 	    ECO_WIDTH=1600 $(STREAM) -zz -r scripts/eco_picture.py
 
+# Show that the scan flush's count fails on a chained spare and an unchained flop
+.PHONY: scan-shift-selftest
+scan-shift-selftest: $(RESULTS)/$(DESIGN).v
+	tests/scan_shift/selftest.sh $(RESULTS)/$(DESIGN).v $(BUILD)/scan_shift_selftest
+
 # Pending row matcher self-test
 .PHONY: pending-match-selftest
 pending-match-selftest:
@@ -360,6 +365,12 @@ picture: $(IMAGES)/6_route.png
 density: $(RESULTS)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN)_density.toml -D synth=$(SYNTH_DIR)/$(DESIGN).v -D layout=$(RESULTS) \
 	    --only drc --out build/signoff/$(DESIGN)_density
+
+# The kit's extra DRC rules on the filled GDS, outside sign-off (about an hour)
+.PHONY: extra-drc
+extra-drc: $(RESULTS)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN)_extra.toml -D synth=$(SYNTH_DIR)/$(DESIGN).v -D layout=$(RESULTS) \
+	    --only drc --out build/signoff/$(DESIGN)_extra
 
 # Sign-off from a clean build
 # The base is built and signed off, and every project check runs, also

@@ -255,10 +255,11 @@ def main():
     # The spare pool's flops stay off the chains by the pool's rule
     spare = re.compile(r"^%s_\d+_\d+_\d+$" % re.escape(settings.get("spare_prefix", "spare")))
     flops = [i for i, m in placed.masters.items() if "SCD" in placed.pins[i] or fnmatch.fnmatch(m, "*_sdf*")]
-    spares = [i for i in flops if spare.match(i)]
-    chained = sum(lengths)
-    check(chained == len(flops) - len(spares), "%d of %d scan flops on a chain, beside %d spare flops"
-          % (chained, len(flops) - len(spares), len(spares)))
+    spares = {i for i in flops if spare.match(i)}
+    chained = {i for c in chains.values() for i in c["flops"]}
+    check(chained == set(flops) - spares, "%d of %d scan flops on a chain, beside %d spare flops"
+          % (len(chained & (set(flops) - spares)), len(flops) - len(spares), len(spares)))
+    check(not chained & spares, "%d spare flops on a chain" % len(chained & spares))
     unscanned = [i for i, m in placed.masters.items() if re.match(r"sg13g2_df", m)]
     check(not unscanned, "%d flops without scan" % len(unscanned))
 

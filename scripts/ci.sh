@@ -109,6 +109,7 @@ step pending-match-selftest tests/pending_match/selftest.sh "$out/pending_match"
 step views-selftest make check-views-selftest
 step models-selftest make check-models-selftest
 step pin-access-selftest make pin-access-selftest
+step scan-shift-selftest make scan-shift-selftest
 step antenna-selftest make antenna-strict-selftest
 step power-groups-selftest make power-groups-selftest
 

@@ -16,6 +16,7 @@ CELL_MODELS = [
     os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
 ]
 EXTRA_BITS = 64
+SPARE = re.compile(r"^spare_\d+_\d+_\d+$")
 
 
 def verilog_name(name):
@@ -138,6 +139,17 @@ def main():
     faults = [k for k, c in chains.items() if c["fault"] or c["end"] != "scan_out[%d]" % k]
     if len(chains) != args.chains or faults:
         print("scan shift: FAIL, %d chains traced, broken: %s" % (len(chains), faults or "none"))
+        return 1
+
+    # Count every scan flop on the chains, the spare pool's apart
+    flops = {i for i, master in design.masters.items() if master.startswith("sg13g2_sdf")}
+    spares = {i for i in flops if SPARE.match(scan_trace.plain(i))}
+    chained = {i for c in chains.values() for i in c["flops"]}
+    print("scan shift: %d of %d scan flops on the chains, %d spare flops off them"
+          % (len(chained & (flops - spares)), len(flops - spares), len(spares - chained)), flush=True)
+    if chained != flops - spares:
+        print("scan shift: FAIL, %d scan flops off the chains, %d spare flops on them"
+              % (len(flops - spares - chained), len(chained & spares)))
         return 1
 
     os.makedirs(args.out, exist_ok=True)

@@ -66,6 +66,7 @@ step floorplan base-layout python3 scripts/check_floorplan.py --floorplan $base/
 step topmetal2 base-layout python3 scripts/check_tm2.py $base/results/ppu.gds
 step clock-check base-layout make clock-check
 step scan-shift base-layout python3 scripts/scan_shift.py $base/results/ppu.v --out $base/scan_shift
+step scan-shift-selftest base-layout make scan-shift-selftest
 step spare-pool base-layout make spare-pool
 step spare-pool-selftest "" make spare-pool-selftest
 step power-groups base-layout make power-groups
