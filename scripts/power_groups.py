@@ -15,6 +15,7 @@ GROUPS = [
     "clock tree buffers",
     "SRAM capture delay buffers",
     "SRAM clock buffers",
+    "spare clock buffers",
     "other buffers and inverters",
     "other logic",
 ]
@@ -42,6 +43,8 @@ def group_of(instance, cell):
         return "SRAM capture delay buffers"
     if instance.startswith("sram_clock_"):
         return "SRAM clock buffers"
+    if instance.startswith("pool_clock_"):
+        return "spare clock buffers"
     if any(fnmatch.fnmatchcase(cell, pattern) for pattern in BUFFERS):
         return "other buffers and inverters"
     return "other logic"

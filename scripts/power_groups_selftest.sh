@@ -58,6 +58,7 @@ good=$dir/good.tsv
     row capture_delay_0 sg13g2_dlygate4sd3_1 1e-5 1e-5 0 2e-5
     row capture_delay_1 sg13g2_buf_1 1e-5 1e-5 0 2e-5
     row sram_clock_3 sg13g2_buf_8 2e-5 2e-5 0 4e-5
+    row pool_clock_7 sg13g2_buf_4 1e-5 2e-5 0 3e-5
     row hold1 sg13g2_dlygate4sd1_1 1e-5 0 0 1e-5
     row rebuffer2 sg13g2_buf_4 2e-5 2e-5 0 4e-5
     row 'u_energy._1234_' sg13g2_inv_1 1e-5 1e-5 0 2e-5
@@ -97,9 +98,9 @@ expect_fail "nan value" "$dir/nan_value.tsv" "$dir/nan_value.tsv:5: internal_w '
 expect_fail "empty cell name" "$dir/empty_cell.tsv" "$dir/empty_cell.tsv:6: empty cell name"
 expect_fail "empty file" "$dir/empty.tsv" "$dir/empty.tsv:1: empty file"
 expect_fail "missing file" "$dir/missing.tsv" "$dir/missing.tsv: cannot open"
-expect_fail "duplicate instance" "$dir/duplicate.tsv" "$dir/duplicate.tsv:21: duplicate instance u_ring.g_bank[1].u_macro, first on line 3"
-expect_fail "no SRAMs" "$dir/no_srams.tsv" "$dir/no_srams.tsv:18: no SRAM rows"
-expect_fail "no flip-flops" "$dir/no_flops.tsv" "$dir/no_flops.tsv:17: no flip-flop rows"
+expect_fail "duplicate instance" "$dir/duplicate.tsv" "$dir/duplicate.tsv:22: duplicate instance u_ring.g_bank[1].u_macro, first on line 3"
+expect_fail "no SRAMs" "$dir/no_srams.tsv" "$dir/no_srams.tsv:19: no SRAM rows"
+expect_fail "no flip-flops" "$dir/no_flops.tsv" "$dir/no_flops.tsv:18: no flip-flop rows"
 
 # Check the good table
 cases=$((cases + 1))
@@ -114,9 +115,10 @@ clock gates	2	0.100000	0.100000	0.000000	0.200000
 clock tree buffers	2	1.500000	1.500000	0.003000	3.003000
 SRAM capture delay buffers	2	0.020000	0.020000	0.000000	0.040000
 SRAM clock buffers	1	0.020000	0.020000	0.000000	0.040000
+spare clock buffers	1	0.010000	0.020000	0.000000	0.030000
 other buffers and inverters	3	0.040000	0.030000	0.000000	0.070000
 other logic	4	0.030000	0.030000	0.001001	0.061001
-total	19	7.010000	3.600000	0.027001	10.637001
+total	20	7.020000	3.620000	0.027001	10.667001
 EOF
 if [ "$status" -ne 0 ]; then
     fail "good table" "exit $status: $(cat "$dir/good.err")"
@@ -125,7 +127,7 @@ elif ! cut -f 1-6 "$dir/good_groups.tsv" | diff -q - "$dir/good_expected.tsv" >/
 elif ! grep -qE '^g_slice\[2\]\.u_slice +2 +0\.402 ' "$dir/good.out" \
     || ! grep -qE '^u_formatter +1 +0\.301 ' "$dir/good.out"; then
     fail "good table" "flip-flop units differ, see $dir/good.out"
-elif ! grep -qE '^total +19 +19 +10\.637 +10\.637 +\+0\.000 ' "$dir/good.out"; then
+elif ! grep -qE '^total +20 +20 +10\.667 +10\.667 +\+0\.000 ' "$dir/good.out"; then
     fail "good table" "comparison differs, see $dir/good.out"
 elif [ "$(head -n 1 "$dir/good_groups.rst")" != ".. list-table::" ]; then
     fail "good table" "no list-table in $dir/good_groups.rst"
