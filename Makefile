@@ -350,6 +350,47 @@ eco-picture:
 scan-shift-selftest: $(RESULTS)/$(DESIGN).v
 	tests/scan_shift/selftest.sh $(RESULTS)/$(DESIGN).v $(BUILD)/scan_shift_selftest
 
+# Folded RTL against release 1.2's ECO 1
+# The hand-off netlist and the ECO's build folder come from a build of
+# release 1.2 at its own commit, whose ECO records give the register map.
+# make fold-handoff clones the repository at that commit under build/r12
+# and builds ECO 1's routed layout there.
+FOLD_COMMIT := f764bef
+FOLD_ECO := build/r12/build/eco1
+FOLD_NETLIST := $(FOLD_ECO)/flow/results/ppu.v
+FOLD_GOLDEN := $(SYNTH_DIR)/$(DESIGN).v
+FOLD_DIR := build/fold
+.PHONY: fold-handoff fold-bench fold-map fold-equiv fold-equiv-selftest
+
+fold-handoff:
+	rm -rf build/r12
+	mkdir -p build/r12/build
+	git clone -q . build/r12/src
+	git -C build/r12/src checkout -q $(FOLD_COMMIT)
+	ln -s $(abspath build/r12/build) build/r12/src/build
+	$(MAKE) -C build/r12/src eco1-layout 2>&1 | tail -n 5
+
+# Run every bench run of the folded testbench on the hand-off netlist
+fold-bench:
+	@test -s $(FOLD_NETLIST) || { echo "fold-bench: no $(FOLD_NETLIST)"; exit 1; }
+	@mkdir -p $(FOLD_DIR)
+	tools/sim_bench.sh poppy $(FOLD_DIR)/bench sign-off $(FOLD_NETLIST) 2>&1 | tee $(FOLD_DIR)/bench.log
+
+# Map each new register to the spare flop that carries it
+fold-map: $(FOLD_GOLDEN)
+	@mkdir -p $(FOLD_DIR)
+	python3 scripts/fold_map.py map --eco $(FOLD_ECO) --golden $(FOLD_GOLDEN) --netlist $(FOLD_NETLIST) \
+	    --out $(FOLD_DIR)/map.tsv
+
+fold-equiv: fold-map
+	tools/fold_equiv.sh $(FOLD_GOLDEN) $(FOLD_NETLIST) $(FOLD_DIR)/map.tsv $(FOLD_DIR)/equiv 2>&1 \
+	    | tee $(FOLD_DIR)/equiv.log
+
+# The proof must fail on a copy whose slot 0 set bits trade places
+fold-equiv-selftest: fold-map
+	tools/fold_equiv_selftest.sh $(FOLD_GOLDEN) $(FOLD_NETLIST) $(FOLD_DIR)/map.tsv tests/fold/swapped_set_bits.txt \
+	    $(FOLD_DIR)/selftest 2>&1 | tee $(FOLD_DIR)/selftest.log
+
 # Pending row matcher self-test
 .PHONY: pending-match-selftest
 pending-match-selftest:
