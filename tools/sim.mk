@@ -1,6 +1,7 @@
 # Simulation targets
 
 SIM_OUT ?= build/verif
+FOUR_STATE_SIM := poppy
 NETLIST ?= build/flow/results/ppu.v
 
 .PHONY: bench bench-l4 model xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest
