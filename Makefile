@@ -337,6 +337,14 @@ spare-pool-eco:
 	python3 scripts/spare_pool.py $(ECO_BUILD)/results/$(DESIGN).def --eco $(BASE_BUILD)/results/$(DESIGN).def \
 	    --lef $(SPARE_LEFS) --out $(ECO_BUILD)/spare_pool/$(DESIGN).txt 2>&1 | tee $(ECO_BUILD)/logs/spare_pool.log
 
+# ECO stage self-test on the routed base
+# A small test ECO (tests/eco_selftest) is made in metal on the base's
+# spares, checked and proved, and a change that the stage can't make must
+# stop it. It builds into build/eco_selftest and build/eco_refused.
+.PHONY: eco-selftest
+eco-selftest: $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(RESULTS)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v
+	env MAKE='$(MAKE)' THREADS=$(THREADS) tests/eco_selftest/selftest.sh
+
 # Picture of the spare pool, the spares in use and the ECO's rerouted nets
 .PHONY: eco-picture
 eco-picture:
@@ -374,7 +382,7 @@ fold-handoff:
 fold-bench:
 	@test -s $(FOLD_NETLIST) || { echo "fold-bench: no $(FOLD_NETLIST)"; exit 1; }
 	@mkdir -p $(FOLD_DIR)
-	tools/sim_bench.sh poppy $(FOLD_DIR)/bench sign-off $(FOLD_NETLIST) 2>&1 | tee $(FOLD_DIR)/bench.log
+	tools/sim_bench.sh $(FOUR_STATE_SIM) $(FOLD_DIR)/bench sign-off $(FOLD_NETLIST) 2>&1 | tee $(FOLD_DIR)/bench.log
 
 # Map each new register to the spare flop that carries it
 fold-map: $(FOLD_GOLDEN)
@@ -425,9 +433,12 @@ signoff:
 	env SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' scripts/signoff_steps.sh
 
 # Checks of the routed layout that CI holds it to
+# The base is checked after its routed fixes, an ECO's layout as the ECO
+# stage wrote it.
 .PHONY: route-check clock-check
+CHECK_STAGE := $(if $(filter $(ECO_BUILD),$(BUILD)),8_final,7_eco)
 route-check:
-	$(call run_check,7_eco)
+	$(call run_check,$(CHECK_STAGE))
 
 # Clock tree and capture skew on the sign-off parasitics
 clock-check: $(RESULTS)/$(DESIGN).def

@@ -68,17 +68,17 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.sum
 # The script runs inside the copy, so that it takes the copy's run list,
 # testbench and cases.
 eco-bench: $(ECO_SRC)/design.json
-	cd $(ECO_SRC) && $(CURDIR)/tools/sim_bench.sh poppy $(CURDIR)/$(ECO_DIR)/bench-poppy
+	cd $(ECO_SRC) && $(CURDIR)/tools/sim_bench.sh $(FOUR_STATE_SIM) $(CURDIR)/$(ECO_DIR)/bench-four-state
 	cd $(ECO_SRC) && $(CURDIR)/tools/sim_bench.sh verilator $(CURDIR)/$(ECO_DIR)/bench-verilator
 
 # Check in four states that no control output is unknown after reset, on the
 # copy's RTL and on the ECO's routed netlist
 .PHONY: eco-xcheck eco-xcheck-netlist
 eco-xcheck: $(ECO_SRC)/design.json
-	cd $(ECO_SRC) && $(CURDIR)/tools/sim_bench.sh poppy $(CURDIR)/$(ECO_DIR)/xcheck xcheck
+	cd $(ECO_SRC) && $(CURDIR)/tools/sim_bench.sh $(FOUR_STATE_SIM) $(CURDIR)/$(ECO_DIR)/xcheck xcheck
 
 eco-xcheck-netlist: $(ECO_SRC)/design.json
-	cd $(ECO_SRC) && $(CURDIR)/tools/sim_bench.sh poppy $(CURDIR)/$(ECO_DIR)/xcheck-netlist xcheck \
+	cd $(ECO_SRC) && $(CURDIR)/tools/sim_bench.sh $(FOUR_STATE_SIM) $(CURDIR)/$(ECO_DIR)/xcheck-netlist xcheck \
 	    $(CURDIR)/$(ECO_DIR)/flow/results/ppu.v
 
 # Regenerate the copy's cases and compare them with its tests/cases

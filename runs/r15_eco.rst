@@ -379,13 +379,13 @@ attempts were made on run 14's layout.
    * - OpenSTA's own model writer, one corner a session, no drivers
      - +148.1 ps, and +393.2 ps on setup
      - setup and hold written as single values; it can't stand in
-   * - laypnr's joint-input credit turned off (``set_joint_inputs 0``)
+   * - the layout tool's joint-input credit turned off (``set_joint_inputs 0``)
      - +4.7 ps (``bist_req``)
      - passes
      
 Both timers take the same ``when`` arc of the load mux's
 ``sg13g2_a22oi_1`` (0.1294 ns in the table). Its A1 carries the select of
-B2 through an inverter, and laypnr credits two inputs that carry one signal
+B2 through an inverter, and the layout tool credits two inputs that carry one signal
 as switching together (-34.9 ps on the delay), which OpenSTA, the sign-off
 timer, does not. Every layout and view session now turns that credit off.
 On this run's base the views agree with the flat block within 6.1 ps on
