@@ -96,7 +96,7 @@ verdict [expr {$unrouted == 0}] "$unrouted signal nets unrouted"
 
 # Count the router's violations
 set markers 0
-set drc_report [lindex [lsort [glob -nocomplain $reports/6_route.drc.rpt $reports/7_eco.drc.rpt]] end]
+set drc_report [lindex [lsort [glob -nocomplain $reports/6_route.drc.rpt $reports/7_eco.drc.rpt $reports/spare_eco.drc.rpt]] end]
 if {$drc_report ne ""} {
     set report [open $drc_report]
     set markers [regexp -all -line {^\s*violation type} [read $report]]

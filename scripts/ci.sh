@@ -103,6 +103,9 @@ step pin-access make pin-access
 # Hold the placed and routed layout to the spare pool's rule
 step spare-pool make spare-pool
 
+# Make the test ECO on the routed base and prove it
+step eco-selftest make eco-selftest THREADS=4
+
 # Show that the project's own checks fail on bad inputs
 step spare-pool-selftest make spare-pool-selftest
 step pending-match-selftest tests/pending_match/selftest.sh "$out/pending_match"

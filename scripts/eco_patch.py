@@ -199,14 +199,48 @@ def cone_command(args):
             if input_net and library.direction(cell, pin) == "input":
                 walk(input_net)
 
-    visited = set()
+    def holds_new(net, seen):
+        if net in seen:
+            return False
+        seen.add(net)
+        found = boundary_of(net)
+        if found is not None:
+            return found["kind"] == "new"
+        cell, pins = new.instances[drivers[net][0]]
+        return any(holds_new(input_net, seen) for pin, input_net in pins.items()
+                   if input_net and library.direction(cell, pin) == "input")
+
+    # Choose where each changed register takes its difference
+    # Where the base's register takes it at a data input of its load mux, the
+    # difference is formed from the new netlist's matching input, not from D,
+    # so that the mux's select, often late from a port, stays off the new
+    # logic. Where that input holds no new register, the change comes through
+    # the select, and D takes the whole difference.
+    routed = read_verilog(args.base_netlist) if args.base_netlist else None
     outputs = {}
     for point in sorted(points):
         cell, pins = new.instances[point]
         if "D" not in pins or pins["D"] is None:
             fail(TAG, "register %s has no D" % point)
         outputs[point] = pins["D"]
-        walk(pins["D"])
+    targets = {}
+    for point in changed:
+        target = (point, "D")
+        if routed is not None:
+            target = data_input(routed, library, point)
+        if target != (point, "D"):
+            inst, pin = data_input(new, library, point)
+            net = new.instances[inst][1][pin]
+            if inst != point and holds_new(net, set()):
+                outputs[point] = net
+            else:
+                say("%s: the new registers reach its load mux's select, so D takes the difference" % point)
+                target = (point, "D")
+        targets[point] = target
+
+    visited = set()
+    for point in sorted(points):
+        walk(outputs[point])
 
     # Describe the new registers' clocks and resets
     clocks = {}
@@ -238,16 +272,14 @@ def cone_command(args):
 
     # A changed register keeps its old next state and takes only the difference
     # The old function is the new one with every new register at zero, so the
-    # register's old D net is reused and the cone adds just what the new
-    # registers change: D = old D ^ (new ^ new with the new registers at zero).
+    # register's old net at the chosen input is reused and the cone adds just
+    # what the new registers change there: old ^ (new ^ new with the new
+    # registers at zero).
     # The equivalence checks of the result prove that assumption.
     old_d = {}
     insertion = {}
-    routed = read_verilog(args.base_netlist) if args.base_netlist else None
     for point in changed:
-        target = (point, "D")
-        if routed is not None:
-            target = data_input(routed, library, point)
+        target = targets[point]
         net = "%s/%s (base)" % target
         boundary[net] = {"kind": "pin", "instance": target[0], "pin": target[1]}
         old_d[point] = net
@@ -327,7 +359,8 @@ def assign_command(args):
     cone = json.load(open(os.path.join(args.cone, "cone.json")))
     mapped = read_verilog(args.mapped)
     say("mapped cone %s: %d cells" % (args.mapped, len(mapped.instances)))
-    wanted = set([prefix]) | {entry.get("instance") for entry in cone["inputs"].values()} | set(cone["changed"])
+    gated = {clock["gate"] for clock in cone["clocks"].values() if clock["kind"] == "gated"}
+    wanted = set([prefix]) | {entry.get("instance") for entry in cone["inputs"].values()} | set(cone["changed"]) | gated
     components, pins, nets = read_def(
         args.base_def, lambda inst: inst in wanted or inst.startswith(prefix + "_") or inst == "PIN")
     say("base layout %s: %d components" % (args.base_def, len(components)))
@@ -436,8 +469,22 @@ def assign_command(args):
         groups.setdefault("free" if clock["kind"] == "free" else clock["gate"], []).append(register)
     register_flop = {}
     cluster_gate = {}
+
+    def enable_driver(gate):
+        if gate not in components:
+            fail(TAG, "clock gate %s is not in the base layout" % gate)
+        for inst, pin in nets.get(pin_net.get((gate, "GATE")), []):
+            if inst in components and library.has(components[inst][0]) \
+                    and library.direction(components[inst][0], pin) == "output":
+                return components[inst][1]
+        return components[gate][1]
+
+    # Weigh the enable's new wire most, since a spare gate joins the base
+    # gate's enable net, and a clock gate's enable is timed to the early edge
+    # at the gate.
     for key in sorted(groups, key=lambda k: (-len(groups[k]), k)):
         waiting = sorted(groups[key])
+        enable = None if key == "free" else enable_driver(key)
         while waiting:
             target = mean([place[name] for name in waiting])
             ranked = []
@@ -445,7 +492,10 @@ def assign_command(args):
                 gates = [n for n in names if components[n][0] == gate_master and n in free]
                 flops = [n for n in names if components[n][0].startswith("sg13g2_sdf") and n in free]
                 if gates and flops:
-                    ranked.append((distance(components[gates[0]][1], target), cluster, gates[0], sorted(flops)))
+                    cost = distance(components[gates[0]][1], target)
+                    if enable is not None:
+                        cost += 10.0 * distance(components[gates[0]][1], enable)
+                    ranked.append((cost, cluster, gates[0], sorted(flops)))
             if not ranked:
                 fail(TAG, "no free spare flops behind a free clock gate are left")
             _, cluster, gate, flops = min(ranked)
