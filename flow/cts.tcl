@@ -57,53 +57,6 @@ puts "cts: [llength $spare_gates] spare clock gates taken off the clock net"
 clock_tree_synthesis -sink_clustering_size $cts_sink_cluster -max_skew $cts_max_skew \
     -buf_list $cts_buffers -root_buf $cts_root_buffer
 
-# Hang each spare clock gate on the nearest leaf of clk with room left
-# One place of each leaf stays free for an SRAM's clock buffer, which the
-# next step hangs on the leaf of the SRAM's earliest capture flop.
-set leaves {}
-foreach net [$block getNets] {
-    if {![string match clknet_leaf_*_clk [$net getName]] || [$net getFirstOutput] eq "NULL"} {
-        continue
-    }
-    set sinks [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    lappend leaves [list $net $x $y $sinks]
-}
-set spare_buffers 0
-foreach gate $spare_gates {
-    lassign [$gate getLocation] gate_x gate_y
-    set best ""
-    foreach leaf $leaves {
-        lassign $leaf net x y sinks
-        if {$sinks >= $cts_sink_cluster - 1} {
-            continue
-        }
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $leaf $distance]
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no leaf of clk has room for [$gate getName]"
-    }
-    set leaf [lindex $best 0]
-    [$gate findITerm CLK] connect [lindex $leaf 0]
-    set index [lsearch -exact $leaves $leaf]
-    lset leaves $index 3 [expr {[lindex $leaf 3] + 1}]
-    set reach [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]
-    puts [format "cts: %s on %s, %.0f um away" [$gate getName] [[lindex $leaf 0] getName] $reach]
-    if {$reach > $spare_clock_reach} {
-        set units [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $spare_clock_buffer -load_pins [get_pins [$gate getName]/CLK] \
-            -location [list [expr {[lindex $leaf 1] / double($units)}] [expr {[lindex $leaf 2] / double($units)}]] \
-            -buffer_name "pool_clock_[incr spare_buffers]" -net_name "pool_clock_net_$spare_buffers"
-    }
-}
-puts "cts: $spare_buffers spare clock gates buffered at their leaf drivers"
-foreach inst $spare_sinks {
-    $inst setDoNotTouch 1
-}
-
 # Find the flops that capture an SRAM's read data
 proc capture_flops {macro} {
     set flops {}
@@ -234,6 +187,66 @@ for {set round 0} {$round < $capture_rounds} {incr round} {
         break
     }
 }
+# Hang each spare clock gate on the leaf of clk with the nearest sink
+# This runs once the SRAMs have their feeds, so a leaf has room for exactly
+# the sinks it lacks below the fanout limit. A gate over spare_clock_reach
+# from that sink gets a buffer beside the sink, so the wire that toggles
+# with the clock runs from the nearest point of the leaf.
+set units [$block getDbUnitsPerMicron]
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_clk [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend points [list $x $y]
+        }
+    }
+    lappend leaves [list $net $points [expr {$cts_sink_cluster - [llength $points]}]]
+}
+set spare_buffers 0
+foreach gate $spare_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set index 0
+    foreach leaf $leaves {
+        lassign $leaf net points room
+        if {$room > 0} {
+            foreach point $points {
+                lassign $point x y
+                set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+                if {$best eq "" || $distance < [lindex $best 1]} {
+                    set best [list $index $distance $x $y]
+                }
+            }
+        }
+        incr index
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of clk has room for [$gate getName]"
+    }
+    lassign $best index distance x y
+    set net [lindex $leaves $index 0]
+    [$gate findITerm CLK] connect $net
+    lset leaves $index 2 [expr {[lindex $leaves $index 2] - 1}]
+    set reach [expr {$distance / double($units)}]
+    puts [format "cts: %s on %s, %.0f um from its nearest sink" [$gate getName] [$net getName] $reach]
+    if {$reach > $spare_clock_reach} {
+        insert_buffer -buffer_cell $spare_clock_buffer -load_pins [get_pins [$gate getName]/CLK] \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name "pool_clock_[incr spare_buffers]" -net_name "pool_clock_net_$spare_buffers"
+    }
+}
+puts "cts: $spare_buffers spare clock gates buffered at their leaves"
+foreach inst $spare_sinks {
+    $inst setDoNotTouch 1
+}
+detailed_placement
+
+# Check every SRAM's capture skew once the spare gates hang on the tree
 set short 0
 foreach macro $macros {
     set name [get_full_name $macro]

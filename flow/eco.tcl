@@ -21,6 +21,9 @@ set setup_ok [expr {[sta::worst_slack -max] >= $eco_setup_margin}]
 set hold_ok [expr {[sta::worst_slack -min] >= $eco_hold_margin}]
 
 # Repair what misses, then route the touched nets again
+# Setup repair changes cells of the failing paths alone. Left free, it once
+# buffered 887 nets across the die to gain 0.1 ns on five endpoints, for
+# 0.4 mW.
 if {!$setup_ok || !$hold_ok} {
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -29,14 +32,18 @@ if {!$setup_ok || !$hold_ok} {
     remove_fillers
     global_route -start_incremental
     if {!$setup_ok} {
-        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_timing -setup -setup_margin $eco_setup_margin -few_cells
     }
 
-    # Repair loads and slews, then hold
+    # Repair loads and slews, then hold where the extraction missed it
     # The estimates of the rerouted nets fall short of their extraction, so
     # they get a margin. Hold comes last, so that no resized driver undoes it.
+    # Hold repair on the estimates once added 724 buffers to a layout whose
+    # extracted hold met its margin, so it runs only where that failed.
     repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {!$hold_ok} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
     detailed_placement
 
     # Clear the wires of every net on a new, moved or resized cell

@@ -67,14 +67,16 @@ repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_placement
 
 # Repair slew, load and timing on the global routes
+# Every net is then routed again from scratch. The incremental router once
+# looped a three-pin net of 4 um through 1.5 mm of Metal5 around a crowded
+# spot, which cost 1 ns on its path.
 estimate_parasitics -global_routing
 report_stage 6_route_global
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_route.incremental.rpt
+global_route -congestion_report_file $reports/6_route.incremental.rpt
 estimate_parasitics -global_routing
 report_stage 6_route_repaired
 report_paths 6_route_repaired
