@@ -46,7 +46,7 @@ run and project checks recorded in ``runs/``.
      - high
      - At four lanes each address is read once and held for two cycles, and
        step bit 0 selects the half of the beat.
-     - bench-lanes4
+     - ``make bench-l4`` (``ppu_l4``)
      - passed: 283 cycles, every event equal to the model
    * - 4
      - A carry-save pair kept at the tree's own 31 bits and then extended
@@ -143,7 +143,7 @@ run and project checks recorded in ``runs/``.
        listed (155 of 160). An early start with reads trailing writes is
        kept as a fallback.
      - bench run ``+test=workload`` (``FIGURE latency_cycles``),
-       bench-lanes4
+       ``make bench-l4`` (``ppu_l4``)
      - passed: 155 cycles
    * - 13
      - A dropped record left its entry in the north descriptor queue, so

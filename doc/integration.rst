@@ -8,18 +8,20 @@ AXI4-Stream ports, a BIST port for its twelve SRAMs and eight scan chains.
 The die is 4,279.68 x 1,470.42 um (6.293 mm2), fixed at RTL freeze, with the
 core 30 um inside every edge. *Interface* defines the behaviour at the ports,
 and the *Specification* gives the port budgets and the floorplan behind them.
-Figures in these notes come from run 15 (``runs/r15_eco.rst``): release
-1.2 is ECO 1 made in metal on that run's base, and its views are the
-hand-off. Figures name another run where they come from one.
+The base's RTL carries the basis set in event beat 3, the same field that
+release 1.2 handed off as a metal-only ECO on its own base. Figures in these
+notes were measured on that hand-off layout of release 1.2 in run 15
+(``runs/r15_eco.rst``), unless they name another run.
 
 Views
 -----
 
-``make eco1-views`` builds every view from ECO 1's routed database and
-places it in ``build/eco1/flow/views/``, and ``make views`` does the same
-for the base in ``build/flow/views/``. ``make signoff`` rebuilds both from a
-clean build folder, writes the sign-off reports to ``build/signoff/ppu/``
-and ``build/signoff/ppu_eco1/`` and runs the view checks below on each.
+``make views`` builds every view from the base's routed database and places
+it in ``build/flow/views/``. ``make signoff`` rebuilds the base from a clean
+build folder, writes the sign-off reports to ``build/signoff/ppu/`` and runs
+the view checks below. The views of a metal-only ECO come from ``make
+eco-views ECO=<name>`` in ``build/<name>/flow/views/`` (section Spare cells
+and metal-only ECOs).
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +62,7 @@ and ``build/signoff/ppu_eco1/`` and runs the view checks below on each.
      - one stand-alone file for each mode
      - ``views``
    * - sign-off reports
-     - ``build/signoff/ppu_eco1/`` (``build/signoff/ppu/`` for the base)
+     - ``build/signoff/ppu/``
      - the reports of the sign-off run on these views
      - ``signoff``
 
@@ -108,7 +110,8 @@ netlist and the SPEF of the same corner, one corner in a session, with the
 same derates. Every port path's worst setup and hold slack must agree within
 10 ps. The hold slacks of the top are negative because its flops are clocked
 at the ``clk`` pin, about 2.2 ns ahead of the block's registers at the slow
-corner, which is a property of the small top and not of the block. The table gives ECO 1's views (run 15).
+corner, which is a property of the small top and not of the block. The
+table gives release 1.2's hand-off views (run 15).
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +151,9 @@ corner, which is a property of the small top and not of the block. The table giv
 ``make pin-access`` routes a top to the abstract. The top's pins stand on a
 die 60 um larger than the block on each side, one pin for each of the
 block's, and the router joins them on Metal1 to Metal5 with the block's
-obstructions in place. On ECO 1's views (run 15), all 429 nets were routed and
-reached every signal pin of the block with no router violation.
+obstructions in place. On release 1.2's hand-off views (run 15), all 429
+nets were routed and reached every signal pin of the block with no router
+violation.
 ``make pin-access-selftest`` moves one pin under the obstruction, where
 global routing fails, and one onto its neighbour, which the router reports
 as a short. The trial leaves out your clock tree, power grid and the
@@ -334,15 +338,20 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``,
-with ``scan_en`` as the shift enable. Each chain holds 1,712 flops, so a
-full load takes 1,712 shift cycles at up to 25 MHz. ``scan_en`` and the scan
-ports are timed at 40% of the 40 ns shift period. Connect them to your scan
-controller and keep ``scan_en`` low whenever the block is used through its
-streams or its BIST port. Capture cycles run with ``scan_en`` low, in the
-functional mode. Shift destroys every register's state and the contents of
-every SRAM, so after a scan test you reset the block and reload its whole
-configuration. The scan pins sit on the north edge between the BIST field
-and the north-east map bank, and each scan input has its buffer at the pin.
+with ``scan_en`` as the shift enable. Every register of the design, those
+of the basis set field included, is on one of them, and the spare flops are
+not. The
+chains are of nearly equal length (*Specification*, section Scan), so a
+full load takes as many shift cycles as the longest chain has flops, at
+up to 25 MHz. The chain order is in the scan-inserted netlist of the
+hand-off. ``scan_en`` and the scan ports are timed at 40% of the 40 ns shift
+period. Connect them to your scan controller and keep ``scan_en`` low
+whenever the block is used through its streams or its BIST port. Capture
+cycles run with ``scan_en`` low, in the functional mode. Shift destroys
+every register's state and the contents of every SRAM, so after a scan test
+you reset the block and reload its whole configuration. The scan pins sit
+on the north edge between the BIST field and the north-east map bank, and
+each scan input has its buffer at the pin.
 
 Spare cells and metal-only ECOs
 -------------------------------
@@ -350,44 +359,117 @@ Spare cells and metal-only ECOs
 The base layout carries a pool of spare cells, 48 clusters on a 12 x 4 grid
 (*Specification*, section Spare cells). ``make spare-pool`` reads the pool
 back from the placed and the routed DEF and reports its types, counts, area
-and spread. Release 1.2's event field (*Interface*, section Events) is ECO 1,
-made on the base with these spares and metal alone. To make the next
-metal-only change:
+and spread. A functional change after the layout is frozen is made on these
+spares with metal and via layers alone, starting from the base's routed
+database in ``build/flow/``.
 
-1. Write the change as patches under ``eco/eco2/`` against the files of the
-   database that it starts from (RTL, model, testbench, cases), with a make
-   include like ``eco/eco1.mk`` that applies them to a copy under
-   ``build/eco2/src/``. The base's ``rtl/``, ``tb/`` and ``tests/`` stay as
-   they are. Run the copy's bench in both simulators before any layout.
-2. Synthesize the copy with the base's synthesis script. This netlist is the
-   ECO's ``files.synth``.
-3. ``scripts/eco_patch.py cone`` compares it with the netlist that the start
-   database was built from. It finds the registers that the change adds and
-   the registers whose next state they reach, and writes their logic cones
-   back to registers, ports and macros. A register that the change reaches
-   keeps its old ``D`` net, and only the difference that the new registers
-   bring is added, through an XOR. The script refuses a change that removes
-   a register, gives a new register a reset, or reaches a clock gate or an
-   output port through logic alone.
-4. ``tools/eco_map.sh`` maps the cones onto the spare types, and
-   ``scripts/eco_patch.py assign`` puts the new registers on free spare
-   flops, one cluster's clock gate for each clock, and the gates on free
-   spares, by wire length with the nets on an already timed path weighted
-   most. A cone input whose driver is far from its new loads gets a spare
-   buffer beside the driver. It writes the edits as database commands.
-5. ``flow/eco1.tcl`` applies the edits to the routed database, reroutes only
-   the nets that they touched, stops if any cell was added, moved or
-   resized, checks antennas and writes the layout. Copy it for the next
-   ECO with the new start database.
-6. Sign off with a copy of ``signoff/ppu_eco1.toml`` whose ``[frozen]``
-   start is the database that the ECO started from, and rerun the views and
-   the project checks on the ECO's results (``make signoff`` shows how).
+Every ECO has a name, which the make targets take as ``ECO=<name>`` (for
+example ``ECO=eco2``, the default). Its patches stand in ``eco/<name>/``, and
+``eco/eco.mk`` applies them to a copy of the sources under
+``build/<name>/src/``. Its layout, views and reports go to
+``build/<name>/flow/``. To make a change:
 
-A spare is free while all its inputs sit on its cluster's tie nets, so an
-ECO that starts from ECO 1's database finds the spares that ECO 1 left.
-Spare gates are single drive strength, so keep an ECO's logic near the
-clusters that it uses and read the timing report of the ECO stage before
-sign-off.
+1. Write it as patches of ``rtl/``, ``tb/``, ``tests/`` and ``model/`` in
+   ``eco/<name>/``, against the base's sources. ``eco/eco.mk`` copies these
+   folders and ``design.json`` and applies every patch. The copy's
+   ``design.json`` keeps paths relative to the copy, for the simulator
+   scripts, which run inside it. ``design_root.json`` beside it holds the
+   same description with paths from the project's root, for a sign-off
+   configuration. The base's own sources stay as they are.
+2. Verify the copy before any layout, with ``make eco-model``, ``make
+   eco-bench`` and ``make eco-xcheck`` (*Verification*, section Metal-only
+   ECOs).
+3. Run ``make eco-layout ECO=<name>``, which writes the ECO's routed DEF. It
+   synthesizes the copy with the base's synthesis script and then runs the
+   stages below on the base's routed database.
+4. Run ``make eco-gds`` and ``make eco-views`` for the filled GDS and the
+   views, and ``make eco-xcheck-netlist`` on the ECO's routed netlist.
+   ``make spare-pool-eco`` checks the pool after the ECO and lists the spares
+   in use, and ``make eco-picture`` draws them with the rerouted nets.
+5. Sign off with a configuration of the ECO's own, copied from release 1.2's
+   (``git show f764bef:signoff/ppu_eco1.toml``). It includes the base's
+   limits, keeps the base's IR-drop and power goals, names
+   ``build/<name>/src/design_root.json`` as its design and the ECO's netlist
+   and layout in ``build/<name>/flow/``, and adds a ``[frozen]`` table and
+   three goals of its own. The ``[frozen]`` start is the base's routed DEF,
+   and the table keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+   ``base_layers`` and ``clock_tree``. The goals ``cells_added``,
+   ``cells_moved`` and ``cells_resized`` each have a maximum of 0. Then run
+   the view checks and the project checks on the ECO's results, as
+   ``scripts/signoff_steps.sh`` runs them on the base, with the ECO's build
+   folder in place of ``build/flow``.
+
+The layout stages are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - stage
+     - what it does
+   * - ``scripts/eco_patch.py cone``
+     - compares the copy's synthesized netlist with the base's. It finds the
+       registers that the change adds and the registers whose next state
+       they reach, and writes their logic cones back to registers, ports and
+       macros. A register that the change reaches keeps its old ``D`` net,
+       and only the difference that the new registers bring is added,
+       through an XOR. It refuses a change that adds no register, removes
+       one, gives a new register a reset, or reaches a clock gate or an
+       output port through logic alone.
+   * - mapping (``tools/eco_map.sh``)
+     - maps the cones onto the spare cell types
+   * - ``scripts/eco_patch.py assign``
+     - puts the new registers on free spare flops, one cluster's clock gate
+       for each clock, and the gates on free spares, by wire length, with
+       the nets on an already timed path weighted most. A cone input whose
+       driver is far from its new loads gets a spare buffer beside the
+       driver. It writes the edits as database commands.
+   * - ``flow/spare_eco.tcl``
+     - applies the edits to the routed database, reroutes only the nets
+       that they touched, stops if any cell was added, moved or resized,
+       checks antennas and writes the layout
+
+Both steps of ``scripts/eco_patch.py`` read netlists, Liberty and DEF
+through ``scripts/eco_netlist.py``. A spare is free while all its inputs
+sit on its cluster's tie nets. Spare gates are single drive strength, so
+keep an ECO's logic near the clusters that it uses and read the timing
+report of the ECO stage before sign-off. A small test ECO keeps these
+stages working in CI (*Verification*, section Metal-only ECOs).
+
+Scan and a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO script places each new register on a spare flop and leaves it
+outside the scan chains, with the spare's ``SCD`` and ``SCE`` still tied
+low. Release 1.2's ECO 1 left 8 registers unscanned in this way. A metal-only
+ECO can put such a register on a chain, as the spare flop is an
+``sg13g2_sdfrbpq_1``. For each register:
+
+1. Re-tie the spare's ``SCE`` from its cluster's tie-low net to the
+   ``scan_en`` net.
+2. Pick a chain flop near the cluster. Its ``SCD`` is driven by the ``Q`` of
+   the previous flop in the chain. Cut the chain there and insert the spare,
+   with the spare's ``SCD`` on the previous flop's ``Q`` and the chain flop's
+   ``SCD`` on the spare's ``Q``.
+3. Re-tie the test enable (``SCE``) of the cluster's spare clock gate
+   (``sg13g2_slgcp_1``) to ``scan_en``, so that the spare is clocked in shift.
+   This clocks every flop behind that gate in shift, the unused spares too,
+   which load their tied-low ``D``.
+
+Each insertion lengthens one chain by one flop, so spread the insertions
+over the chains. It also adds two shift paths, into the spare and out of it,
+whose launch and capture clocks can come from different leaves of the tree.
+Check hold on both at the fast corner in shift mode, where a spare buffer
+from the pool may be needed as a delay. The chain order then changes, so
+rerun the scan flush (``scripts/scan_shift.py``) and the floorplan check
+(``scripts/check_floorplan.py``) on the ECO's results, and generate the test
+patterns from the ECO's netlist. Note that both scripts fail on a spare flop
+on a chain, so their rule must then count the ECO's chained spares with the
+design's registers.
+
+The project's ECO script does not make these edits yet. Until it does, the
+registers that an ECO adds are not tested by scan, and stuck-at faults in
+their cones are covered only by the function tests.
 
 Fill, density and antennas
 --------------------------
@@ -508,3 +590,7 @@ What was run and what was not
 - Power and IR drop are computed at the typical corner. The SRAMs' power
   comes from their Liberty models, so the power figure is an estimate.
 - The fill's timing effect is an estimate, as described above.
+- The four-lane block ``ppu_l4`` is signed off for its function alone and
+  has no layout or views in this release.
+- The registers that a metal-only ECO adds stay off the scan chains, as
+  described under Scan and a metal-only ECO.

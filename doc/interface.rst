@@ -367,11 +367,11 @@ gives one event of four 64-bit beats.
      - ``[63:56]``
      - records discarded while unconfigured since the previous event, unsigned, saturating at 255
 
-The basis set is the ``set`` field of the pixel's map entry as it was read
-for the record. A configuration packet waits until every earlier record has
-left as an event, so this is the set in force when the record's header is
-accepted. The field comes with ECO 1 of release 1.2, which is made in metal
-on the release's base layout; the base's own RTL leaves these bits zero.
+Bits ``[27:26]`` give the basis set whose vectors formed the record's
+coefficients. It is the ``set`` field of the pixel's map entry as it stood
+when the record's header was accepted. A map write for that pixel waits
+until the record has left as an event, so it changes the set of later
+records only. Bits ``[31:28]`` are always zero.
 
 ``m_axis_tuser`` is high on beat 0 and ``m_axis_tlast`` on beat 3. The two
 counts are taken into an event, and restarted, when its beat 3 is formed,

@@ -26,11 +26,16 @@ differences to four ``ppu_vector_slice`` units, one for each basis vector,
 which multiply and accumulate over the whole record. Each slice then shifts,
 rounds and saturates its sum to a 32-bit coefficient. ``ppu_energy`` applies
 the drift correction and the cubic calibration of the pixel's map entry, and
-``ppu_formatter`` sends the four-beat event north. From ECO 1 of release 1.2,
-the event also names the basis set that gave the record's coefficients: the
-sequencer holds the record's set from its start, the energy unit queues it
-with the record's descriptor, and the formatter puts it in beat 3, bits
-``[27:26]`` (*Interface*, section Events).
+``ppu_formatter`` sends the four-beat event north.
+
+The event also names the basis set that gave the record's coefficients. The
+sequencer holds the record's set select from the start of the record, and
+passes it to the energy unit as ``start_set``. The energy unit queues it with
+the record's descriptor, and the formatter stores it in its 229-bit event word
+and sends it in beat 3, bits ``[27:26]`` (*Interface*, section Events). The
+sequencer's set select stays unchanged until the next start, a whole record
+later, so the energy unit still sees the record's own set when it copies the
+descriptor.
 
 The projection pipeline never stalls. A record starts only when a result slot
 downstream is reserved for it, so backpressure on the event stream first
@@ -64,7 +69,8 @@ stage sit behind wrappers.
        port B reads them for the projection.
    * - ``ppu_sequencer``
      - Starts the oldest complete record when a result slot is free, issues
-       its ring and basis addresses and tags its first and last step.
+       its ring and basis addresses, tags its first and last step and
+       passes the record's set to the energy unit.
    * - ``ppu_basis``
      - Six single-port banks B0 to B5. One read returns a 384-bit row of
        eight lanes by four vectors of 12-bit weights.
@@ -79,12 +85,12 @@ stage sit behind wrappers.
        saturates it to a 32-bit coefficient.
    * - ``ppu_energy``
      - Holds the energy map banks M0 and M1, the north descriptor table and
-       the in-flight queue, and contains ``ppu_energy_calc``, which forms
-       the drift-corrected amplitude and evaluates the cubic.
+       the in-flight queue, which holds each record's descriptor and set,
+       and contains ``ppu_energy_calc``, which forms the drift-corrected
+       amplitude and evaluates the cubic.
    * - ``ppu_formatter``
-     - Builds the event from tags, coefficients, energy, flags, counts and,
-       from ECO 1, the basis set, and holds the output stage beside the
-       north pins.
+     - Builds the event from tags, coefficients, energy, flags, counts and
+       the basis set, and holds the output stage beside the north pins.
    * - ``ppu_bist``
      - Gives BIST access to the sixteen targets with a fixed latency and
        switches the macros between their functional and BIST ports under
@@ -345,9 +351,8 @@ tail.
 With four lanes (``LANES`` = 4) a record takes 256 read steps. Each ring and
 basis address is then read once and held for two cycles, and step bit 0
 chooses samples 0 to 3 or 4 to 7, so that addresses stay inside the record's
-slot and set. The latency budget becomes 283 cycles, against the limit of 288. The
-sign-off testbench cannot override parameters, so a four-lane build is
-simulated against the model as a project test.
+slot and set. The latency budget becomes 283 cycles, against the limit of
+288. The four-lane block (section Four-lane block) is this build.
 
 At eight lanes the ingest stream sets the throughput. A record occupies 129
 beats, so the block takes one record every 129 cycles, 1.008 million records
@@ -473,6 +478,10 @@ only when its enable is asserted.
      - the first step one stage before the capture
      - 16
      - 0.1%
+
+The flop counts are those of release 1.1's RTL. The registers that hold
+each record's basis set, in the energy unit's in-flight queue and in the
+formatter's event slots, sit behind the gates of those two rows.
 
 The last seven rows were added for release 1.1, because the power check
 showed these registers clocked in every cycle while they load once per
@@ -804,10 +813,12 @@ over 100 um away, since a tree built out to every cluster cost 1.5 mW and a
 long wire on a leaf slowed its edge. The clock gates are sinks of the base's
 tree, so an ECO that uses them leaves the tree as it is. A flop behind a
 closed gate launches nothing that timing can check, so the spare flops
-hold ``D``, ``SCD`` and ``SCE`` low and stay out of the scan chains, and the
-registers that an ECO builds on them are not scanned. The tree builder
-refuses a fixed sink, so the clock tree step lifts the spares'
-``dont_touch`` while it builds the tree and sets it again after.
+hold ``D``, ``SCD`` and ``SCE`` low and stay out of the scan chains. A
+register that an ECO builds on a spare flop is therefore not scanned, unless
+the ECO also joins it to a chain (*Integration notes*, section Scan and a
+metal-only ECO). The tree builder refuses a fixed sink, so the clock tree
+step lifts the spares' ``dont_touch`` while it builds the tree and sets it
+again after.
 
 A metal-only change can't add an antenna diode. The router on the ECO's
 nets jumps layers where a wire would break the antenna rule, which cleared
@@ -842,11 +853,65 @@ notes* give the chip's strap pitch and the share of each level.
 Scan
 ----
 
-The block has full scan. Every flop is a scan flop, and the flops of the
-design (not the spare pool's) form eight chains of about equal length, from ``scan_in[k]`` to
-``scan_out[k]``, which are stitched by placement after the first global
-placement, so that each chain links neighbouring flops. The chains shift at
-25 MHz with ``scan_en`` high, which reaches every flop through its own buffer
-tree. While ``scan_en`` is high the SRAM enables are held low, and the
-contents of the SRAMs are not kept. A script shifts a pattern through every
-chain of the netlist and checks that ``MEN`` stays low.
+The block has full scan. Every register of the base, those that carry each
+record's basis set included, is a scan flop in one of eight chains, from
+``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by placement
+after the first global placement, so that each chain links neighbouring
+flops, and their lengths differ by no more than 2% of the longest chain (or
+by one flop, where that is more). The chains shift at 25 MHz with
+``scan_en`` high, which reaches every flop through its own buffer tree.
+While ``scan_en`` is high the SRAM enables are held low, and the contents of
+the SRAMs are not kept.
+
+The spare flops (``spare_*``, section Spare cells) stay out of the chains by
+rule. Their ``D``, ``SCD`` and ``SCE`` are tied low, and their cluster's clock
+gate is closed.
+
+Two project scripts hold the layout to these rules. Both count the chained
+flops and the spares, and both fail unless every scan flop outside the
+spare pool is on a chain and every spare flop is off the chains. The scan
+flush (``scripts/scan_shift.py``) traces all eight chains on the routed
+netlist, shifts a random pattern through each of them and checks that
+``MEN`` stays low. The floorplan check (``scripts/check_floorplan.py``) also
+holds the chain lengths to the rule above and fails on any flop without
+scan.
+
+Four-lane block
+---------------
+
+The same design at ``LANES`` = 4 is a second hard macro, ``ppu_l4``, for
+chips that need only the bright-beam peak of 460,000 records per second.
+``rtl/ppu_l4.sv`` holds ``ppu`` with ``LANES`` = 4 and nothing else. The
+block therefore has the ports, clock, reset, modes and port budgets of
+``ppu`` on the same edges, the same twelve macros and the same event
+format, the set field included. The basis store still holds four sets of
+four vectors of 1,024 weights.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - item
+     - ``ppu_l4``
+   * - design description
+     - ``designs/ppu_l4.json``, with the bench defines ``PPU_TOP`` =
+       ``ppu_l4`` and ``PPU_LANES`` = 4
+   * - sign-off configuration and limits
+     - ``signoff/ppu_l4.toml``, which includes the locked
+       ``signoff/ppu_l4.limits.toml``
+   * - planned size
+     - about 67,000 placed cells, a third off the eight-lane block, with a
+       ceiling of 134,000
+   * - throughput
+     - at least 460,000 records per second (section Pipeline and latency)
+   * - latency
+     - at most 288 cycles
+   * - outline
+     - about 3:1 between the same neighbours, 56% utilization of its own
+       placed netlist, under 7 mm2, fixed at its own freeze
+
+Its floorplan is planned on the eight-lane one (ring south, basis spine
+across the middle, map north), re-sized from its own netlist, where the
+shorter long axis shortens every bus. In this release the block is signed
+off for its function alone, with the design, bench, coverage and mutant
+checks of its sign-off configuration. It has no layout yet.

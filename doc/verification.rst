@@ -37,10 +37,14 @@ Each run takes these plusargs.
    * - ``+period_ns=T``
      - clock period in ns (default 7.692), used for the clock and for
        ``FIGURE records_per_s``
-   * - ``+lanes=4``
-     - bounds of a four-lane build (latency and throughput)
    * - ``+trace``
      - one line with every output per cycle, for comparing two designs
+
+The design under test comes from the design description's bench defines.
+``PPU_TOP`` names its top module and ``PPU_LANES`` its lane count, ``ppu``
+and 8 when they are not defined. The lane count selects the latency limit
+and the rate rules of the workload (section Figures).
+``designs/ppu_l4.json`` sets them to ``ppu_l4`` and 4.
 
 A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after it prints the
 first errors with their cycle. An event mismatch names the event, the beat,
@@ -279,10 +283,10 @@ mutant 2, whose ten runs passed.
 Runs
 ----
 
-The sign-off command runs the first ten runs in the table, in Verilator,
-from the project's root. ``make bench`` runs them in the project's simulator,
-which simulates in four states, and in Verilator, and prints a verdict for
-each. The simulator commands are in ``tools/``.
+The sign-off command runs every run in the table but the last, eleven runs,
+in Verilator, from the project's root. ``make bench`` runs them in the
+project's simulator, which simulates in four states, and in Verilator, and
+prints a verdict for each. The simulator commands are in ``tools/``.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +355,12 @@ each. The simulator commands are in ``tools/``.
        a map write; the next event carries only the new record's pixel,
        timestamp and calibration
      - 13
+   * - ``+test=sets``
+     - four pixels in four sets, each moved on by one set after its records,
+       and one pixel taken through every change of set between two of its
+       own records, with random and long stalls of ``m_axis_tready``; beat 3
+       bits ``[27:26]`` of every event are checked against the model
+     - none
    * - ``+test=xcheck``
      - a short sequence for ``make xcheck`` (four-state, no unknown control
        output after reset)
@@ -371,9 +381,9 @@ which a record's last beat transfers to the edge after which its event's
 beat 0 is first offered. At eight lanes every record counts. At four lanes
 the records back to back queue in the ring, so only the four records sent
 apart count, since the specification bounds the latency without
-contention. The run fails when the latency exceeds 160 cycles (288 with
-``+lanes=4``), when ingest stalls during the back-to-back records at eight
-lanes, or when a four-lane build accepts fewer than 500,000 records per
+contention. The run fails when the latency exceeds 160 cycles (288 at four
+lanes), when ingest stalls during the back-to-back records at eight lanes,
+or when the four-lane block accepts fewer than 500,000 records per
 second. Note that the four-lane rate includes the first records, which fill
 the empty ring at the full ingest rate, so it reads somewhat above the
 steady rate of one record per 257 cycles.
@@ -381,10 +391,15 @@ steady rate of one record per 257 cycles.
 Four lanes
 ----------
 
-The sign-off testbench cannot override parameters, so ``make bench-lanes4``
-builds a copy of the testbench whose design instance has ``LANES`` set to 4
-and runs the workload and the configuration case with ``+lanes=4``. The
-configuration case writes and uses all four basis sets, and its records
+The four-lane block ``ppu_l4`` (*Specification*, section Four-lane block)
+runs the same testbench and cases from its own design description,
+``designs/ppu_l4.json``. ``make bench-l4`` runs its eleven runs in both
+simulators, and ``signoff run signoff/ppu_l4.toml --only
+design,bench,coverage,mutants`` runs the function checks of its sign-off
+configuration, which ``make signoff`` includes. CI runs the design and bench
+checks of that configuration and ``make bench-l4``.
+
+The configuration case writes and uses all four basis sets, and its records
 rotate through every ring slot, which covers the address wrap of review row
 3.
 
@@ -409,12 +424,11 @@ the check passes in about 3 s.
 Results
 -------
 
-All ten sign-off runs pass on the RTL in both simulators, with the
-assertions in place, and so do both four-lane runs. In Verilator they also
-pass from zero, all-ones and random starts of its variables (seeds 1 to 3),
-and in the project's simulator from three random two-state starts of the
-design. The ten runs take about 4 s together in Verilator, far inside the
-sign-off budget of 40 s.
+All eleven runs pass on the RTL in both simulators, with the assertions in
+place. In Verilator they also pass from zero, all-ones and random starts of
+its variables (seeds 1 to 3), and in the project's simulator from three
+random two-state starts of the design. The eleven runs take about 4 s
+together in Verilator, far inside the sign-off budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -453,11 +467,8 @@ sign-off budget of 40 s.
    * - ``+test=dropped``
      - 11,952
      -
-   * - ``+test=workload +lanes=4``
-     - 13,908
-     - 535,988 records per second, latency 283 cycles
-   * - ``+test=config +lanes=4``
-     - 10,700
+   * - ``+test=sets``
+     - 13,084
      -
 
 The sign-off coverage check passes, at 99.364% of lines and 98.973% of
@@ -581,26 +592,16 @@ runs without assertions, so they stay survivors there.
        only with its own valid bit or is written under its own condition, so
        the extra edges change only values that nothing reads.
 
-ECO 1
-~~~~~
+Basis set field
+~~~~~~~~~~~~~~~
 
-ECO 1 (*Interface*, section Events) is verified on a patched copy of the
-project under ``build/eco1/src/``, which ``eco/eco1.mk`` builds from
-``eco/eco1/``. The copy's model puts the record's basis set in beat 3, its
-cases are regenerated from it, and a new case, ``sets``, moves pixels
-between all four sets between their records, once through all twelve set
-changes, with random and long back-pressure on the event stream. The
-testbench compares bits ``[47:0]`` of beat 3 on every event, so bits
-``[27:26]`` are checked on every event of every run. ``make eco1-bench``
-runs the copy's eleven runs in both simulators, and the fault
-``tests/faults/eco1_set_bits.patch``, which queues the set with its two
-bits swapped, fails the bench.
-
-The mutant check on the copy (run 15) drew the same five survivors as the
-base (2, 14, 24, 28 and 105, above) and passed its bar as the base did. An
-earlier form of the patch, with a per-slot set table, drew a sixth that
-inverted the energy unit's ``set_valid``; that form was left for the one
-that takes the set from the sequencer, so no test was added for it.
+The testbench compares bits ``[47:0]`` of beat 3 on every event, so the set
+in bits ``[27:26]`` and the zero bits ``[31:28]`` are checked in every run.
+The sets case adds records in all four sets and one pixel that makes all
+twelve changes of set. The fault ``tests/faults/set_bits.patch`` queues the
+set with its two bits swapped. It is a ``[[fault]]`` of ``signoff/ppu.toml``,
+so the faults check requires the bench to fail on it. On the RTL, seven of
+the eleven runs fail on it, each at its first event of set 1 or 2.
 
 CI and listed checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -616,7 +617,36 @@ largest difference that stays open. The words "more pessimistic" or "more
 optimistic" also fix the sign of the difference, which is the model minus
 the flat block. A row lists one path, so a second path over the tolerance
 fails CI. ``make pending-match-selftest`` runs the matcher on small made-up
-logs and reports, one for each of these failures. Release 1.2 lists no row.
+logs and reports, one for each of these failures. The file lists no row in
+this release.
+
+Metal-only ECOs
+---------------
+
+A metal-only ECO (*Integration notes*, section Spare cells and metal-only
+ECOs) is verified on its patched copy under ``build/<name>/src/``, with
+``ECO=<name>`` on each target. The first three run before any layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - target
+     - check
+   * - ``make eco-model``
+     - regenerates the copy's cases from its model and compares them with
+       the copy's ``tests/cases/``
+   * - ``make eco-bench``
+     - every run of the copy's design description, in both simulators,
+       inside the copy
+   * - ``make eco-xcheck``
+     - the four-state check on the copy's RTL
+   * - ``make eco-xcheck-netlist``
+     - the four-state check on the ECO's routed netlist
+
+A small test ECO under ``tests/eco_selftest/``, which is never applied to
+``rtl/``, keeps the ECO scripts working. CI builds it on the freshly routed
+base with ``make eco-selftest``.
 
 Where the specification leaves a choice
 ---------------------------------------
