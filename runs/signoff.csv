@@ -14,18 +14,3 @@ ppu,setup_slack_ns,0.278665
 ppu,synth_cells,77257
 ppu,timed_endpoints,55332
 ppu,wire_length_um,8.5651e+06
-ppu_eco1,bench_cycles,8315
-ppu_eco1,bench_latency_cycles,155
-ppu_eco1,bench_records_per_s,1.00779e+06
-ppu_eco1,cell_area_um2,1.68127e+06
-ppu_eco1,core_area_um2,5.94882e+06
-ppu_eco1,die_area_um2,6.29293e+06
-ppu_eco1,excepted_endpoints,0
-ppu_eco1,exceptions,2
-ppu_eco1,hold_slack_ns,0.041516
-ppu_eco1,period_ns,7.692
-ppu_eco1,power_mw,113.527
-ppu_eco1,setup_slack_ns,0.278666
-ppu_eco1,synth_cells,77472
-ppu_eco1,timed_endpoints,55354
-ppu_eco1,wire_length_um,8.57511e+06
