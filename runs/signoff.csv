@@ -2,15 +2,15 @@ name,figure,value
 ppu,bench_cycles,8315
 ppu,bench_latency_cycles,155
 ppu,bench_records_per_s,1.00779e+06
-ppu,cell_area_um2,1.68127e+06
+ppu,cell_area_um2,1.68839e+06
 ppu,core_area_um2,5.94882e+06
 ppu,die_area_um2,6.29293e+06
 ppu,excepted_endpoints,0
 ppu,exceptions,2
-ppu,hold_slack_ns,0.051852
+ppu,hold_slack_ns,0.067633
 ppu,period_ns,7.692
-ppu,power_mw,113.519
-ppu,setup_slack_ns,0.278665
-ppu,synth_cells,77257
-ppu,timed_endpoints,55332
-ppu,wire_length_um,8.5651e+06
+ppu,power_mw,113.696
+ppu,setup_slack_ns,0.280089
+ppu,synth_cells,77472
+ppu,timed_endpoints,55364
+ppu,wire_length_um,8.85207e+06
