@@ -304,6 +304,17 @@ for layer in LAYERS:
         if density(drawn, fill) >= target:
             break
         shapes = fill_pass(free[step.key] - fill.sized(dbu_of(step.fill_space + GRID)), layer, step)
+
+        # Drop the boxes that stand too close to a neighbour of the same pass
+        # Each free polygon is filled from an origin of its own, so boxes of
+        # two polygons that meet at a corner or across a narrow gap can stand
+        # closer than the fill spacing, which the kit's filler rules forbid.
+        close = shapes.space_check(dbu_of(step.fill_space))
+        if not close.is_empty():
+            crowded = shapes.interacting(close.edges())
+            shapes = shapes.not_interacting(close.edges())
+            log("%s: %d shapes dropped for %d pairs under %g um apart"
+                % (layer.name, crowded.count(), close.count(), step.fill_space))
         needed = (target - density(drawn, fill)) / 100 * die_area / (dbu * dbu)
         full = shapes.area() > needed
         if full:
