@@ -10,8 +10,8 @@ core 30 um inside every edge. *Interface* defines the behaviour at the ports,
 and the *Specification* gives the port budgets and the floorplan behind them.
 The base's RTL carries the basis set in event beat 3, the same field that
 release 1.2 handed off as a metal-only ECO on its own base. Figures in these
-notes were measured on that hand-off layout of release 1.2 in run 15
-(``runs/r15_eco.rst``), unless they name another run.
+notes come from run 16 (``runs/r16_fold.rst``), the layout of release 1.3,
+unless they name another run.
 
 Views
 -----
@@ -109,9 +109,9 @@ top places a flop on each side of every port, on one clock that also drives
 netlist and the SPEF of the same corner, one corner in a session, with the
 same derates. Every port path's worst setup and hold slack must agree within
 10 ps. The hold slacks of the top are negative because its flops are clocked
-at the ``clk`` pin, about 2.2 ns ahead of the block's registers at the slow
+at the ``clk`` pin, about 2.3 ns ahead of the block's registers at the slow
 corner, which is a property of the small top and not of the block. The
-table gives release 1.2's hand-off views (run 15).
+table gives release 1.3's views (run 16).
 
 .. list-table::
    :header-rows: 1
@@ -126,34 +126,33 @@ table gives release 1.2's hand-off views (run 15).
    * - slow
      - setup
      - 427
-     - 2.241 (scan_out[0])
-     - 2.246 (scan_out[0])
-     - -6.6 (m_axis_tdata[39])
+     - 1.828 (scan_out[3])
+     - 1.834 (scan_out[3])
+     - -7.4 (scan_in[0])
    * - slow
      - hold
      - 427
-     - -1.039 (bist_wdata[42])
-     - -1.040 (bist_wdata[42])
-     - +4.4 (scan_in[2])
+     - -1.520 (bist_wdata[33])
+     - -1.521 (bist_wdata[33])
+     - +4.1 (scan_in[6])
    * - fast
      - setup
      - 427
-     - 5.430 (scan_out[0])
-     - 5.431 (scan_out[0])
-     - -3.6 (scan_in[2])
+     - 5.272 (scan_out[3])
+     - 5.274 (scan_out[3])
+     - -5.6 (scan_in[0])
    * - fast
      - hold
      - 427
-     - -0.520 (s_axis_tdata[61])
-     - -0.520 (s_axis_tdata[61])
-     - +3.8 (scan_in[2])
+     - -0.727 (bist_wmask[28])
+     - -0.727 (bist_wmask[28])
+     - +5.3 (scan_in[0])
 
 ``make pin-access`` routes a top to the abstract. The top's pins stand on a
 die 60 um larger than the block on each side, one pin for each of the
 block's, and the router joins them on Metal1 to Metal5 with the block's
-obstructions in place. On release 1.2's hand-off views (run 15), all 429
-nets were routed and reached every signal pin of the block with no router
-violation.
+obstructions in place. On release 1.3's views (run 16), all 429 nets were
+routed and reached every signal pin of the block with no router violation.
 ``make pin-access-selftest`` moves one pin under the obstruction, where
 global routing fails, and one onto its neighbour, which the router reports
 as a short. The trial leaves out your clock tree, power grid and the
@@ -243,10 +242,11 @@ the whole path from the chip's supply to each cell of the block. The drops
 of the two levels add, so the limit is shared. The chip's share is 1%, so
 every crossing point must stay within 1% of the supply (12 mV at the nominal
 1.2 V). The block's share, from the crossing points to its cells, is 2%, and
-the block uses 0.098% (1.17 mV) on ``VDD`` and 0.079% (0.95 mV) on ``VSS`` at
-112.9 mW on the sustained workload (run 14). Of that power, 46.4 mW is the
-SRAMs', 39.1 mW the flip-flops', 16.1 mW the clock tree's and 11.3 mW the
-rest of the logic's.
+the block uses 0.081% (0.97 mV) on ``VDD`` and 0.059% (0.70 mV) on ``VSS`` at
+113.7 mW on the sustained workload (run 16). Of that power, 46.4 mW is the
+SRAMs', 39.0 mW the flip-flops', 16.2 mW the clock's (tree, clock gates and
+the buffers of the SRAM and spare clocks) and 12.1 mW the rest of the
+logic's.
 
 The kit's rule TM2.bR asks for 5 um between two TopMetal2 lines when one of
 them is wider than 5 um and they run side by side for more than 50 um. The
@@ -262,10 +262,10 @@ Clock
 the ``clk`` pin at the south centre to every register. In functional mode
 the clock runs at 130 MHz, and in scan shift at 25 MHz. The insertion delay
 below is the mean arrival at the block's registers after the ``clk`` pin,
-from the sign-off run of run 14. The tree is the same in both modes. Every
-register on a port path is clocked within 0.307 ns of that mean (the port
+from the sign-off run of run 16. The tree is the same in both modes. Every
+register on a port path is clocked within 0.289 ns of that mean (the port
 skew, against the sign-off limit of 0.5 ns), and the clock slew at the
-registers is at most 88 ps at the typical corner.
+registers is at most 108 ps at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -275,14 +275,14 @@ registers is at most 88 ps at the typical corner.
      - functional mode (ns)
      - scan shift (ns)
    * - slow (1.08 V, 125 C)
-     - 2.098
-     - 2.098
+     - 2.304
+     - 2.304
    * - typical (1.2 V, 25 C)
-     - 1.374
-     - 1.374
+     - 1.492
+     - 1.492
    * - fast (1.32 V, -40 C)
-     - 0.949
-     - 0.949
+     - 1.024
+     - 1.024
 
 The port budgets in the *Specification* (section Clocking) count from that
 mean arrival, and each gives the share of the period that your side of the
@@ -479,8 +479,11 @@ Activ, GatPoly, Metal1 to Metal5 and TopMetal1, away from cell outlines on
 the front-end layers and away from every macro's obstructed layers, with the
 kit's fill spacing to drawn shapes. It fills each layer only up to its
 minimum density plus 2%, and places the shapes farthest from wires first, so
-that fill adds as little capacitance as it can. ``make gds`` writes each
-layer's density to ``build/flow/results/ppu_density.tsv``.
+that fill adds as little capacitance as it can. A box that stands closer
+than its pass's spacing to a neighbour of the same pass is dropped, and
+the later passes fill the room again, so the kit's filler rules hold.
+``make gds`` writes each layer's density to
+``build/flow/results/ppu_density.tsv``. The table gives run 16's.
 
 .. list-table::
    :header-rows: 1
@@ -493,20 +496,20 @@ layer's density to ``build/flow/results/ppu_density.tsv``.
      - kit minimum (%)
      - kit maximum (%)
    * - Activ
-     - 32.47
-     - 4.53
+     - 32.53
+     - 4.47
      - 37.00
      - 35
      - 55
    * - GatPoly
-     - 23.07
+     - 22.98
      - 0.00
-     - 23.07
+     - 22.98
      - 15
-     - none
+     - -
    * - Metal1
-     - 26.65
-     - 10.35
+     - 26.77
+     - 10.23
      - 37.00
      - 35
      - 60
@@ -517,20 +520,20 @@ layer's density to ``build/flow/results/ppu_density.tsv``.
      - 35
      - 60
    * - Metal3
-     - 21.61
-     - 15.39
+     - 21.62
+     - 15.38
      - 37.00
      - 35
      - 60
    * - Metal4
-     - 18.64
-     - 18.36
+     - 19.13
+     - 17.87
      - 37.00
      - 35
      - 60
    * - Metal5
-     - 15.25
-     - 21.75
+     - 15.69
+     - 21.31
      - 37.00
      - 35
      - 60
@@ -549,7 +552,7 @@ layer's density to ``build/flow/results/ppu_density.tsv``.
 
 The kit's density rules pass on the filled GDS on every layer but
 TopMetal2, whose global minimum of 25% the block can't meet because the
-layer belongs to the chip (run 14's density run). Your straps and fill must
+layer belongs to the chip (run 16's density run). Your straps and fill must
 bring TopMetal2 to at least 25% over the block. The straps above cover 10%
 of it, so your fill must add at least 15% in the gaps between them, keeping
 the TM2.bR spacing to the straps. The sign-off configuration leaves density
@@ -559,10 +562,10 @@ Sign-off extracts parasitics from the database, which holds no fill. The
 fill's effect on setup was estimated by extracting the routed layout with the
 fill's metal shapes added as grounded wires, which overstates their
 capacitance, and timing it at the slow corner (``scripts/fill_timing.tcl``).
-On the routed layout of run 14 the fill adds 2.6% to the signal nets'
+On the routed layout of run 16 the fill adds 2.5% to the signal nets'
 capacitance and takes the worst setup slack at the slow corner from
-+0.320 ns to +0.272 ns. The largest loss on the 20 worst endpoints is
-0.090 ns. The routed fixes keep 0.20 ns of setup margin in the flow for
++0.280 ns to +0.249 ns. The largest loss on the 20 worst endpoints is
+0.082 ns. The routed fixes keep 0.20 ns of setup margin in the flow for
 this reason, so the block meets setup with fill by this estimate.
 
 Antennas inside the block are clean: the router's check finds none, and a
@@ -575,10 +578,11 @@ pin in the abstract, and every input already has its diode.
 What was run and what was not
 -----------------------------
 
-- The kit's extra DRC rules were left out, as the sign-off command does at a
-  release of over 10,000 cells. The main rules, LVS and antennas ran on the
-  filled GDS.
-- The density rules ran once on the filled GDS (run 14), outside the sign-off
+- The sign-off configuration leaves the kit's extra DRC rules out, as the
+  sign-off command does at a release of over 10,000 cells. The main rules,
+  LVS and antennas ran on the filled GDS. The extra rules ran on their own
+  on run 16's filled GDS (``make extra-drc``, ``runs/r16_fold.rst``).
+- The density rules ran on run 16's filled GDS, outside the sign-off
   configuration, and failed only on TopMetal2.
 - The Liberty views agree with the flat block within 6.6 ps on every
   port path. Release 1.1's views were 39.1 ps pessimistic on the

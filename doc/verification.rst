@@ -603,6 +603,17 @@ set with its two bits swapped. It is a ``[[fault]]`` of ``signoff/ppu.toml``,
 so the faults check requires the bench to fail on it. On the RTL, seven of
 the eleven runs fail on it, each at its first event of set 1 or 2.
 
+Release 1.2 carried the same field as a metal-only ECO. Three targets
+hold the RTL to that hand-off. ``make fold-handoff`` builds release 1.2's
+ECO layout from a clone at its commit under ``build/r12/``, ``make
+fold-bench`` runs every bench run on its routed netlist, and ``make
+fold-equiv`` proves the synthesized netlist of ``rtl/`` equal to it, with
+the ECO's registers matched by a map that ``scripts/fold_map.py`` writes
+from the ECO's own records. ``make fold-equiv-selftest`` swaps the D nets
+of the two set bits of one event slot in a copy of that netlist, and the
+proof must then fail at exactly those two registers. Run 16 gives the
+results (``runs/r16_fold.rst``).
+
 CI and listed checks
 ~~~~~~~~~~~~~~~~~~~~
 

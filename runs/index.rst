@@ -118,3 +118,12 @@ figures come from extracted parasitics.
      - 0
      - 1.681
      - ``r15_eco.rst``
+   * - 16
+     - sign-off, release 1.3
+     - +0.280, sign-off
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 1.688
+     - ``r16_fold.rst``

@@ -226,6 +226,12 @@ buffers and inverters draw 0.57 mW more, although there are 735 fewer of
 them (19,957 against 20,692); which nets carry the difference was not
 traced.
 
+Correction (run 16, ``runs/r16_fold.rst``): 0.545 mW of the 0.565 mW was
+the 40 ``pool_clock_*`` buffers that feed the spare clock gates, which the
+power table counted with the signal buffers. They toggle with the clock,
+so the spares' clock cost about 0.64 mW over release 1.1's tree, not
+nothing, and the other signal buffers moved by +0.020 mW.
+
 ECO 1
 -----
 
