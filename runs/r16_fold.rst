@@ -59,7 +59,8 @@ The 8 set registers are scan flops like every other register. The flow's
 stitching needs no change, since it leaves out the spare flops by name.
 The scan flush and the floorplan check now compare the chained flops with
 every scan flop outside the pool, as sets, and fail on a spare flop on a
-chain (``make scan-shift-selftest`` shows both failures).
+chain (``make scan-shift-selftest`` shows the flush failing on a chained
+spare and on an unchained flop).
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +108,8 @@ placed there, though the leaf's wire already reaches its sinks. The spare
 clock gates now hang on the tree after the SRAMs have their feeds, on the
 leaf with the nearest sink, with the buffer beside that sink.
 
-Three trials followed on the folded RTL, each judged by a full sign-off
-run outside the record.
+Four trials followed on the folded RTL, each judged by a full sign-off
+run outside the record, except where the flow stopped.
 
 .. list-table::
    :header-rows: 1
@@ -124,17 +125,21 @@ run outside the record.
      - +0.313
      - +0.092
      - 37 spare clock buffers, 0.43 mW
-   * - t2: spare gates on the nearest sink
+   * - t2: spare gates on the leaf with the nearest sink
+     - 
+     - 
+     - 
+     - the route stage stopped at -0.787 ns on global routes
+   * - t2b: every net routed again after the route stage's repair
      - 113.83
-     - stopped
-     - stopped
-     - 21 spare clock buffers, 0.22 mW, but the route stage stopped at
-       -0.787 ns on global routes, and the routed fixes added 887 buffers
-   * - t3: every net routed again after the route stage's repair, routed
-       fixes on failing paths alone
+     - met
+     - met
+     - 21 spare clock buffers, 0.22 mW, but the routed fixes added 887
+       buffers
+   * - t3: routed fixes on failing paths alone
      - 113.71
-     - 
-     - 
+     - met
+     - met
      - 768 cells added by the routed fixes in place of 1,654
    * - c1: hold repaired in the routed fixes only where the extraction
        missed it
@@ -142,6 +147,8 @@ run outside the record.
      - +0.280
      - +0.068
      - kept; 44 cells added by the routed fixes
+
+The slack checks of t2b and t3 passed, and their figures were not read.
 
 In t2 the incremental global route after the route stage's repair looped
 one three-pin net, whose pins lie within 4 um, through 1.5 mm of Metal5
@@ -153,8 +160,8 @@ five endpoints by buffering 887 nets across the die (+0.4 mW), and now
 change cells of the failing paths alone. Their hold repair, which works on
 the global-route estimates, added 724 buffers to a layout whose extracted
 hold met its margin (+0.070 against 0.05 ns), and now runs only where the
-extraction missed it. t2 and t3 were stopped during their DRC and LVS, once
-their power and timing were read.
+extraction missed it. The sign-off runs of t2b and t3 were stopped during
+their DRC and LVS, once their power and timing had passed.
 
 The spare clock buffers' 0.21 mW was not all kept. Against t1, the signal
 buffers and inverters of c1 draw 0.21 mW more, and the ``load_slew``
