@@ -1,5 +1,5 @@
 Run 16: ECO 1 folded into the RTL, full scan, and release 1.3
-============================================================
+=============================================================
 
 Run 16 lays the eight-lane base out again from RTL that holds ECO 1's
 function: event beat 3 bits ``[27:26]`` carry the record's basis set, and
