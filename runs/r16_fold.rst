@@ -324,9 +324,8 @@ Each ran once, outside ``make signoff``, on the release's layout.
      - 0 markers
    * - the kit's extra DRC rules
      - the release's filled GDS
-     - five of the six decks: 0 markers, the filler rules among them;
-       the sixth, the longest (over 1 h 50 min on the first GDS), was still
-       running when this record was written
+     - PASS, 0 markers in all six decks, the filler rules among them
+       (2 h 14 min, ``--only drc`` on the same GDS as the record run's)
    * - ``make density``
      - the first record run's filled GDS
      - fails only TM2.c, TopMetal2's global minimum of 25%, which the
