@@ -67,7 +67,7 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Outline under 7 mm2; the outline fixed for this block replaces this bound
+# Outline under 7 mm2; tightened to this block's frozen outline once it is fixed
 [[goal]]
 figure = "die_area_um2"
 max = 7000000
