@@ -5,8 +5,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-DESIGN := ppu
-BUILD := build/flow
+# Block: ppu (eight lanes, design.json) or ppu_l4 (four lanes, designs/ppu_l4.json)
+# Each block builds under a folder of its own; the eight-lane block keeps
+# build/ itself, which its ECOs and the fold's proof expect.
+DESIGN ?= ppu
+DESIGN_FILE := $(if $(filter ppu,$(DESIGN)),design.json,designs/$(DESIGN).json)
+BLOCK_DIR := $(if $(filter ppu,$(DESIGN)),build,build/$(DESIGN))
+BUILD ?= $(BLOCK_DIR)/flow
 SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/results
 LOGS := $(BUILD)/logs
@@ -15,12 +20,13 @@ IMAGES := $(BUILD)/images
 VIEWS := $(BUILD)/views
 
 # Sources from the design description
-json_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+json_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))$(1)))')
 RTL_FILES := $(call json_list,["files"])
 RTL_INCLUDES := $(call json_list,["inc"])
-FLOW_SCRIPTS := flow/util.tcl
+FLOW_SCRIPTS := flow/util.tcl flow/blocks/$(DESIGN).tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
+export FLOW_DESIGN := $(DESIGN)
 export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/$(DESIGN).v)
 
@@ -186,7 +192,7 @@ $(VIEWS)/$(DESIGN).v: $(RESULTS)/$(DESIGN).v
 	cp $< $@
 
 # Checks of the views
-CHECK_VIEWS := python3 scripts/check_views.py --views $(VIEWS) --def $(RESULTS)/$(DESIGN).def \
+CHECK_VIEWS := python3 scripts/check_views.py --design $(DESIGN) --views $(VIEWS) --def $(RESULTS)/$(DESIGN).def \
     --site-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --modes $(VIEW_MODES)
 VIEW_SELFTEST := $(BUILD)/views_selftest
 .PHONY: check-views check-views-selftest
@@ -210,6 +216,11 @@ check-views-selftest: views
 	  echo "check-views-selftest: FAILED, the changed constraints passed"; exit 1; fi
 	grep -q "port slacks of .* differ from" $(LOGS)/views_selftest_sdc.log
 	@echo "check-views-selftest: PASSED, every bad input failed"
+
+# IR-drop feed points of the block, at the chip's strap crossings over its routed grid
+.PHONY: power-sources
+power-sources: $(RESULTS)/$(DESIGN).def
+	python3 scripts/power_sources.py $< signoff/$(DESIGN).power.toml
 
 # Pictures
 $(IMAGES)/%.png: $(RESULTS)/%.odb
@@ -245,9 +256,9 @@ antenna-strict-selftest:
 # must be reached with no router violation. The self-test moves one pin under
 # the block's obstruction, where no route reaches it, and one onto another
 # pin, which shorts them.
-ACCESS_DIR := build/pin_access
+ACCESS_DIR := $(BLOCK_DIR)/pin_access
 .PHONY: pin-access pin-access-selftest
-run_pin_access = mkdir -p $(2) && python3 scripts/model_top.py $(VIEWS)/$(DESIGN)_slow.lib --wrapper --out $(2)/top.v \
+run_pin_access = mkdir -p $(2) && python3 scripts/model_top.py $(VIEWS)/$(DESIGN)_slow.lib --cell $(DESIGN) --wrapper --out $(2)/top.v \
     && env ACCESS_TOP=$(2)/top.v ACCESS_LEF=$(1) ACCESS_LIB=$(VIEWS)/$(DESIGN)_slow.lib ACCESS_OUT=$(2) \
     ACCESS_THREADS=$(THREADS) $(LAYOUT) -exit scripts/pin_access.tcl > $(2)/pin_access.log 2>&1; \
     grep '^pin_access:' $(2)/pin_access.log
@@ -259,11 +270,11 @@ pin-access: views
 pin-access-selftest: views
 	@mkdir -p $(ACCESS_DIR)/buried $(ACCESS_DIR)/shorted
 	@echo "pin-access-selftest: the first signal pin moved under the obstruction"
-	python3 tests/pin_access/move_pin.py $(VIEWS)/$(DESIGN).lef --to middle --out $(ACCESS_DIR)/buried/ppu.lef
-	-$(call run_pin_access,$(ACCESS_DIR)/buried/ppu.lef,$(ACCESS_DIR)/buried)
+	python3 tests/pin_access/move_pin.py $(VIEWS)/$(DESIGN).lef --to middle --out $(ACCESS_DIR)/buried/$(DESIGN).lef
+	-$(call run_pin_access,$(ACCESS_DIR)/buried/$(DESIGN).lef,$(ACCESS_DIR)/buried)
 	@echo "pin-access-selftest: the first signal pin moved onto the second"
-	python3 tests/pin_access/move_pin.py $(VIEWS)/$(DESIGN).lef --to neighbour --out $(ACCESS_DIR)/shorted/ppu.lef
-	-$(call run_pin_access,$(ACCESS_DIR)/shorted/ppu.lef,$(ACCESS_DIR)/shorted)
+	python3 tests/pin_access/move_pin.py $(VIEWS)/$(DESIGN).lef --to neighbour --out $(ACCESS_DIR)/shorted/$(DESIGN).lef
+	-$(call run_pin_access,$(ACCESS_DIR)/shorted/$(DESIGN).lef,$(ACCESS_DIR)/shorted)
 	@for case in buried shorted; do \
 	  if grep -q '^pin_access: PASS' $(ACCESS_DIR)/$$case/pin_access.log; then \
 	    echo "pin-access-selftest: FAILED, the $$case pin passed"; exit 1; fi; \
@@ -277,7 +288,7 @@ FILL_TIMING_DIR := $(BUILD)/fill_timing
 .PHONY: fill-timing picture
 fill-timing: $(RESULTS)/$(DESIGN).gds
 	@mkdir -p $(FILL_TIMING_DIR)
-	env FILL_GDS=$< FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt $(STREAM) -zz -r scripts/fill_boxes.py
+	env FILL_TOP=$(DESIGN) FILL_GDS=$< FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt $(STREAM) -zz -r scripts/fill_boxes.py
 	env FILL_DEF=$(RESULTS)/$(DESIGN).def FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt FILL_OUT=$(FILL_TIMING_DIR) \
 	    FILL_THREADS=$(THREADS) $(OPEN_ROAD) -no_init -no_splash -exit scripts/fill_timing.tcl 2>&1 | tee $(LOGS)/fill_timing.log
 
@@ -448,7 +459,7 @@ clock-check: $(RESULTS)/$(DESIGN).def
 # The Liberty view and the routed netlist with the SPEF of the same corner
 # are timed in one small top of port registers, a session each, and every
 # port path's setup and hold slack must agree within the tolerance.
-MODEL_DIR := build/models
+MODEL_DIR := $(BLOCK_DIR)/models
 MODEL_VIEWS := $(VIEWS)
 MODEL_LEF = $(MODEL_VIEWS)/$(DESIGN).lef
 MODEL_NETLIST = $(MODEL_VIEWS)/$(DESIGN).v
@@ -463,12 +474,12 @@ MODEL_SELFTEST := $(MODEL_DIR)/selftest
 
 # Time one top at a corner into a slack table, with the view's files
 time_model_top = env MODEL_CORNER=$(1) MODEL_TOP=$(MODEL_DIR)/top_$(1).v MODEL_OUT=$(MODEL_DIR)/$(2).slack \
-    MODEL_THREADS=$(MODEL_THREADS) $(3) $(OPEN_ROAD) -no_init -no_splash -exit scripts/check_models.tcl 2>&1 \
+    MODEL_THREADS=$(MODEL_THREADS) MODEL_CELL=$(DESIGN) $(3) $(OPEN_ROAD) -no_init -no_splash -exit scripts/check_models.tcl 2>&1 \
     | tee $(MODEL_DIR)/$(2).log | grep '^check_models:'
 compare_models = python3 scripts/compare_models.py --tolerance-ps $(MODEL_TOLERANCE_PS) $(1)
 
 define check_model_corner
-	python3 scripts/model_top.py $(MODEL_LIB_$(1)) --netlist $(MODEL_NETLIST) --out $(MODEL_DIR)/top_$(1).v \
+	python3 scripts/model_top.py $(MODEL_LIB_$(1)) --cell $(DESIGN) --netlist $(MODEL_NETLIST) --out $(MODEL_DIR)/top_$(1).v \
 	    --block-spef $(MODEL_SPEF_$(1)) --top-spef $(MODEL_DIR)/top_$(1).spef
 	$(call time_model_top,$(1),$(1)_model,MODEL_LIB=$(MODEL_LIB_$(1)) MODEL_LEF=$(MODEL_LEF))
 	$(call time_model_top,$(1),$(1)_flat,MODEL_NETLIST=$(MODEL_NETLIST) MODEL_SPEF=$(MODEL_DIR)/top_$(1).spef)

@@ -114,8 +114,8 @@ if {[file exists signoff/pending]} {
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-verdict [expr {$setup >= 0 || [regexp -line {^ppu:slack:setup} $pending]}] [format "setup slack %.3f ns" $setup]
-verdict [expr {$hold >= 0 || [regexp -line {^ppu:slack:hold} $pending]}] [format "hold slack %.3f ns" $hold]
+verdict [expr {$setup >= 0 || [regexp -line "^$design:slack:setup" $pending]}] [format "setup slack %.3f ns" $setup]
+verdict [expr {$hold >= 0 || [regexp -line "^$design:slack:hold" $pending]}] [format "hold slack %.3f ns" $hold]
 
 if {$failures > 0} {
     error "check: $failures checks failed"

@@ -1,7 +1,9 @@
 # Layout settings
 
 # Design and kit
-set design ppu
+# The block comes from the make call (FLOW_DESIGN); its own outline, pin
+# fields and spare grid stand in flow/blocks/<block>.tcl, read at the end.
+set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "ppu"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform/lef/sg13g2_tech.lef
@@ -42,14 +44,12 @@ set track_pitch_y 0.42
 set core_utilization 0.56
 set core_aspect 3.0
 set core_margin 30.0
-set frozen_outline {8790 373}
 set ring_pattern *ring*
 set basis_pattern *basis*
 set map_pattern *energy*
 set ingest_gap 420.0
 set ring_bank_gap 30.0
 set spine_row_gap 7.56
-set spine_channel_wires 300
 set spine_channel_use 0.5
 set macro_halo 6.0
 
@@ -78,9 +78,6 @@ set ring_offset 4.0
 set place_density 0.60
 set place_seed 1
 set capture_band 24.0
-set slice_prefixes {g_slice[0]. g_slice[1]. g_slice[2]. g_slice[3].}
-set north_units {u_energy. u_formatter. u_bist.}
-set south_units {u_ingest. u_sample_path. u_sequencer. u_reset.}
 set unit_density 0.62
 set slice_overhang 200.0
 set port_buffer_cell sg13g2_buf_1
@@ -88,15 +85,13 @@ set setup_margin 0.15
 set hold_margin 0.10
 
 # Spare cells
-# One cluster stands at the centre of each cell of a 12 by 4 grid over the
-# core, about 350 um square, which puts every logic cell within about
-# 350 um of one. Its gates follow the design's own mix, with extra
+# One cluster stands at the centre of each cell of the block's grid over the
+# core (flow/blocks), about 350 um by 330 to 440 um, which puts every logic
+# cell within about 450 um of one. Its gates follow the design's own mix, with extra
 # multiplexers for new enables, an XOR for each of two changed registers
 # and buffers for long nets. Its flops sit behind a spare clock gate, held
 # closed, so that they cost no clock power until an ECO opens it.
 set spare_prefix spare
-set spare_columns 12
-set spare_rows 4
 set spare_cluster {
     sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
     sg13g2_xor2_1 2 sg13g2_mux2_1 3 sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_a22oi_1 2 sg13g2_nand3_1 1
@@ -139,3 +134,6 @@ set route_slack_floor -0.40
 set eco_setup_margin 0.20
 set eco_hold_margin 0.05
 set eco_electrical_margin 20
+
+# Block
+source [file join [file dirname [info script]] blocks $design.tcl]

@@ -86,9 +86,10 @@ link_design model_top
 # Check that the block is linked from the view asked for
 set model_cells [get_cells -quiet u_ppu]
 set netlist_cells [get_cells -quiet u_ppu/*]
-if {$view eq "model" && ([llength $model_cells] != 1 || [get_property $model_cells ref_name] ne "ppu"
-                          || ![llength [get_lib_cells -quiet */ppu]])} {
-    puts "check_models: FAIL, the model top has no cell u_ppu of a Liberty cell ppu"
+set cell [expr {[info exists ::env(MODEL_CELL)] ? $::env(MODEL_CELL) : "ppu"}]
+if {$view eq "model" && ([llength $model_cells] != 1 || [get_property $model_cells ref_name] ne $cell
+                          || ![llength [get_lib_cells -quiet */$cell]])} {
+    puts "check_models: FAIL, the model top has no cell u_ppu of a Liberty cell $cell"
     exit 1
 }
 if {$view eq "flat" && [llength $netlist_cells] < 1000} {

@@ -22,11 +22,14 @@ FAST_RATIO_LIMIT = 0.9
 def read_settings(path):
     """Plain 'set NAME VALUE' lines of the flow settings, arrays as NAME(KEY)."""
     settings = {}
-    with open(path) as file:
-        for line in file:
-            match = re.match(r"\s*set (\S+) (.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+    # The block's own settings follow the common ones and override them
+    block = os.path.join(os.path.dirname(path), "blocks", os.environ.get("FLOW_DESIGN", "ppu") + ".tcl")
+    for name in (path, block):
+        with open(name) as file:
+            for line in file:
+                match = re.match(r"\s*set (\S+) (.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -667,7 +670,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF of the block")
     parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings")
     parser.add_argument("--site-lef", required=True, help="cell LEF that holds the core site")
-    parser.add_argument("--design", default="ppu")
+    parser.add_argument("--design", default=os.environ.get("FLOW_DESIGN", "ppu"))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--self-test", metavar="FOLDER", help="check bad copies of the views, written to FOLDER")
     args = parser.parse_args()

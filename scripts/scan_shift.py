@@ -127,7 +127,7 @@ def testbench(design, top, chains, seed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
-    parser.add_argument("--top", default="ppu")
+    parser.add_argument("--top", default=os.environ.get("FLOW_DESIGN", "ppu"))
     parser.add_argument("--out", default="build/dft/scan_shift")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)

@@ -62,10 +62,12 @@ def positive(value, kind, name):
 
 
 def read_rule(path):
+    # The block's own settings follow the common ones and override them
+    block = os.path.join(os.path.dirname(path), "blocks", os.environ.get("FLOW_DESIGN", "ppu") + ".tcl")
     try:
-        text = open(path).read()
+        text = open(path).read() + "\n" + open(block).read()
     except OSError as error:
-        failures.append("can't read the settings %s (%s)" % (path, error.strerror))
+        failures.append("can't read the settings %s (%s)" % (error.filename, error.strerror))
         return None
     raw = {}
     for name in SETTINGS:
