@@ -58,7 +58,7 @@ endef
 define run_gds
 	@mkdir -p $(LOGS)
 	rm -f $(RESULTS)/$(DESIGN)_nofill.gds
-	env GDS_DEF=$(RESULTS)/$(DESIGN).def GDS_OUT=$(RESULTS)/$(DESIGN)_nofill.gds \
+	env GDS_TOP=$(DESIGN) GDS_DEF=$(RESULTS)/$(DESIGN).def GDS_OUT=$(RESULTS)/$(DESIGN)_nofill.gds \
 	    $(STREAM) -zz -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
 	env FILL_IN=$(RESULTS)/$(DESIGN)_nofill.gds FILL_OUT=$@ FILL_TOP=$(DESIGN) FILL_THREADS=4 \
 	    $(STREAM) -zz -r flow/fill.py 2>&1 | tee $(LOGS)/fill.log
@@ -74,7 +74,7 @@ run_clock_check = env CLOCK_DEF=$(1) CLOCK_SPEF_DIR=$(2) CLOCK_OUT=$(BUILD)/cloc
 # Equivalence of the final netlist with the RTL
 define run_equivalence
 	@mkdir -p $(LOGS)
-	tools/equiv.sh $(RESULTS)/$(DESIGN).v $(SYNTH_DIR)/stages $(BUILD)/equiv $(RTL_FILES) 2>&1 | tee $(LOGS)/equiv.log
+	env EQUIV_TOP=$(DESIGN) tools/equiv.sh $(RESULTS)/$(DESIGN).v $(SYNTH_DIR)/stages $(BUILD)/equiv $(RTL_FILES) 2>&1 | tee $(LOGS)/equiv.log
 endef
 
 # Mapping of an ECO cone onto the spare cell types of flow/settings.tcl

@@ -1,4 +1,4 @@
-# Synthesis of the ppu block
+# Synthesis of a block of the design
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
