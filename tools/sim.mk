@@ -2,7 +2,7 @@
 
 SIM_OUT ?= build/verif
 FOUR_STATE_SIM := poppy
-NETLIST ?= build/flow/results/ppu.v
+NETLIST ?= $(RESULTS)/$(DESIGN).v
 
 .PHONY: bench bench-l4 model xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest
 
@@ -22,7 +22,7 @@ model:
 
 # Check in four states that no control output is unknown after reset
 xcheck:
-	tools/sim_bench.sh poppy $(SIM_OUT)/xcheck xcheck
+	tools/sim_bench.sh poppy $(SIM_OUT)/xcheck xcheck "" $(DESIGN_FILE)
 
 # Show that the check fails on a copy whose reset is tied high
 xcheck-selftest:
@@ -30,7 +30,7 @@ xcheck-selftest:
 
 # Repeat the four-state check on a routed netlist
 xcheck-netlist:
-	tools/sim_bench.sh poppy $(SIM_OUT)/xcheck-netlist xcheck $(NETLIST)
+	tools/sim_bench.sh poppy $(SIM_OUT)/xcheck-netlist xcheck $(NETLIST) $(DESIGN_FILE)
 
 # Show that it fails on a netlist copy whose m_axis_tuser flop never resets
 xcheck-netlist-selftest:
