@@ -375,18 +375,44 @@ Figures
 The workload sends 40 records back to back and then four records apart,
 each after the previous event has left. It prints two figures.
 ``FIGURE records_per_s`` is the number of records accepted per second at
-``+period_ns``, from the ``tlast`` of the second record to that of the 40th.
+``+period_ns``, from the ``tlast`` of the ninth record to that of the 40th.
 ``FIGURE latency_cycles`` is the largest number of cycles from the edge at
 which a record's last beat transfers to the edge after which its event's
-beat 0 is first offered. At eight lanes every record counts. At four lanes
-the records back to back queue in the ring, so only the four records sent
-apart count, since the specification bounds the latency without
-contention. The run fails when the latency exceeds 160 cycles (288 at four
-lanes), when ingest stalls during the back-to-back records at eight lanes,
-or when the four-lane block accepts fewer than 500,000 records per
-second. Note that the four-lane rate includes the first records, which fill
-the empty ring at the full ingest rate, so it reads somewhat above the
-steady rate of one record per 257 cycles.
+beat 0 is first offered. At eight lanes every record of the window counts.
+At four lanes the records back to back queue in the ring, so only the four
+records sent apart count, since the specification bounds the latency
+without contention. The run fails when the latency exceeds 160 cycles (288
+at four lanes), when ingest stalls inside the window at eight lanes, or
+when the four-lane block accepts fewer than 500,000 records per second.
+
+The window opens late because of the four-lane block. Its empty ring takes
+the first six records at the full ingest rate of one record per 129 cycles,
+and the seventh is the first that waits for a free slot. From then on a
+record is accepted every 256 cycles. The window starts two records after
+that, so both lane counts give their steady rate. The window's command
+takes no cycle, so moving it changed no output in any cycle at either lane
+count (``+trace``), and the power activity of the workload stays the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 28 28
+
+   * - block
+     - window
+     - ``FIGURE records_per_s``
+     - bound
+   * - ``ppu``
+     - 32 records, 3,999 cycles
+     - 1,007,792 (129 cycles a record)
+     - at least 1,000,000
+   * - ``ppu_l4``
+     - 32 records, 7,936 cycles
+     - 507,833 (256 cycles a record)
+     - at least 460,000
+
+These figures come from ``make bench`` and ``make bench-l4`` on the RTL,
+in both simulators. Until release 1.3 the window opened at the second
+record, and the four-lane figure of 535,988 included the ring's fill.
 
 Four lanes
 ----------

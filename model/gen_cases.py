@@ -411,14 +411,21 @@ def pulse_record(case, sources, **options):
 
 
 # run: workload
+# Open the rate window at the ninth record. At four lanes the first six
+# records fill the empty ring at the ingest rate and the seventh is the first
+# to wait for a slot, so the window starts two records into the steady rate.
+WINDOW_OPENING = 8
+
+
 def case_workload():
     case = Case("workload", 101, junk=False)
     sources = setup_realistic(case, [0, 1], 12, 9)
     count = 40
     case.drain()
-    pulse_record(case, sources)
+    for _ in range(WINDOW_OPENING):
+        pulse_record(case, sources)
     case.command(CMD_MEASURE, 1, case.events())
-    for _ in range(count - 1):
+    for _ in range(count - WINDOW_OPENING):
         pulse_record(case, sources)
     case.command(CMD_MEASURE, 0)
 

@@ -276,6 +276,9 @@ runs the same bench files on ``ppu_l4`` from ``designs/ppu_l4.json``.
      - 27/30, 19/20
      - the base's bar
 
+The throughput of 535,988 includes the ring's fill, and the steady rate is
+507,833 records/s (*Verification*, section Figures).
+
 Its four survivors were not given better tests in this release: 9 (a
 reset stage stuck at 1 in the energy unit's bank BIST enable), 16 (the
 reset term of a slice's coefficient clock gate inverted), 23 (a slice's
