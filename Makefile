@@ -61,6 +61,13 @@ views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
     $(VIEWS)/$(DESIGN)_fast.spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 images: $(IMAGES)/4_place.png $(IMAGES)/6_route.png
 
+# The four-lane block's views and layout, into build/ppu_l4/flow
+.PHONY: views-l4 gds-l4
+views-l4:
+	$(MAKE) DESIGN=ppu_l4 views
+gds-l4:
+	$(MAKE) DESIGN=ppu_l4 gds
+
 # Content stamps
 # A stamp holds the checksums of a stage's inputs and of the settings
 # sections that it reads, and is rewritten only when they change, so a
@@ -292,6 +299,21 @@ fill-timing: $(RESULTS)/$(DESIGN).gds
 	env FILL_DEF=$(RESULTS)/$(DESIGN).def FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt FILL_OUT=$(FILL_TIMING_DIR) \
 	    FILL_THREADS=$(THREADS) $(OPEN_ROAD) -no_init -no_splash -exit scripts/fill_timing.tcl 2>&1 | tee $(LOGS)/fill_timing.log
 
+# The bar must fail a layout whose filled slack lies under it
+# The bar is raised 10 ps over the slack that fill-timing measured.
+.PHONY: fill-timing-selftest
+fill-timing-selftest:
+	@slack=$$(sed -n 's/^fill_timing: PASS, worst setup slack \([-0-9.]*\) ns.*/\1/p' $(LOGS)/fill_timing.log); \
+	test -n "$$slack" || { echo "fill-timing-selftest: FAILED, no passing make fill-timing to start from"; exit 1; }; \
+	bar=$$(python3 -c "print(round($$slack + 0.010, 3))"); \
+	echo "fill-timing-selftest: the bar raised to $$bar ns over the measured $$slack ns"; \
+	if env FILL_MIN_SLACK=$$bar FILL_DEF=$(RESULTS)/$(DESIGN).def FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt \
+	    FILL_OUT=$(FILL_TIMING_DIR)/selftest FILL_THREADS=$(THREADS) $(OPEN_ROAD) -no_init -no_splash -exit \
+	    scripts/fill_timing.tcl > $(LOGS)/fill_timing_selftest.log 2>&1; then \
+	  echo "fill-timing-selftest: FAILED, the layout passed a bar over its slack"; exit 1; fi; \
+	grep -m1 "^fill_timing: FAIL" $(LOGS)/fill_timing_selftest.log; \
+	echo "fill-timing-selftest: PASSED, the raised bar failed"
+
 # Power by cell group and the clock tree, from the sign-off reports
 # Both read the power table and the parasitics that the last sign-off run
 # wrote, and fail when one is missing.
@@ -433,14 +455,14 @@ extra-drc: $(RESULTS)/$(DESIGN).gds
 	    --only drc --out build/signoff/$(DESIGN)_extra
 
 # Sign-off from a clean build
-# The base is built and signed off, and every project check runs, also
-# after one fails; the last lines name what failed and what did not run.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# Both blocks are built and signed off, and every project check runs on
+# each, also after one fails; the last lines name what failed and what did
+# not run. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# that moves the main figures.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS :=
 signoff:
-	rm -rf $(BUILD) build/signoff/$(DESIGN) build/signoff_steps
+	rm -rf build/flow build/ppu_l4 build/signoff/ppu build/signoff/ppu_l4 build/signoff_steps
 	env SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' scripts/signoff_steps.sh
 
 # Checks of the routed layout that CI holds it to

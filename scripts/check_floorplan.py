@@ -20,6 +20,7 @@ SIGNAL_LAYERS = "Metal1-Metal5"
 UPPER_LAYERS = ("TopMetal1", "TopMetal2")
 FANOUT_MAX = 8
 ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
 UNROTATED = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 PORT_SIDES = [
     ("s_axis_*", "south"),
@@ -180,6 +181,15 @@ def main():
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
           "floorplan utilization %.1f%% (target %.0f%%, core %.0f x %.0f um)"
           % (utilization, UTILIZATION, core[2] - core[0], core[3] - core[1]))
+
+    # Outline frozen for the block
+    frozen = settings.get("frozen_outline", "").split()
+    check(len(frozen) == 2, "outline of %s frozen in its settings (%s)" % (settings.get("design"), frozen or "none"))
+    if len(frozen) == 2:
+        sites, row_count = (int(word) for word in frozen)
+        check(abs(core[2] - core[0] - sites * SITE_WIDTH) < 0.01 and abs(core[3] - core[1] - row_count * ROW_HEIGHT) < 0.01,
+              "core %.2f x %.2f um on the frozen %d sites and %d rows" % (core[2] - core[0], core[3] - core[1],
+                                                                       sites, row_count))
 
     # Die
     x0, y0, x1, y1 = floorplan.die

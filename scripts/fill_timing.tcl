@@ -110,3 +110,12 @@ foreach entry $paths(filled) {
 }
 close $table
 puts "fill_timing: wrote $out/fill_timing.tsv and $out/fill_timing_filled.tsv"
+
+# Hold the filled slack to the bar
+set bar [expr {[info exists ::env(FILL_MIN_SLACK)] ? $::env(FILL_MIN_SLACK) : 0.15}]
+set filled_slack [lindex $paths(filled) 0 2]
+if {$filled_slack < $bar} {
+    puts [format "fill_timing: FAIL, worst setup slack %.3f ns with fill, under %.3f ns" $filled_slack $bar]
+    exit 1
+}
+puts [format "fill_timing: PASS, worst setup slack %.3f ns with fill, at least %.3f ns" $filled_slack $bar]

@@ -1,9 +1,11 @@
 #!/bin/bash
-# Sign-off steps of the base
+# Sign-off steps of both blocks
 #
-# Runs every step even after a failure; a step whose build failed does not
-# run. Logs go to build/signoff_steps/, and the last lines name the steps
-# that failed and those that did not run.
+# The two blocks run side by side, each through its layout, its sign-off and
+# its project checks. The sign-off runs take turns, since one needs up to
+# 20 GB. Every step runs even after a failure; a step whose build failed
+# does not run. Logs go to build/signoff_steps/, and the last lines name, for
+# each block, the steps that failed and those that did not run.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -11,76 +13,137 @@ cd "$(dirname "$0")/.."
 flags=${SIGNOFF_FLAGS:-}
 out=build/signoff_steps
 mkdir -p "$out"
-passed=()
-failed=()
-skipped=()
-base=build/flow
-base_signoff=build/signoff/ppu
+rm -f "$out"/*.result
+lock=$out/signoff.lock
 
-contains() {
-    local item=$1
-    shift
-    local entry
-    for entry in "$@"; do
-        [ "$entry" = "$item" ] && return 0
-    done
-    return 1
-}
-
-# Run one step once the builds that it needs have passed
+# Run one step once the steps that it needs have passed
+# A step's result stands in its own file, so that the blocks' pipelines and
+# the summary read the same record.
 step() {
-    local name=$1
-    local needs=$2
-    shift 2
+    local block=$1 name=$2 needs=$3
+    shift 3
     local need
     for need in $needs; do
-        if ! contains "$need" "${passed[@]}"; then
-            skipped+=("$name")
-            echo "signoff: $name: not run, since $need did not pass"
+        if ! grep -qx passed "$out/$block.$need.result" 2>/dev/null; then
+            echo skipped > "$out/$block.$name.result"
+            echo "signoff: $block: $name: not run, since $need did not pass"
             return
         fi
     done
-    local log=$out/$name.log
+    local log=$out/$block.$name.log
     local start=$SECONDS
-    echo "signoff: $name: $*"
+    echo "signoff: $block: $name: $*"
     if "$@" > "$log" 2>&1; then
-        passed+=("$name")
-        echo "signoff: $name: passed in $((SECONDS - start)) s"
+        echo passed > "$out/$block.$name.result"
+        echo "signoff: $block: $name: passed in $((SECONDS - start)) s"
     else
-        failed+=("$name")
-        echo "signoff: $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
-        tail -n 12 "$log" | sed 's/^/    /'
+        echo failed > "$out/$block.$name.result"
+        echo "signoff: $block: $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 12 "$log" | sed "s/^/    $block: /"
     fi
 }
 
-# Base: layout, sign-off and the project checks
-step base-layout "" make views images
-step route-check base-layout make route-check
-step signoff-ppu base-layout signoff run signoff/ppu.toml -D synth=$base/synth/ppu.v -D layout=$base/results \
-    --out $base_signoff $flags
-step check-views base-layout make check-views
-step check-models base-layout make check-models
-step pin-access base-layout make pin-access
-step floorplan base-layout python3 scripts/check_floorplan.py --floorplan $base/results/1_floorplan.def \
-    --placed $base/results/ppu.def
-step topmetal2 base-layout python3 scripts/check_tm2.py $base/results/ppu.gds
-step clock-check base-layout make clock-check
-step scan-shift base-layout python3 scripts/scan_shift.py $base/results/ppu.v --out $base/scan_shift
-step scan-shift-selftest base-layout make scan-shift-selftest
-step spare-pool base-layout make spare-pool
-step spare-pool-selftest "" make spare-pool-selftest
-step power-groups base-layout make power-groups
-step power-groups-selftest "" make power-groups-selftest
-step clock-tree base-layout make clock-tree
-step clock-tree-selftest base-layout make clock-tree-selftest
-step xcheck "" make xcheck
-step xcheck-netlist base-layout make xcheck-netlist NETLIST=$base/results/ppu.v
+# Run a step that may stand in signoff/pending as an open item
+# A listed model check is open only when pending_match.py finds that it
+# failed exactly as its row says. A crash, a missing report or any other
+# failure fails the step, and so does a pass, so that the list never keeps
+# a mended item.
+listed_step() {
+    local block=$1 name=$2 needs=$3 key=$4 report=$5
+    shift 5
+    if ! grep -q "^$key " signoff/pending 2>/dev/null; then
+        step "$block" "$name" "$needs" "$@"
+        return
+    fi
+    local log=$out/$block.$name.log
+    local match_log=$out/$block.$name.pending.log
+    echo "signoff: $block: $name: $* (listed in signoff/pending as $key)"
+    if ! grep -qx passed "$out/$block.$needs.result" 2>/dev/null; then
+        echo skipped > "$out/$block.$name.result"
+        echo "signoff: $block: $name: not run, since $needs did not pass"
+    elif "$@" > "$log" 2>&1; then
+        echo failed > "$out/$block.$name.result"
+        echo "signoff: $block: $name: FAILED: it passed, so its row $key must leave signoff/pending"
+    elif python3 scripts/pending_match.py "$key" --pending signoff/pending --log "$log" --report "$report" \
+        > "$match_log" 2>&1; then
+        echo open > "$out/$block.$name.result"
+        echo "signoff: $block: $name: open, it failed as signoff/pending lists it:"
+        tail -n 1 "$match_log" | sed "s/^/    $block: /"
+    else
+        echo failed > "$out/$block.$name.result"
+        echo "signoff: $block: $name: FAILED, not as signoff/pending lists it:"
+        tail -n 1 "$match_log" | sed "s/^/    $block: /"
+    fi
+}
 
-# Four-lane block: its function checks, from its own design description
-step signoff-ppu-l4 "" signoff run signoff/ppu_l4.toml --only design,bench,coverage,mutants --out build/signoff/ppu_l4
+# Layout, sign-off and project checks of one block
+block_steps() {
+    local block=$1
+    local layout=build/flow
+    local sim=build/verif
+    [ "$block" = ppu ] || layout=build/$block/flow
+    [ "$block" = ppu ] || sim=build/$block/verif
+    local results=$layout/results
+    local make=(make DESIGN="$block")
+    export FLOW_DESIGN=$block
+
+    step "$block" layout "" "${make[@]}" views images
+    step "$block" route-check layout "${make[@]}" route-check
+    step "$block" signoff layout flock "$lock" signoff run "signoff/$block.toml" -D "synth=$layout/synth/$block.v" \
+        -D "layout=$results" --out "build/signoff/$block" $flags
+    step "$block" fill-timing layout "${make[@]}" fill-timing
+    step "$block" fill-timing-selftest fill-timing "${make[@]}" fill-timing-selftest
+    step "$block" check-views layout "${make[@]}" check-views
+    step "$block" check-views-selftest layout "${make[@]}" check-views-selftest
+    local models=build/models key=models
+    [ "$block" = ppu ] || models=build/$block/models key=l4-models
+    listed_step "$block" check-models layout "$key" "$models/compare.txt" "${make[@]}" check-models
+    step "$block" check-models-selftest check-models "${make[@]}" check-models-selftest
+    step "$block" pin-access layout "${make[@]}" pin-access
+    step "$block" pin-access-selftest layout "${make[@]}" pin-access-selftest
+    step "$block" floorplan layout python3 scripts/check_floorplan.py --floorplan "$results/1_floorplan.def" \
+        --placed "$results/$block.def"
+    step "$block" topmetal2 layout python3 scripts/check_tm2.py "$results/$block.gds"
+    step "$block" scan-shift layout python3 scripts/scan_shift.py "$results/$block.v" --top "$block" \
+        --out "$layout/scan_shift"
+    step "$block" scan-shift-selftest layout "${make[@]}" scan-shift-selftest
+    step "$block" spare-pool layout "${make[@]}" spare-pool
+    step "$block" eco-selftest layout "${make[@]}" eco-selftest THREADS=4
+    step "$block" clock-check signoff "${make[@]}" clock-check
+    step "$block" clock-tree signoff "${make[@]}" clock-tree
+    step "$block" clock-tree-selftest signoff "${make[@]}" clock-tree-selftest
+    step "$block" power-groups signoff "${make[@]}" power-groups
+    step "$block" xcheck "" "${make[@]}" xcheck SIM_OUT="$sim"
+    step "$block" xcheck-netlist layout "${make[@]}" xcheck-netlist SIM_OUT="$sim"
+}
+
+# Self-tests of the checks that read no layout
+common_steps() {
+    step common spare-pool-selftest "" make spare-pool-selftest
+    step common power-groups-selftest "" make power-groups-selftest
+    step common pending-match-selftest "" make pending-match-selftest
+    step common antenna-selftest "" make antenna-strict-selftest
+    step common xcheck-selftest "" make xcheck-selftest
+}
+
+block_steps ppu &
+block_steps ppu_l4 &
+wait
+common_steps
 
 # Say what passed, what failed and what did not run
-echo "signoff: ${#passed[@]} steps passed: ${passed[*]}"
-echo "signoff: ${#failed[@]} steps failed: ${failed[*]:-none}"
-echo "signoff: ${#skipped[@]} steps did not run: ${skipped[*]:-none}"
-[ ${#failed[@]} -eq 0 ] && [ ${#skipped[@]} -eq 0 ]
+status=0
+for block in ppu ppu_l4 common; do
+    for verdict in passed open failed skipped; do
+        names=$(grep -lx "$verdict" "$out/$block".*.result 2>/dev/null | sed "s|^$out/$block\.||; s|\.result$||" | tr '\n' ' ')
+        count=$(echo "$names" | wc -w)
+        case $verdict in
+            passed) echo "signoff: $block: $count steps passed: ${names:-none}" ;;
+            open) echo "signoff: $block: $count steps open, as signoff/pending lists them: ${names:-none}" ;;
+            failed) echo "signoff: $block: $count steps failed: ${names:-none}" ;;
+            skipped) echo "signoff: $block: $count steps did not run: ${names:-none}" ;;
+        esac
+        case $verdict in failed|skipped) [ "$count" -eq 0 ] || status=1 ;; esac
+    done
+done
+exit $status

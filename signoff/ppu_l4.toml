@@ -1,8 +1,20 @@
-include = ["signoff/ppu_l4.limits.toml"]
+include = ["signoff/ppu_l4.limits.toml", "signoff/ppu_l4.power.toml"]
 design = "designs/ppu_l4.json"
+patience = 6
 
-# The four-lane block is signed off for function alone in this release; its
-# layout follows in an outline of its own.
+[vars]
+synth = "build/ppu_l4/flow/synth/ppu_l4.v"
+layout = "build/ppu_l4/flow/results"
+
+[files]
+synth = "$synth"
+def = "$layout/ppu_l4.def"
+gds = "$layout/ppu_l4.gds"
+
+# The extra rules and density run on their own, as for the eight-lane block
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -22,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after the floorplan"
+
+# The chip's TopMetal2 grid takes 1% of the 3% per rail, the block the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 2
