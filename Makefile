@@ -35,10 +35,12 @@ include tools/sim.mk
 
 # Metal-only ECO
 # A make call with BUILD=$(ECO_BUILD) builds the ECO's layout from the
-# patched RTL and the base's routed database, and every later target (GDS,
-# views, checks) runs on the ECO's results as it does on the base's.
+# patched RTL and the block's routed base, and every later target (GDS,
+# views, checks) runs on the ECO's results as it does on the base's. Both
+# stand in the block's folder, so an ECO of ppu_l4 builds on
+# build/ppu_l4/flow.
 include eco/eco.mk
-BASE_BUILD := build/flow
+BASE_BUILD := $(BLOCK_DIR)/flow
 ECO_BUILD := $(ECO_DIR)/flow
 ECO_WORK := $(ECO_DIR)/patch
 ifeq ($(BUILD),$(ECO_BUILD))
@@ -349,12 +351,12 @@ spare-pool-eco:
 	    --lef $(SPARE_LEFS) --out $(ECO_BUILD)/spare_pool/$(DESIGN).txt 2>&1 | tee $(ECO_BUILD)/logs/spare_pool.log
 
 # ECO stage self-test on the routed base
-# A small test ECO (tests/eco_selftest) is made in metal on the base's
+# A small test ECO (tests/eco_selftest) is made in metal on the block's
 # spares, checked and proved, and a change that the stage can't make must
-# stop it. It builds into build/eco_selftest and build/eco_refused.
+# stop it. It builds into eco_selftest and eco_refused in the block's folder.
 .PHONY: eco-selftest
 eco-selftest: $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(RESULTS)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v
-	env MAKE='$(MAKE)' THREADS=$(THREADS) tests/eco_selftest/selftest.sh
+	env MAKE='$(MAKE)' THREADS=$(THREADS) DESIGN=$(DESIGN) tests/eco_selftest/selftest.sh
 
 # Picture of the spare pool, the spares in use and the ECO's rerouted nets
 .PHONY: eco-picture

@@ -1,14 +1,15 @@
 # Metal-only ECO on the spare pool
 # ECO names the change and ECO_PATCHES its patches of rtl/, tb/, tests/ and
-# model/, which are applied to a copy under build/$(ECO)/src.
+# model/, which are applied to a copy in the block's folder, under
+# $(BLOCK_DIR)/$(ECO)/src (build/$(ECO)/src for ppu).
 
 ECO ?= eco2
 ECO_PATCH_DIR ?= eco/$(ECO)
-ECO_DIR := build/$(ECO)
+ECO_DIR := $(BLOCK_DIR)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_FOLDERS := rtl tb tests model
-ECO_SOURCES = design.json $(shell find $(ECO_FOLDERS) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+ECO_SOURCES = $(DESIGN_FILE) $(shell find $(ECO_FOLDERS) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 
 .PHONY: eco-src eco-bench eco-model
 
@@ -22,8 +23,9 @@ $(ECO_DIR)/src.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else echo "eco: patches or sources changed"; mv $@.new $@; fi
 
 # Point a second design description at the copied files
-# The copy's own design.json keeps its paths for the simulator scripts,
-# which run inside the copy. design_root.json serves a sign-off
+# The copy's design.json is the block's description (design.json for ppu,
+# designs/ppu_l4.json for ppu_l4) with its paths kept for the simulator
+# scripts, which run inside the copy. design_root.json serves a sign-off
 # configuration, which runs from the project's root. Paths outside the
 # copied folders, such as the specification and the constraints, stay with
 # the project.
@@ -54,7 +56,8 @@ export ECO_DESIGN_PY
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.sum
 	rm -rf $(ECO_SRC) $(ECO_DIR)/src.new
 	mkdir -p $(ECO_DIR)/src.new
-	cp -r $(ECO_FOLDERS) design.json $(ECO_DIR)/src.new/
+	cp -r $(ECO_FOLDERS) $(ECO_DIR)/src.new/
+	cp $(DESIGN_FILE) $(ECO_DIR)/src.new/design.json
 	find $(ECO_DIR)/src.new -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
@@ -79,7 +82,7 @@ eco-xcheck: $(ECO_SRC)/design.json
 
 eco-xcheck-netlist: $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && $(CURDIR)/tools/sim_bench.sh $(FOUR_STATE_SIM) $(CURDIR)/$(ECO_DIR)/xcheck-netlist xcheck \
-	    $(CURDIR)/$(ECO_DIR)/flow/results/ppu.v
+	    $(CURDIR)/$(ECO_DIR)/flow/results/$(DESIGN).v
 
 # Regenerate the copy's cases and compare them with its tests/cases
 eco-model: $(ECO_SRC)/design.json
