@@ -3,14 +3,32 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+design=${DESIGN:-ppu}
 eco=eco_selftest
 patches=tests/eco_selftest
 threads=${THREADS:-4}
 make=${MAKE:-make}
-top=build/$eco
+
+# Pick the block's folder and its sign-off configuration
+case $design in
+    ppu)
+        block=build
+        config=$patches/eco_selftest.toml
+        ;;
+    ppu_l4)
+        block=build/ppu_l4
+        config=$patches/eco_selftest_l4.toml
+        ;;
+    *)
+        echo "eco-selftest: FAILED, no configuration for the block $design"
+        exit 1
+        ;;
+esac
+top=$block/$eco
 flow=$top/flow
 logs=$top/selftest
 mkdir -p "$logs"
+echo "eco-selftest: block $design, test ECO in $top"
 passed=0
 failed=0
 failures=()
@@ -56,9 +74,9 @@ step_fails() {
 
 # Build the layout and check the pool and the routed database
 layout=ok
-step layout $make eco-layout ECO=$eco ECO_PATCH_DIR=$patches THREADS="$threads" || layout=
-step pool $make spare-pool-eco ECO=$eco ECO_PATCH_DIR=$patches
-step route-check $make BUILD=$flow ECO=$eco ECO_PATCH_DIR=$patches route-check
+step layout $make eco-layout DESIGN="$design" ECO=$eco ECO_PATCH_DIR=$patches THREADS="$threads" || layout=
+step pool $make spare-pool-eco DESIGN="$design" ECO=$eco ECO_PATCH_DIR=$patches
+step route-check $make DESIGN="$design" BUILD=$flow ECO=$eco ECO_PATCH_DIR=$patches route-check
 
 # Prove the patched RTL equal to its synthesized netlist, and that netlist
 # equal to the routed layout
@@ -67,14 +85,15 @@ step route-check $make BUILD=$flow ECO=$eco ECO_PATCH_DIR=$patches route-check
 # against the ECO's netlist and the layout against that netlist.
 if [ -n "$layout" ]; then
     rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$top/src/design_root.json")
-    step rtl-equivalence tools/equiv.sh "$flow/synth/ppu.v" "$flow/synth/stages" "$flow/equiv" $rtl \
-        && step layout-equivalence signoff run $patches/eco_selftest.toml --only equiv --out "$top/signoff"
+    step rtl-equivalence env EQUIV_TOP="$design" tools/equiv.sh "$flow/synth/$design.v" "$flow/synth/stages" \
+        "$flow/equiv" $rtl \
+        && step layout-equivalence signoff run "$config" --only equiv --out "$top/signoff"
 fi
 
 # Show that the stage refuses a change that it can't make
 # A change of logic alone adds no register, and the patch script needs one
 # to find the change, so the layout must stop there with that reason.
-if step_fails refused 2 $make eco-layout ECO=eco_refused ECO_PATCH_DIR=$patches/refused THREADS="$threads"; then
+if step_fails refused 2 $make eco-layout DESIGN="$design" ECO=eco_refused ECO_PATCH_DIR=$patches/refused THREADS="$threads"; then
     if ! grep -q "adds no register" "$logs/refused.log"; then
         passed=$((passed - 1))
         failed=$((failed + 1))
