@@ -39,3 +39,8 @@ reason = "scan flops are swapped in and stitched into eight chains after the flo
 [[goal]]
 figure = "ir_drop_pct"
 max = 2
+
+# The outline frozen at the first placed netlist: 4,030.08 x 1,387.26 um
+[[goal]]
+figure = "die_area_um2"
+max = 5590769
