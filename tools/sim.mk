@@ -35,3 +35,5 @@ xcheck-netlist:
 # Show that it fails on a netlist copy whose m_axis_tuser flop never resets
 xcheck-netlist-selftest:
 	tools/sim_xcheck_netlist_selftest.sh $(SIM_OUT)/xcheck-netlist-selftest $(NETLIST)
+
+include tools/proof.mk

@@ -1,0 +1,14 @@
+# Mutant proofs
+
+PROOF_OUT ?= $(SIM_OUT)/mutant-proofs
+PROOF_SECONDS ?= 60
+
+.PHONY: mutant-proofs mutant-proofs-selftest
+
+# Prove each listed survivor equal to the design at its unit's ports
+mutant-proofs:
+	python3 tests/mutants/prove.py --out $(PROOF_OUT) --seconds $(PROOF_SECONDS)
+
+# Show that each proof fails on a fault that a port does show
+mutant-proofs-selftest:
+	python3 tests/mutants/prove.py --selftest --out $(PROOF_OUT) --seconds $(PROOF_SECONDS)
