@@ -541,6 +541,14 @@ run's own draw.
      - 26 of 30
      - 19 of 20
      - 2, 14, 24, 28, 105
+   * - release 1.4 RTL, mutant check alone
+     - 26 of 30
+     - 19 of 20
+     - 2, 14, 24, 28, 105
+   * - release 1.4 RTL, ``ppu_l4``, mutant check alone
+     - 27 of 30
+     - 19 of 20
+     - 9, 16, 23, 92
 
 The assertions do not change the score. The mutant check simulates each
 mutant on a netlist that the sign-off command writes from the RTL with the
@@ -574,49 +582,242 @@ held high (a map write cut by a reset reaches M0 and not M1).
 Known survivors
 ~~~~~~~~~~~~~~~
 
-No port shows the five remaining survivors under legal use. Each was also
-made by hand in a copy of the RTL, and every run was repeated with
-``+trace``: every output, valid or not, matched the unchanged RTL in every
-cycle of every run. This is an experiment, not a proof. The assertions in
-the RTL fail on four of them in the bench on the RTL, but the mutant check
-runs without assertions, so they stay survivors there.
+The current draws leave five survivors on ``ppu`` and four on ``ppu_l4``.
+None of them has a case that kills it, because the analysis below finds
+no port that shows them under legal use. Each one either changes no
+output at all once the legal reset has acted, or changes an output only
+in cycles in which the interface leaves it undefined (a coefficient or
+read data while its valid bit is low). For mutant 92 its proof does not
+confirm that analysis yet. The assertions in the RTL fail on mutants 14, 24, 28 and 105 in the
+bench on the RTL, but the mutant check runs without assertions, so they
+stay survivors there. A survivor is settled by a proof at its unit's ports
+(section Mutant proofs) or stays open with its cause.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 60
+   :widths: 9 8 33 20 30
 
-   * - mutant
+   * - block
+     - mutant
      - change
-     - why no port shows it
-   * - 2
+     - settled by
+     - status
+   * - ``ppu``
+     - 2
      - ``quad_valid`` of slice 1 loses its reset
-     - ``pair_valid`` is cleared at the first edge of a reset, so
-       ``quad_valid`` follows it to zero at the second edge, and a reset of
-       at least four cycles leaves the same state.
-   * - 24
-     - ``multiply_valid`` stuck at 1 in the logic of slice 1's
-       ``pair_valid``, which is then high in every cycle outside reset
-     - ``quad_valid`` and ``tree_valid`` follow, so the accumulator also
-       takes the held tree sum between records, and the first step of the
-       next record reloads it. ``record_done`` still needs ``tree_last``,
-       which is high only for the true last step, so the offer comes in the
-       right cycle with the right sum.
-   * - 105
+     - proof ``ppu-m2``
+     - proved
+   * - ``ppu``
+     - 24
+     - slice 1's ``pair_valid`` is high in every cycle outside reset
+     - proof ``ppu-m24``
+     - proved
+   * - ``ppu``
+     - 105
      - ``quad_last`` of slice 1 stuck at 1
-     - Slice 1 then resolves and offers a coefficient after every step, but
-       all four slices are valid together only at the true last step, whose
-       resolved sum is the correct one.
-   * - 14
-     - test enable of the stage 2 clock gate of the energy calculation
-       stuck at 1
-     - Stage 2 takes its inputs only from stage 1 registers, which hold
-       between valid inputs, so the free-running stage reloads the values it
-       already holds. Every gate is open during reset anyway.
-   * - 28
+     - proof ``ppu-m105``
+     - proved at the slice's ports, open in the energy unit (see below)
+   * - ``ppu``
+     - 14
+     - test enable of the energy calculation's stage 2 clock gate stuck
+       at 1
+     - proof ``ppu-m14``
+     - open, the proof is undecided
+   * - ``ppu``
+     - 28
      - clock gate of the energy unit's data registers always enabled
-     - Every register on that clock is either a pipeline copy that is read
-       only with its own valid bit or is written under its own condition, so
-       the extra edges change only values that nothing reads.
+     - none
+     - open, no proof yet
+   * - ``ppu_l4``
+     - 9
+     - BIST_EN register of map bank M0 loses its reset
+     - proof ``ppu_l4-m9``
+     - proved
+   * - ``ppu_l4``
+     - 16
+     - reset term of slice 2's coefficient clock gate inverted
+     - proof ``ppu_l4-m16``
+     - proved at the slice's ports for every offered coefficient
+   * - ``ppu_l4``
+     - 23
+     - slice 0's ``pair_valid`` stuck at 1 at every reader
+     - proof ``ppu_l4-m23``
+     - proved
+   * - ``ppu_l4``
+     - 92
+     - the ring's BIST read enable is high on writes too
+     - proof ``ppu_l4-m92``
+     - open, the proof finds a counterexample that is not diagnosed yet
+
+Three survivors rest partly on an argument about the energy unit, which
+no proof covers yet.
+
+- Mutant 105 makes slice 1 offer a coefficient after every step. The proof
+  shows that slice 1 still offers at every step where the unchanged slice
+  offers, with the same coefficient. The energy unit takes a coefficient
+  set only when all four slices offer together (``&coef_valid``), which
+  the extra offers never change, but the extra offers also open its data
+  clock (``coef_valid != '0``). That leaves the case of mutant 28, extra
+  edges on the data clock, which is open.
+- Mutant 16 lets slice 2's ``coef`` follow the resolved sum and the shift
+  in every cycle. The proof shows that ``coef`` and ``coef_sat`` are
+  unchanged in every cycle in which ``coef_valid`` is high. The energy
+  unit copies ``coef`` into ``coef_q`` on every data clock edge, but uses
+  ``coef_q[1]`` only with ``coef_q_valid[1]``, two edges after
+  ``&coef_valid``.
+- Mutant 92 reads the ring during a BIST write, so the capture flops, and
+  a few cycles later ``bist_rdata``, show the written word while
+  ``bist_rvalid`` is low. A read refills every stage of the return path
+  before its own ``bist_rvalid``, and a functional read of port B refills
+  the capture flop before the sample path takes it. Its proof on the BIST
+  unit and the ring together finds a counterexample in cycle 39. Until
+  that trace is read, it is not known whether it is a legal use that
+  shows the mutant, which a case could then kill, or a rule that the
+  harness leaves out.
+
+Mutant 14 lets stage 2 of the energy calculation load in every cycle.
+Stage 2 takes its inputs only from stage 1, which loads only with
+``in_valid``, so after the first reset the free-running stage reloads the
+values that it already holds. The proof states this as a lemma, but the
+solver neither proved nor refuted it within its limit.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+``make mutant-proofs`` proves each survivor listed above equal to the
+unchanged design at the ports of its unit, under the rules
+that the block's legal use gives those ports. ``tests/mutants/`` holds
+one patch for each mutant, made to the RTL as the sign-off command
+describes the mutant, and one harness for each unit. The script
+``tests/mutants/prove.py`` builds the unit twice, once from ``rtl/`` and
+once from a copy with the patch applied, and checks the harness's
+assertions on the pair. It prints one verdict for each proof and fails
+on any proof that is not proved, an undecided one included.
+
+The unit is synthesized flat by Yosys. Each clock gate becomes an enable
+of the registers behind it, which load at a rising edge of ``clk`` exactly
+when the gate's enable or test enable is high before that edge, as the
+kit's latch gate does. Each SRAM port is cut out and replaced by a model
+of that port in both designs. The model requires both designs to make
+the same writes and to read the same address when both read, and it
+gives each design its own read register, loaded from one arbitrary word
+on a read and written through on a write with read enable, as the kit's
+model does. It also requires ``BIST_EN`` to change only with both of the
+port's enables low in the cycle before and after. Both designs start from
+the same state, every register at zero, as the sign-off command's own
+equivalence analysis does, and the harness then applies a legal reset. A
+power-up state other than all zeros is not covered.
+
+ABC folds the harness's assumptions into the assertions, merges the
+registers that hold the same value in both designs, searches 30 cycles
+for a counterexample and then runs PDR for at most 60 s
+(``PROOF_SECONDS``). Some harnesses add lemmas about registers inside
+the unit, which the proof must also prove, so that PDR finds the
+invariant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit and harness
+     - rules of legal use at the unit's ports
+   * - ``ppu_vector_slice``, ``slice_harness.sv``
+     - ``rst_n`` low from the first cycle and for at least four edges each
+       time (*Interface*, section Reset), ``scan_en`` low. The step tags
+       are low after any edge with ``rst_n`` low, because the sample path's
+       tag registers take the same reset. ``step_first`` and ``step_last``
+       come only with ``step_valid``, and every step but a record's first
+       follows a step, because the sequencer issues a record's steps back
+       to back. The data inputs and the shift are free.
+   * - ``ppu_energy_calc``, ``calc_harness.sv``
+     - the same reset, and ``in_valid`` low after any edge with the reset
+       low, because the energy unit's ``coef_q_valid`` takes the same
+       reset. The data inputs are free.
+   * - ``ppu_sram_1p``, ``sram_harness.sv``
+     - the three reset stages of ``ppu_reset_sync`` from a legal
+       ``rst_n``. The mode and both enables are low after any edge with
+       the core reset low, as the registers that drive them are. A port's
+       enable is high only while the mode has selected that port for at
+       least two cycles, as the BIST unit's guard cycles ensure (section
+       BIST and mode changes of the specification). Addresses and data are
+       free.
+   * - ``ppu_bist`` with ``ppu_ring`` (``bist_ring.sv``),
+       ``bist_harness.sv``
+     - the same reset stages. The functional ring ports are idle after any
+       edge with the core reset low, and are used only while the ring is in
+       normal operation, until ingest and the sequencer report it idle
+       (``drained``) during a BIST entry. The BIST port is free.
+
+The slice and calculation harnesses compare the valid output in every
+cycle and the data outputs whenever the unchanged unit's valid output is
+high. For mutant 105 the slice harness allows extra offers and requires
+only that every offer of the unchanged slice is matched. The SRAM harness
+compares ``dout`` in every cycle and the macro pins through the port
+model. The BIST harness compares ``bist_active``, ``bist_rvalid``, ``hold``
+and ``entered`` in every cycle, ``bist_rdata`` with ``bist_rvalid``, and
+the ring's read data three cycles after each functional read, when the
+sample path takes it.
+
+``make mutant-proofs-selftest`` runs each harness on a fault that a port
+does show, and each proof must then find a counterexample. The faults
+are the slice's first step no longer restarting the sum, the energy
+calculation losing the amplitude's saturation, an SRAM wrapper whose
+``BIST_EN`` never rises, and BIST writes that never reach the ring.
+
+The last run of both targets gave these results, on the RTL of release
+1.4 with ``SIM_OUT`` under ``build/``, one proof after another on one
+core. ``make mutant-proofs`` took 5.6 minutes and failed on the two open
+proofs, and ``make mutant-proofs-selftest`` passed 8 of 8 in 2.0 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 34 14 12
+
+   * - proof
+     - unit
+     - result
+     - time
+     - self-test
+   * - ``ppu-m2``
+     - ``ppu_vector_slice``, 8 lanes
+     - proved
+     - 45 s
+     - refuted
+   * - ``ppu-m24``
+     - ``ppu_vector_slice``, 8 lanes
+     - proved
+     - 47 s
+     - refuted
+   * - ``ppu-m105``
+     - ``ppu_vector_slice``, 8 lanes
+     - proved, extra offers allowed
+     - 22 s
+     - refuted
+   * - ``ppu-m14``
+     - ``ppu_energy_calc``
+     - undecided, fails
+     - 144 s
+     - refuted
+   * - ``ppu_l4-m16``
+     - ``ppu_vector_slice``, 4 lanes
+     - proved
+     - 9 s
+     - refuted
+   * - ``ppu_l4-m23``
+     - ``ppu_vector_slice``, 4 lanes
+     - proved
+     - 34 s
+     - refuted
+   * - ``ppu_l4-m9``
+     - ``ppu_sram_1p``
+     - proved
+     - 4 s
+     - refuted
+   * - ``ppu_l4-m92``
+     - ``ppu_bist`` with ``ppu_ring``
+     - counterexample in cycle 39, fails
+     - 33 s
+     - refuted
 
 Basis set field
 ~~~~~~~~~~~~~~~
