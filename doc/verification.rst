@@ -587,8 +587,7 @@ None of them has a case that kills it, because the analysis below finds
 no port that shows them under legal use. Each one either changes no
 output at all once the legal reset has acted, or changes an output only
 in cycles in which the interface leaves it undefined (a coefficient or
-read data while its valid bit is low). For mutant 92 its proof does not
-confirm that analysis yet. The assertions in the RTL fail on mutants 14, 24, 28 and 105 in the
+read data while its valid bit is low). The assertions in the RTL fail on mutants 14, 24, 28 and 105 in the
 bench on the RTL, but the mutant check runs without assertions, so they
 stay survivors there. A survivor is settled by a proof at its unit's ports
 (section Mutant proofs) or stays open with its cause.
@@ -647,10 +646,10 @@ stay survivors there. A survivor is settled by a proof at its unit's ports
      - 92
      - the ring's BIST read enable is high on writes too
      - proof ``ppu_l4-m92``
-     - open, the proof finds a counterexample that is not diagnosed yet
+     - proved
 
-Three survivors rest partly on an argument about the energy unit, which
-no proof covers yet.
+Two survivors rest partly on an argument about the energy unit, which no
+proof covers yet.
 
 - Mutant 105 makes slice 1 offer a coefficient after every step. The proof
   shows that slice 1 still offers at every step where the unchanged slice
@@ -665,15 +664,21 @@ no proof covers yet.
   unit copies ``coef`` into ``coef_q`` on every data clock edge, but uses
   ``coef_q[1]`` only with ``coef_q_valid[1]``, two edges after
   ``&coef_valid``.
-- Mutant 92 reads the ring during a BIST write, so the capture flops, and
-  a few cycles later ``bist_rdata``, show the written word while
-  ``bist_rvalid`` is low. A read refills every stage of the return path
-  before its own ``bist_rvalid``, and a functional read of port B refills
-  the capture flop before the sample path takes it. Its proof on the BIST
-  unit and the ring together finds a counterexample in cycle 39. Until
-  that trace is read, it is not known whether it is a legal use that
-  shows the mutant, which a case could then kill, or a rule that the
-  harness leaves out.
+
+Mutant 92 reads the ring during a BIST write, so the capture flops, and
+a few cycles later ``bist_rdata``, show the written word while
+``bist_rvalid`` is low. A read refills every stage of the return path
+before its own ``bist_rvalid``, and a functional read of port B refills
+the capture flop before the sample path takes it, which its proof
+confirms.
+
+Mutant 28 opens the energy unit's data clock in every cycle. Every
+register on that clock is a pipeline copy read only with its own valid
+bit, is written under its own condition, or is the head entry that is
+refreshed before each calculation, so the extra edges change only values
+that nothing reads. A first harness on the energy unit, with both map
+banks modelled, found a counterexample in cycle 9 that was not
+diagnosed, so it is not among the proofs, and mutant 28 stays open.
 
 Mutant 14 lets stage 2 of the energy calculation load in every cycle.
 Stage 2 takes its inputs only from stage 1, which loads only with
@@ -756,7 +761,8 @@ compares ``dout`` in every cycle and the macro pins through the port
 model. The BIST harness compares ``bist_active``, ``bist_rvalid``, ``hold``
 and ``entered`` in every cycle, ``bist_rdata`` with ``bist_rvalid``, and
 the ring's read data three cycles after each functional read, when the
-sample path takes it.
+sample path takes it, unless a reset comes first and clears the sample
+path's valid bit.
 
 ``make mutant-proofs-selftest`` runs each harness on a fault that a port
 does show, and each proof must then find a counterexample. The faults
@@ -766,8 +772,8 @@ calculation losing the amplitude's saturation, an SRAM wrapper whose
 
 The last run of both targets gave these results, on the RTL of release
 1.4 with ``SIM_OUT`` under ``build/``, one proof after another on one
-core. ``make mutant-proofs`` took 5.6 minutes and failed on the two open
-proofs, and ``make mutant-proofs-selftest`` passed 8 of 8 in 2.0 minutes.
+core. ``make mutant-proofs`` took 5.4 minutes and failed on the open
+proof of mutant 14, and ``make mutant-proofs-selftest`` passed 8 of 8 in 1.7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -786,37 +792,37 @@ proofs, and ``make mutant-proofs-selftest`` passed 8 of 8 in 2.0 minutes.
    * - ``ppu-m24``
      - ``ppu_vector_slice``, 8 lanes
      - proved
-     - 47 s
+     - 46 s
      - refuted
    * - ``ppu-m105``
      - ``ppu_vector_slice``, 8 lanes
      - proved, extra offers allowed
-     - 22 s
+     - 20 s
      - refuted
    * - ``ppu-m14``
      - ``ppu_energy_calc``
      - undecided, fails
-     - 144 s
+     - 145 s
      - refuted
    * - ``ppu_l4-m16``
      - ``ppu_vector_slice``, 4 lanes
      - proved
-     - 9 s
+     - 10 s
      - refuted
    * - ``ppu_l4-m23``
      - ``ppu_vector_slice``, 4 lanes
      - proved
-     - 34 s
+     - 35 s
      - refuted
    * - ``ppu_l4-m9``
      - ``ppu_sram_1p``
      - proved
-     - 4 s
+     - 3 s
      - refuted
    * - ``ppu_l4-m92``
      - ``ppu_bist`` with ``ppu_ring``
-     - counterexample in cycle 39, fails
-     - 33 s
+     - proved
+     - 20 s
      - refuted
 
 Basis set field

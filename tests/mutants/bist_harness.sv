@@ -61,7 +61,7 @@ module bist_harness (
     started <= 1'b1;
     core_low <= {core_low[1:0], !stage[2]};
     mode_history <= {mode_history[2:0], ring_mode_gold};
-    read_history <= {read_history[1:0], read_en};
+    read_history <= rst_n ? {read_history[1:0], read_en} : 3'd0;
     if (!hold_gold)
       settled <= 1'b0;
     else if (drained)
@@ -94,7 +94,8 @@ module bist_harness (
       assert (hold_gold == hold_mutant && entered_gold == entered_mutant && ring_mode_gold == ring_mode_mutant);
       if (bist_rvalid_gold)
         assert (bist_rdata_gold == bist_rdata_mutant);
-      if (read_history[2])
+      // A reset before the sample path takes the data clears its valid bit
+      if (read_history[2] && rst_n)
         assert (read_data_gold == read_data_mutant);
     end
   end
