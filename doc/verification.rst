@@ -773,7 +773,8 @@ calculation losing the amplitude's saturation, an SRAM wrapper whose
 The last run of both targets gave these results, on the RTL of release
 1.4 with ``SIM_OUT`` under ``build/``, one proof after another on one
 core. ``make mutant-proofs`` took 5.4 minutes and failed on the open
-proof of mutant 14, and ``make mutant-proofs-selftest`` passed 8 of 8 in 1.7 minutes.
+proof of mutant 14, and ``make mutant-proofs-selftest`` passed 8 of 8 in
+1.7 minutes.
 
 .. list-table::
    :header-rows: 1
