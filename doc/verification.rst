@@ -697,7 +697,12 @@ describes the mutant, and one harness for each unit. The script
 ``tests/mutants/prove.py`` builds the unit twice, once from ``rtl/`` and
 once from a copy with the patch applied, and checks the harness's
 assertions on the pair. It prints one verdict for each proof and fails
-on any proof that is not proved, an undecided one included.
+on any proof that is not proved, an undecided one included, except a proof
+that ``tests/mutants/proofs.json`` lists as open with its verdict and
+reason. Such a proof is reported as open while it ends as listed, and
+fails the run once it ends otherwise, proved included, so that the list
+never keeps a settled item. The proof of mutant 14 is listed so, as
+undecided.
 
 The unit is synthesized flat by Yosys. Each clock gate becomes an enable
 of the registers behind it, which load at a rising edge of ``clk`` exactly

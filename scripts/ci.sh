@@ -60,6 +60,9 @@ step l4-function signoff run signoff/ppu_l4.toml --only lock,design,bench,covera
 # Plant the mutant check's survivors that the bench's assertions catch
 step faults signoff run signoff/ppu.toml --only faults --out "$out/signoff-faults"
 
+# Prove the mutant survivors equal to the design at their units' ports
+step mutant-proofs make mutant-proofs SIM_OUT="$out/sim"
+
 # Run the four-lane bench in both simulators, and the four-state run after reset
 step l4-bench make bench-l4 SIM_OUT="$out/sim"
 step xcheck make xcheck SIM_OUT="$out/sim"

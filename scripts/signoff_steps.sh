@@ -76,6 +76,13 @@ listed_step() {
     fi
 }
 
+# Sign off one block, once the other block's run has ended
+signoff_step() {
+    local block=$1 layout=$2
+    step "$block" signoff layout flock "$lock" signoff run "signoff/$block.toml" -D "synth=$layout/synth/$block.v" \
+        -D "layout=$layout/results" --out "build/signoff/$block" $flags
+}
+
 # Layout, sign-off and project checks of one block
 block_steps() {
     local block=$1
@@ -89,8 +96,10 @@ block_steps() {
 
     step "$block" layout "" "${make[@]}" views images
     step "$block" route-check layout "${make[@]}" route-check
-    step "$block" signoff layout flock "$lock" signoff run "signoff/$block.toml" -D "synth=$layout/synth/$block.v" \
-        -D "layout=$results" --out "build/signoff/$block" $flags
+
+    # The four-lane layout is done first and signs off at once, while the
+    # base runs the checks that need no sign-off reports
+    [ "$block" = ppu ] || signoff_step "$block" "$layout"
     step "$block" fill-timing layout "${make[@]}" fill-timing
     step "$block" fill-timing-selftest fill-timing "${make[@]}" fill-timing-selftest
     step "$block" check-views layout "${make[@]}" check-views
@@ -109,6 +118,9 @@ block_steps() {
     step "$block" scan-shift-selftest layout "${make[@]}" scan-shift-selftest
     step "$block" spare-pool layout "${make[@]}" spare-pool
     step "$block" eco-selftest layout "${make[@]}" eco-selftest THREADS=4
+
+    # Check what the sign-off run wrote
+    [ "$block" != ppu ] || signoff_step "$block" "$layout"
     step "$block" clock-check signoff "${make[@]}" clock-check
     step "$block" clock-tree signoff "${make[@]}" clock-tree
     step "$block" clock-tree-selftest signoff "${make[@]}" clock-tree-selftest
@@ -124,6 +136,7 @@ common_steps() {
     step common pending-match-selftest "" make pending-match-selftest
     step common antenna-selftest "" make antenna-strict-selftest
     step common xcheck-selftest "" make xcheck-selftest
+    step common mutant-proofs-selftest "" make mutant-proofs-selftest
 }
 
 block_steps ppu &

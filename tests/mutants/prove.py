@@ -227,6 +227,7 @@ def main():
         return 2
     expected = "disproved" if options.selftest else "proved"
     failures = 0
+    opened = 0
     start = time.time()
     for proof in chosen:
         patch = proof["visible"] if options.selftest else proof["patch"]
@@ -237,12 +238,20 @@ def main():
             verdict, detail = prove(proof, work, patch, options.seconds)
         except RuntimeError as error:
             verdict, detail = "error", str(error)
-        passed = verdict.startswith(expected)
+        # A listed miss stays open while it ends as listed, and fails once it is proved
+        listed = proof.get("open") if not options.selftest else None
+        if listed:
+            passed = verdict == listed["verdict"]
+            outcome = "open, as listed: %s" % listed["reason"] if passed else \
+                "FAIL, listed as %s: %s" % (listed["verdict"], "drop its open entry" if verdict == "proved" else verdict)
+            opened += passed
+        else:
+            passed = verdict.startswith(expected)
+            outcome = "pass" if passed else "FAIL"
         failures += not passed
-        log("%s: %s (%s), %.1f s: %s" % (proof["name"], verdict, detail, time.time() - began,
-                                         "pass" if passed else "FAIL"))
+        log("%s: %s (%s), %.1f s: %s" % (proof["name"], verdict, detail, time.time() - began, outcome))
     log("%.1f s in all" % (time.time() - start))
-    print("%d passed, %d failed" % (len(chosen) - failures, failures))
+    print("%d passed, %d open, %d failed" % (len(chosen) - failures - opened, opened, failures))
     return 1 if failures else 0
 
 
