@@ -441,7 +441,7 @@ pending-match-selftest:
 
 # Small layout picture for the README, scaled from the routed picture
 picture: $(IMAGES)/6_route.png
-	convert $< -resize 800x -colors 256 doc/images/ppu_layout.png
+	convert $< -resize 800x -colors 256 doc/images/$(DESIGN)_layout.png
 
 # The kit's density rules on the filled GDS, outside sign-off
 # TopMetal2's minimum fails by design, since the chip owns that layer.

@@ -740,6 +740,105 @@ That is 134 pins on the south edge and 295 on the north. Pins are on Metal4
 where a field would be too dense. The pin script places each field from the
 die centre by query, so the fields can move with the outline.
 
+Four-lane block
+~~~~~~~~~~~~~~~
+
+``ppu_l4`` is laid out by the same scripts in an outline of its own, sized
+by the same rule from its own netlist: 56% utilization of the cells with
+scan and the twelve macros over the core, about 3:1, with 30 um on every
+side. The flow takes the block from the make call (``make DESIGN=ppu_l4``),
+and its outline, unit prefixes, spare grid and thread count stand in
+``flow/blocks/ppu_l4.tcl``. Synthesis with the base's settings gives the
+figures below (run 17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item
+     - ``ppu``
+     - ``ppu_l4``
+   * - cells after synthesis, without the macros
+     - 77,472
+     - 56,045
+   * - registers, each counted as a scan flop
+     - 13,704
+     - 10,978
+   * - cell area with scan
+     - 1.503 mm2
+     - 1.138 mm2
+   * - spare pool
+     - 48 clusters, 1,776 cells
+     - 36 clusters, 1,332 cells
+   * - placed cell area, with the spare pool
+     - 1.618 mm2
+     - 1.236 mm2
+   * - placed cells
+     - 90,756
+     - 67,253
+   * - twelve macros
+     - 1.803 mm2
+     - 1.803 mm2
+
+The spare pool follows the base's rule scaled to the logic: about 1.4% of
+the placed logic cells, every logic cell within 450 um of a cluster. At
+four lanes that is a grid of 9 x 4 clusters, about 441 x 332 um apart.
+
+The core at 56% is (1.138 + 1.803) mm2 / 0.56 = 5.25 mm2, which at 3:1
+gives 3,969.60 x 1,326.78 um (8,270 sites and 351 rows). The first placed
+netlist fixed this outline (run 17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item (frozen)
+     - ``ppu``
+     - ``ppu_l4``
+   * - core
+     - 4,219.68 x 1,410.42 um, 5.951 mm2
+     - 3,969.60 x 1,326.78 um, 5.267 mm2
+   * - die, with 30 um on every side
+     - 4,279.68 x 1,470.42 um, 6.293 mm2
+     - 4,030.08 x 1,387.26 um, 5.591 mm2
+   * - utilization at the floorplan
+     - 55.9%
+     - 55.8%
+   * - spine channels
+     - 252 um each
+     - 252 um each
+   * - ring row, spine and map row heights
+     - 220, 392 and 191 um
+     - 220, 392 and 191 um
+   * - slice bands, south and north of the spine
+     - 302 and 305 um under the map banks
+     - 260 and 262 um under the map banks
+
+The macros stand as in the base. The ring row needs 3,222 um of the
+3,970 um core width (four banks of 685 um, the 420 um ingest gap and two
+30 um gaps), and the spine 2,857 um. The three macro rows take 803 um of
+the 1,327 um height, which leaves 260 um for the south slice band and
+262 um for the north one under the map banks, against 302 and 305 um in
+the base. Each slice band holds half the base's lanes, so the bands are
+filled to about the same density (38 to 39% of the held regions at
+placement, against 54 to 58% in the base). The outline therefore holds the
+macros and the placed cells at 56% and 3:1, and no dimension needed a
+revision.
+
+The spine channels are sized from the nets that cross the spine. The
+first placed netlist of ``ppu_l4`` has 676 of them against 731 in the
+base's, since the sample bus halves while the basis addresses, control,
+scan and repair buffers stay. The channels therefore keep 300 wires each
+and 252 um. The first global route showed the same picture as the base's:
+8,797 gcell edges over their adjusted capacity by 12,579 tracks (12,007 by
+15,944 in the base), all with free tracks, the worst along the pin edge of
+B4 at the mouth of the western channel.
+
+The pin fields keep their offsets from the die centre, since the ports and
+their counts are the same. On the narrower die the BIST field ends 590 um
+west of M1 and the scan field 125 um west of it, and no field needs a
+second layer (38% of the BIST field's slots are taken).
+
 Spare cells
 -----------
 

@@ -14,3 +14,18 @@ ppu,setup_slack_ns,0.280089
 ppu,synth_cells,77472
 ppu,timed_endpoints,55364
 ppu,wire_length_um,8.85207e+06
+ppu_l4,bench_cycles,13908
+ppu_l4,bench_latency_cycles,283
+ppu_l4,bench_records_per_s,507833
+ppu_l4,cell_area_um2,1.30122e+06
+ppu_l4,core_area_um2,5.26679e+06
+ppu_l4,die_area_um2,5.59077e+06
+ppu_l4,excepted_endpoints,0
+ppu_l4,exceptions,2
+ppu_l4,hold_slack_ns,0.099606
+ppu_l4,period_ns,7.692
+ppu_l4,power_mw,67.2213
+ppu_l4,setup_slack_ns,0.29082
+ppu_l4,synth_cells,56045
+ppu_l4,timed_endpoints,45612
+ppu_l4,wire_length_um,7.31148e+06

@@ -44,3 +44,9 @@ max = 2
 [[goal]]
 figure = "die_area_um2"
 max = 5590769
+
+# Release 1.4 takes the typical power of run 17's record, 67.22 mW on the
+# sustained workload, as its bound, with 0.4% over it
+[[goal]]
+figure = "power_mw"
+max = 67.5
