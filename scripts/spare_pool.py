@@ -62,10 +62,12 @@ def positive(value, kind, name):
 
 
 def read_rule(path):
-    # The block's own settings follow the common ones and override them
-    block = os.path.join(os.path.dirname(path), "blocks", os.environ.get("FLOW_DESIGN", "ppu") + ".tcl")
+    # Settings that source a block's own file take its values after their own
     try:
-        text = open(path).read() + "\n" + open(block).read()
+        text = open(path).read()
+        if re.search(r"^source .*\bblocks\b", text, re.MULTILINE):
+            block = os.path.join(os.path.dirname(path), "blocks", os.environ.get("FLOW_DESIGN", "ppu") + ".tcl")
+            text += "\n" + open(block).read()
     except OSError as error:
         failures.append("can't read the settings %s (%s)" % (error.filename, error.strerror))
         return None
