@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it step by step and recomputing its budgets. Each finding below comes with
 the case that fails, and the plan was changed to remove every one of them. Rows
-13 and 14 come from a second review of the revised plan. The last column
+13 and 14 come from a second review of the revised plan, and rows 15 to 19
+from the review of the four-lane block's layout (release 1.4). The last column
 holds the result of the test or run that covers the row, from the sign-off
 run and project checks recorded in ``runs/``.
 
@@ -168,6 +169,54 @@ run and project checks recorded in ``runs/``.
        counted in event beat 3, bits ``[63:56]``.
      - bench runs ``+test=reset`` and ``+test=bist``
      - passed
+   * - 15
+     - The IR-drop feed points of the eight-lane block lie on a grid up to
+       4,263 um east and 1,450 um north. On the smaller four-lane die many
+       fall outside it and the rest miss its straps, so the drop would be
+       judged against feeds that the chip never gives.
+     - medium
+     - The feed points of ``ppu_l4`` come from its own routed DEF, through
+       ``make power-sources``, into ``signoff/ppu_l4.power.toml``.
+     - ``signoff run signoff/ppu_l4.toml``, grid and IR drop (run 17)
+     - passed: 0.066% at its 324 and 324 feed points
+   * - 16
+     - The flow settings, the floorplan check and the views check held one
+       frozen outline, the eight-lane block's, so a four-lane layout in that
+       outline would pass and one in its own would fail.
+     - medium
+     - Each block's outline stands in its own settings file
+       (``flow/blocks``), and both checks read the block's.
+     - the floorplan and views checks of both blocks in ``make signoff``
+       (run 17); the floorplan check fails the four-lane layout against the
+       eight-lane outline
+     - passed
+   * - 17
+     - CI built and checked only the eight-lane layout, so a change that
+       breaks the four-lane flow, its timing or its proof would land unseen.
+     - medium
+     - CI runs the four-lane block's function checks, its flow through
+       detailed routing with the same route checks, and its equivalence
+       proof, side by side with the eight-lane block's.
+     - ``.ci/run`` (run 17)
+     - passed: 15 of 15 steps at ``eab9937`` in 12 min 41 s
+   * - 18
+     - The record check compared a run with its own record, since the
+       release run read the CSV that the same build had just written.
+     - low
+     - The release run reads a CSV recorded by one ``make signoff`` and is
+       run on the build of a second one, from a clean checkout of the
+       commit that holds the CSV.
+     - ``signoff run ... --release`` for both blocks (run 17)
+     - passed: 17 of 17 recorded figures of each block equal
+   * - 19
+     - At four lanes the workload's rate window opened while the ring was
+       still filling, so the bench reported 535,988 records/s, above the
+       507,833 that 256 cycles a record allow at 7.692 ns.
+     - medium
+     - The window opens once the ring is full at four lanes, through the
+       case generator, with the records and their order unchanged.
+     - ``+test=workload`` on both blocks (run 17)
+     - passed: 507,833 records/s at four lanes, 1,007,792 at eight
 
 The review also checked these parts of the plan and found them to hold: the
 baseline, difference, product and accumulator widths, the 129-cycle record

@@ -11,7 +11,8 @@ and the *Specification* gives the port budgets and the floorplan behind them.
 The base's RTL carries the basis set in event beat 3, the same field that
 release 1.2 handed off as a metal-only ECO on its own base. Figures in these
 notes come from run 16 (``runs/r16_fold.rst``), the layout of release 1.3,
-unless they name another run.
+which run 17 of release 1.4 rebuilt with the same figures, unless they
+name another run. The four-lane block ``ppu_l4`` has a section of its own.
 
 Views
 -----
@@ -367,7 +368,9 @@ Every ECO has a name, which the make targets take as ``ECO=<name>`` (for
 example ``ECO=eco2``, the default). Its patches stand in ``eco/<name>/``, and
 ``eco/eco.mk`` applies them to a copy of the sources under
 ``build/<name>/src/``. Its layout, views and reports go to
-``build/<name>/flow/``. To make a change:
+``build/<name>/flow/``. For the four-lane block, give ``DESIGN=ppu_l4`` as
+well: the ECO then starts from ``build/ppu_l4/flow/`` and builds under
+``build/ppu_l4/<name>/``. To make a change:
 
 1. Write it as patches of ``rtl/``, ``tb/``, ``tests/`` and ``model/`` in
    ``eco/<name>/``, against the base's sources. ``eco/eco.mk`` copies these
@@ -434,7 +437,8 @@ through ``scripts/eco_netlist.py``. A spare is free while all its inputs
 sit on its cluster's tie nets. Spare gates are single drive strength, so
 keep an ECO's logic near the clusters that it uses and read the timing
 report of the ECO stage before sign-off. A small test ECO keeps these
-stages working in CI (*Verification*, section Metal-only ECOs).
+stages working on both blocks in ``make signoff`` (*Verification*, section
+Metal-only ECOs).
 
 Scan and a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,6 +579,89 @@ marker on the block's GDS. It flags every net that the kit's own deck
 flags. Your router sees the antenna values of every
 pin in the abstract, and every input already has its diode.
 
+Four-lane block
+---------------
+
+``ppu_l4`` is the same design at four lanes, for chips that need only the
+bright-beam peak of 460,000 records per second. It has the ports, clock,
+reset, modes, port budgets, event format and twelve SRAMs of ``ppu``, on
+the same edges, and everything in these notes holds for it except the
+figures below. Its die is 4,030.08 x 1,387.26 um (5.591 mm2), with the core
+30 um inside every edge. A record takes 256 cycles, so it sustains about
+506,000 records per second, with a latency of 283 cycles.
+
+``make views-l4`` (or ``make DESIGN=ppu_l4 views``) builds its views into
+``build/ppu_l4/flow/views/``, under the names of the table in section Views
+with ``ppu_l4`` in place of ``ppu``, and ``make signoff`` writes its
+sign-off reports to ``build/signoff/ppu_l4/``. The same view checks run on
+them. Figures come from run 17 (``runs/r17_four_lane.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``ppu``
+     - ``ppu_l4``
+   * - die
+     - 4,279.68 x 1,470.42 um
+     - 4,030.08 x 1,387.26 um
+   * - typical power, sustained workload
+     - 113.70 mW
+     - 67.22 mW (SRAMs 17.39, flip-flops 28.82, clock tree 13.33)
+   * - IR drop, worse rail
+     - 0.081% (0.97 mV)
+     - 0.066% (0.79 mV)
+   * - feed points, ``VDD`` and ``VSS``
+     - 388 and 344 (``signoff/ppu.power.toml``)
+     - 324 and 324 (``signoff/ppu_l4.power.toml``)
+   * - model against flat block, largest difference
+     - 7.4 ps
+     - 8.3 ps
+   * - top routed to the abstract
+     - 429 of 429 pins
+     - 429 of 429 pins
+
+The chip's TopMetal2 straps over ``ppu_l4`` follow section Power: the
+same nets, width, pitch and offsets from the block's south edge, which on
+the shorter die gives seven straps of each net. Its pins stand at these positions, from
+the die's west edge (``scripts/pin_table.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 22 32
+
+   * - interface
+     - edge
+     - pins
+     - layers
+     - position along the edge (um)
+   * - clock and reset
+     - south
+     - 2
+     - Metal4
+     - 1948.80 to 1953.60
+   * - ingest stream
+     - south
+     - 132
+     - Metal4
+     - 1825.92 to 1952.64
+   * - event stream
+     - north
+     - 68
+     - Metal4
+     - 1845.12 to 1909.44
+   * - SRAM BIST
+     - north
+     - 210
+     - Metal4
+     - 2095.68 to 2437.44
+   * - scan
+     - north
+     - 17
+     - Metal4
+     - 3030.72 to 3089.28
+
 What was run and what was not
 -----------------------------
 
@@ -594,7 +681,9 @@ What was run and what was not
 - Power and IR drop are computed at the typical corner. The SRAMs' power
   comes from their Liberty models, so the power figure is an estimate.
 - The fill's timing effect is an estimate, as described above.
-- The four-lane block ``ppu_l4`` is signed off for its function alone and
-  has no layout or views in this release.
+- The four-lane block ``ppu_l4`` went through the same sign-off and
+  project checks as ``ppu`` (run 17). Its extra DRC rules, density rules
+  and stricter antenna deck ran on its GDS outside sign-off, as for the
+  base (section Fill, density and antennas).
 - The registers that a metal-only ECO adds stay off the scan chains, as
   described under Scan and a metal-only ECO.

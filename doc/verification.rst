@@ -422,8 +422,9 @@ runs the same testbench and cases from its own design description,
 ``designs/ppu_l4.json``. ``make bench-l4`` runs its eleven runs in both
 simulators, and ``signoff run signoff/ppu_l4.toml --only
 design,bench,coverage,mutants`` runs the function checks of its sign-off
-configuration, which ``make signoff`` includes. CI runs the design and bench
-checks of that configuration and ``make bench-l4``.
+configuration. ``make signoff`` signs the block off in full, and CI runs the
+lock, design, bench, coverage and mutant checks of that configuration and
+``make bench-l4``.
 
 The configuration case writes and uses all four basis sets, and its records
 rotate through every ring slot, which covers the address wrap of review row
@@ -856,17 +857,19 @@ results (``runs/r16_fold.rst``).
 CI and listed checks
 ~~~~~~~~~~~~~~~~~~~~
 
-A project check that ``signoff/pending`` lists counts as open in CI only
-when it fails as its row says. ``scripts/pending_match.py`` holds the
+A project check that ``signoff/pending`` lists counts as open in ``make
+signoff`` only when it fails as its row says. ``scripts/pending_match.py`` holds the
 check's log and report to the row. The step fails on any other failure, on
 a crash, on a missing or partial report, and on a pass while the row is
-still listed. For the timing model check, the reason opens with the failing
+still listed. The timing model check of each block can be listed, under
+the key ``models`` for ``ppu`` and ``l4-models`` for ``ppu_l4``. For the
+timing model check, the reason opens with the failing
 path as ``<corner>-corner <check> of <port>:``, and the first figure in
 picoseconds, written with one decimal as the comparison prints it, is the
 largest difference that stays open. The words "more pessimistic" or "more
 optimistic" also fix the sign of the difference, which is the model minus
 the flat block. A row lists one path, so a second path over the tolerance
-fails CI. ``make pending-match-selftest`` runs the matcher on small made-up
+fails the step. ``make pending-match-selftest`` runs the matcher on small made-up
 logs and reports, one for each of these failures. The file lists no row in
 this release.
 
@@ -875,7 +878,9 @@ Metal-only ECOs
 
 A metal-only ECO (*Integration notes*, section Spare cells and metal-only
 ECOs) is verified on its patched copy under ``build/<name>/src/``, with
-``ECO=<name>`` on each target. The first three run before any layout.
+``ECO=<name>`` on each target (and ``DESIGN=ppu_l4`` for the four-lane
+block, whose copies stand under ``build/ppu_l4/<name>/src/``). The first
+three run before any layout.
 
 .. list-table::
    :header-rows: 1
@@ -895,8 +900,10 @@ ECOs) is verified on its patched copy under ``build/<name>/src/``, with
      - the four-state check on the ECO's routed netlist
 
 A small test ECO under ``tests/eco_selftest/``, which is never applied to
-``rtl/``, keeps the ECO scripts working. CI builds it on the freshly routed
-base with ``make eco-selftest``.
+``rtl/``, keeps the ECO scripts working. ``make signoff`` builds it on the
+freshly routed layout of each block with ``make eco-selftest`` (and
+``DESIGN=ppu_l4``), proves it and shows that the stage refuses a change
+that it can't make.
 
 Where the specification leaves a choice
 ---------------------------------------

@@ -127,3 +127,12 @@ figures come from extracted parasitics.
      - 0
      - 1.688
      - ``r16_fold.rst``
+   * - 17
+     - sign-off of both blocks, release 1.4
+     - +0.280 (``ppu``), +0.291 (``ppu_l4``), sign-off
+     - 0
+     - +0.068 (``ppu``), +0.100 (``ppu_l4``)
+     - 0
+     - 0
+     - 1.688 (``ppu``), 1.301 (``ppu_l4``)
+     - ``r17_four_lane.rst``
