@@ -1009,8 +1009,8 @@ four vectors of 1,024 weights.
      - about 3:1 between the same neighbours, 56% utilization of its own
        placed netlist, under 7 mm2, fixed at its own freeze
 
-Its floorplan is planned on the eight-lane one (ring south, basis spine
-across the middle, map north), re-sized from its own netlist, where the
-shorter long axis shortens every bus. In this release the block is signed
-off for its function alone, with the design, bench, coverage and mutant
-checks of its sign-off configuration. It has no layout yet.
+Its floorplan follows the eight-lane one (ring south, basis spine across
+the middle, map north), re-sized from its own netlist, where the shorter
+long axis shortens every bus. Section Floorplan gives its outline, frozen at
+4,030.08 x 1,387.26 um, and the block is signed off in full beside
+``ppu`` (run 17).
