@@ -67,10 +67,10 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Outline under 7 mm2; tightened to this block's frozen outline once it is fixed
+# Outline frozen at the first placed netlist: 4,030.08 x 1,387.26 um at 56% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5591000
 
 # Twelve SRAM macros at their kit sizes
 [[goal]]
