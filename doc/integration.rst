@@ -587,8 +587,9 @@ bright-beam peak of 460,000 records per second. It has the ports, clock,
 reset, modes, port budgets, event format and twelve SRAMs of ``ppu``, on
 the same edges, and everything in these notes holds for it except the
 figures below. Its die is 4,030.08 x 1,387.26 um (5.591 mm2), with the core
-30 um inside every edge. A record takes 256 cycles, so it sustains about
-506,000 records per second, with a latency of 283 cycles.
+30 um inside every edge. A record takes 256 cycles, so it sustains 130 MHz /
+256 = 507,812 records per second (507,833 as the workload run reports it at
+7.692 ns, run 17), with a latency of 283 cycles.
 
 ``make views-l4`` (or ``make DESIGN=ppu_l4 views``) builds its views into
 ``build/ppu_l4/flow/views/``, under the names of the table in section Views

@@ -357,9 +357,11 @@ slot and set. The latency budget becomes 283 cycles, against the limit of
 At eight lanes the ingest stream sets the throughput. A record occupies 129
 beats, so the block takes one record every 129 cycles, 1.008 million records
 per second at 130 MHz, and the sequencer starts back-to-back records with at
-most one idle cycle between them. At four lanes a record takes 256 read
-cycles and at most one idle cycle, which gives about 506,000 records per
-second, above the bright-beam peak of 460,000. The testbench measures latency and
+most one idle cycle between them. At four lanes a record takes its 256 read
+steps with no idle cycle between records in steady state, as the workload
+run measured (run 17), so the block sustains 130 MHz / 256 = 507,812
+records per second, above the bright-beam peak of 460,000. The run reports
+507,833, since its clock period is 7.692 ns. The testbench measures latency and
 throughput in the sustained workload.
 
 Clocking

@@ -370,9 +370,11 @@ Mutant survivors
 
 The draws of both blocks were run again on release 1.4's RTL (``ppu``: 26
 of 30, 19 of 20, survivors 2, 14, 24, 28 and 105; ``ppu_l4``: 27 of 30,
-19 of 20, survivors 9, 16, 23 and 92). No case can kill any of them, since
-none changes a port under legal use. ``make mutant-proofs`` proves each
-one, where it can, equal to the design at its unit's ports under the
+19 of 20, survivors 9, 16, 23 and 92). For the survivors whose proofs
+passed, no case can kill them, since the proof shows that none changes its
+unit's ports under legal use. Mutant 14's proof was undecided and mutant 28
+had no proof, so this was not shown for them. ``make mutant-proofs`` proves
+each one, where it can, equal to the design at its unit's ports under the
 interface's rules (*Verification*, section Known survivors). It took 5.4
 minutes on one core, and ``make mutant-proofs-selftest``, which must find
 a counterexample on a fault that a port shows, 1.7 minutes.

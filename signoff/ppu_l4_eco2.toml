@@ -1,0 +1,74 @@
+include = ["signoff/ppu_l4.limits.toml", "signoff/ppu_l4.power.toml"]
+design = "build/ppu_l4/eco2/src/design_root.json"
+patience = 6
+
+[vars]
+synth = "build/ppu_l4/eco2/flow/synth/ppu_l4.v"
+layout = "build/ppu_l4/eco2/flow/results"
+base = "build/ppu_l4/flow/results"
+
+[files]
+synth = "$synth"
+def = "$layout/ppu_l4.def"
+gds = "$layout/ppu_l4.gds"
+
+# The extra rules and density run on their own, as for the base
+[decks]
+extra_rules = false
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan"
+
+# The chip's TopMetal2 grid takes 1% of the 3% per rail, the block the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 2
+
+# The outline frozen at the first placed netlist: 4,030.08 x 1,387.26 um
+[[goal]]
+figure = "die_area_um2"
+max = 5590769
+
+# The ECO keeps the base's power goal, run 17's 67.22 mW with 0.4% over it
+[[goal]]
+figure = "power_mw"
+max = 67.5
+
+# Metal-only ECO 2 on release 1.4's (run 17) routed layout
+# Only metal and via layers may change. The cells, their places and the
+# clock tree stay as the base has them, since each spare flop that the ECO
+# uses is clocked by its cluster's spare clock gate, which the base's tree
+# already reaches.
+[frozen]
+start = "$base/ppu_l4.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "a metal-only change after the base layers are frozen"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
