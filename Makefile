@@ -457,14 +457,15 @@ extra-drc: $(RESULTS)/$(DESIGN).gds
 	    --only drc --out build/signoff/$(DESIGN)_extra
 
 # Sign-off from a clean build
-# Both blocks are built and signed off, and every project check runs on
-# each, also after one fails; the last lines name what failed and what did
-# not run. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
-# that moves the main figures.
+# Both blocks and their ECO 2 layouts are built and signed off, and every
+# project check runs on each, also after one fails; the last lines name what
+# failed and what did not run. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# after a change that moves the main figures.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS :=
 signoff:
-	rm -rf build/flow build/ppu_l4 build/signoff/ppu build/signoff/ppu_l4 build/signoff_steps
+	rm -rf build/flow build/ppu_l4 build/eco2 build/signoff/ppu build/signoff/ppu_l4 build/signoff/ppu_eco2 \
+	    build/signoff/ppu_l4_eco2 build/signoff_steps
 	env SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' scripts/signoff_steps.sh
 
 # Checks of the routed layout that CI holds it to
@@ -561,6 +562,18 @@ eco-views: eco-gds
 # The ECO's routed layout alone, without its GDS
 eco-layout: $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).v $(ECO_SRC)/design.json
 	$(MAKE) BUILD=$(ECO_BUILD) $(ECO_BUILD)/results/$(DESIGN).def
+
+# Patched RTL against the ECO's synthesized netlist
+# The routed layout is the base's synthesis with spares rewired, which the
+# hints of the ECO's own synthesis don't follow, so sign-off's equivalence
+# check holds the layout to that netlist, and this proof the netlist to the
+# RTL.
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SRC)/design.json
+	$(MAKE) BUILD=$(ECO_BUILD) $(ECO_BUILD)/synth/$(DESIGN).v
+	env EQUIV_TOP=$(DESIGN) tools/equiv.sh $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_BUILD)/synth/stages $(ECO_BUILD)/equiv \
+	    $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design_root.json"))["files"]))' 2>/dev/null) \
+	    2>&1 | tee $(ECO_DIR)/equiv.log
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,11 +1,14 @@
 #!/bin/bash
-# Sign-off steps of both blocks
+# Sign-off steps of both blocks and their ECOs
 #
 # The two blocks run side by side, each through its layout, its sign-off and
-# its project checks. The sign-off runs take turns, since one needs up to
-# 20 GB. Every step runs even after a failure; a step whose build failed
-# does not run. Logs go to build/signoff_steps/, and the last lines name, for
-# each block, the steps that failed and those that did not run.
+# its project checks, and each block's ECO 2 layout starts on its routed base
+# as soon as the base's layout is built. A block's sign-off runs and its
+# ECO's take turns, since the eight-lane run needs up to 20 GB, so that at
+# most one eight-lane and one four-lane run go on at once. Every step runs
+# even after a failure; a step whose build failed does not run. Logs go to
+# build/signoff_steps/, and the last lines name, for each configuration, the
+# steps that failed and those that did not run.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -14,7 +17,6 @@ flags=${SIGNOFF_FLAGS:-}
 out=build/signoff_steps
 mkdir -p "$out"
 rm -f "$out"/*.result
-lock=$out/signoff.lock
 
 # Run one step once the steps that it needs have passed
 # A step's result stands in its own file, so that the blocks' pipelines and
@@ -76,11 +78,12 @@ listed_step() {
     fi
 }
 
-# Sign off one block, once the other block's run has ended
+# Sign off one configuration, once its block's other run has ended
 signoff_step() {
-    local block=$1 layout=$2
-    step "$block" signoff layout flock "$lock" signoff run "signoff/$block.toml" -D "synth=$layout/synth/$block.v" \
-        -D "layout=$layout/results" --out "build/signoff/$block" $flags
+    local config=$1 family=$2
+    shift 2
+    step "$config" signoff layout flock "$out/signoff.$family.lock" signoff run "signoff/$config.toml" "$@" \
+        --out "build/signoff/$config" $flags
 }
 
 # Layout, sign-off and project checks of one block
@@ -99,7 +102,7 @@ block_steps() {
 
     # The four-lane layout is done first and signs off at once, while the
     # base runs the checks that need no sign-off reports
-    [ "$block" = ppu ] || signoff_step "$block" "$layout"
+    [ "$block" = ppu ] || signoff_step "$block" "$block" -D "synth=$layout/synth/$block.v" -D "layout=$results"
     step "$block" fill-timing layout "${make[@]}" fill-timing
     step "$block" fill-timing-selftest fill-timing "${make[@]}" fill-timing-selftest
     step "$block" check-views layout "${make[@]}" check-views
@@ -120,13 +123,63 @@ block_steps() {
     step "$block" eco-selftest layout "${make[@]}" eco-selftest THREADS=4
 
     # Check what the sign-off run wrote
-    [ "$block" != ppu ] || signoff_step "$block" "$layout"
+    [ "$block" != ppu ] || signoff_step "$block" "$block" -D "synth=$layout/synth/$block.v" -D "layout=$results"
     step "$block" clock-check signoff "${make[@]}" clock-check
     step "$block" clock-tree signoff "${make[@]}" clock-tree
     step "$block" clock-tree-selftest signoff "${make[@]}" clock-tree-selftest
     step "$block" power-groups signoff "${make[@]}" power-groups
     step "$block" xcheck "" "${make[@]}" xcheck SIM_OUT="$sim"
     step "$block" xcheck-netlist layout "${make[@]}" xcheck-netlist SIM_OUT="$sim"
+}
+
+# Layout, sign-off and project checks of a block's ECO 2
+# The ECO's make calls name its build folder, so that none of them takes
+# the base's stages again while the base's own checks run.
+eco_steps() {
+    local block=$1
+    local eco=eco2
+    local config=${block}_$eco
+    local top=build/$eco
+    [ "$block" = ppu ] || top=build/$block/$eco
+    local layout=$top/flow
+    local results=$layout/results
+    local base=build/flow
+    [ "$block" = ppu ] || base=build/$block/flow
+    local make=(make DESIGN="$block" ECO=$eco)
+    local eco_make=(make DESIGN="$block" ECO=$eco BUILD="$layout")
+    export FLOW_DESIGN=$block
+
+    # Wait for the base's routed layout
+    while [ ! -s "$out/$block.layout.result" ]; do
+        sleep 20
+    done
+    if ! grep -qx passed "$out/$block.layout.result"; then
+        echo skipped > "$out/$config.layout.result"
+        echo "signoff: $config: layout: not run, since the base's layout did not pass"
+    else
+        step "$config" layout "" bash -c "${make[*]} eco-src && ${eco_make[*]} $results/$block.gds views"
+    fi
+    step "$config" route-check layout "${eco_make[@]}" route-check
+    step "$config" picture layout "${make[@]}" eco-picture
+    signoff_step "$config" "$block"
+    step "$config" rtl-equivalence layout "${make[@]}" eco-equiv
+    step "$config" bench layout "${make[@]}" eco-bench
+    step "$config" xcheck layout "${make[@]}" eco-xcheck
+    step "$config" xcheck-netlist layout "${make[@]}" eco-xcheck-netlist
+    step "$config" fill-timing layout "${eco_make[@]}" fill-timing
+    step "$config" fill-timing-selftest fill-timing "${eco_make[@]}" fill-timing-selftest
+    step "$config" check-views layout "${eco_make[@]}" check-views
+    step "$config" check-models layout "${eco_make[@]}" MODEL_DIR="$top/models" check-models
+    step "$config" pin-access layout "${eco_make[@]}" ACCESS_DIR="$top/pin_access" pin-access
+    step "$config" floorplan layout python3 scripts/check_floorplan.py --floorplan "$base/results/1_floorplan.def" \
+        --placed "$results/$block.def"
+    step "$config" topmetal2 layout python3 scripts/check_tm2.py "$results/$block.gds"
+    step "$config" scan-shift layout python3 scripts/scan_shift.py "$results/$block.v" --top "$block" \
+        --out "$layout/scan_shift"
+    step "$config" spare-pool layout "${make[@]}" spare-pool-eco
+    step "$config" clock-check signoff "${eco_make[@]}" SIGNOFF_OUT="build/signoff/$config" clock-check
+    step "$config" clock-tree signoff "${eco_make[@]}" SIGNOFF_OUT="build/signoff/$config" clock-tree
+    step "$config" power-groups signoff "${eco_make[@]}" SIGNOFF_OUT="build/signoff/$config" power-groups
 }
 
 # Self-tests of the checks that read no layout
@@ -141,12 +194,14 @@ common_steps() {
 
 block_steps ppu &
 block_steps ppu_l4 &
+eco_steps ppu &
+eco_steps ppu_l4 &
 wait
 common_steps
 
 # Say what passed, what failed and what did not run
 status=0
-for block in ppu ppu_l4 common; do
+for block in ppu ppu_l4 ppu_eco2 ppu_l4_eco2 common; do
     for verdict in passed open failed skipped; do
         names=$(grep -lx "$verdict" "$out/$block".*.result 2>/dev/null | sed "s|^$out/$block\.||; s|\.result$||" | tr '\n' ' ')
         count=$(echo "$names" | wc -w)
