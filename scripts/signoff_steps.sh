@@ -169,16 +169,21 @@ eco_steps() {
     step "$config" fill-timing layout "${eco_make[@]}" fill-timing
     step "$config" fill-timing-selftest fill-timing "${eco_make[@]}" fill-timing-selftest
     step "$config" check-views layout "${eco_make[@]}" check-views
+    step "$config" check-views-selftest layout "${eco_make[@]}" check-views-selftest
     step "$config" check-models layout "${eco_make[@]}" MODEL_DIR="$top/models" check-models
+    step "$config" check-models-selftest check-models "${eco_make[@]}" MODEL_DIR="$top/models" check-models-selftest
     step "$config" pin-access layout "${eco_make[@]}" ACCESS_DIR="$top/pin_access" pin-access
+    step "$config" pin-access-selftest layout "${eco_make[@]}" ACCESS_DIR="$top/pin_access" pin-access-selftest
     step "$config" floorplan layout python3 scripts/check_floorplan.py --floorplan "$base/results/1_floorplan.def" \
         --placed "$results/$block.def"
     step "$config" topmetal2 layout python3 scripts/check_tm2.py "$results/$block.gds"
     step "$config" scan-shift layout python3 scripts/scan_shift.py "$results/$block.v" --top "$block" \
         --out "$layout/scan_shift"
+    step "$config" scan-shift-selftest layout "${eco_make[@]}" scan-shift-selftest
     step "$config" spare-pool layout "${make[@]}" spare-pool-eco
     step "$config" clock-check signoff "${eco_make[@]}" SIGNOFF_OUT="build/signoff/$config" clock-check
     step "$config" clock-tree signoff "${eco_make[@]}" SIGNOFF_OUT="build/signoff/$config" clock-tree
+    step "$config" clock-tree-selftest signoff "${eco_make[@]}" SIGNOFF_OUT="build/signoff/$config" clock-tree-selftest
     step "$config" power-groups signoff "${eco_make[@]}" SIGNOFF_OUT="build/signoff/$config" power-groups
 }
 
