@@ -72,3 +72,19 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The sequence count's faults, planted in the patched copy
+# The reset term left out of the count gate's enable, the count stepped
+# when an event enters the formatter's queue, and a count that stops at 15
+# in place of wrapping must each fail the patched bench.
+[[fault]]
+patch = "tests/faults/eco2_l4_count_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_l4_count_on_entry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_l4_count_stops.patch"
+fails = "bench"
