@@ -44,7 +44,7 @@
 +
 +  // Check that the count's clock gives an edge only after a pop or in reset
 +  count_clock_idle: assert property (
-+    @(posedge count_clk) !scan_en |-> restart || !core_rst_n);
++    @(posedge count_clk) core_rst_n && !scan_en |-> restart);
 +
    // Saturate the malformed count, which can take two drops in one cycle
    assign malformed_sum = {1'b0, malformed_count} + {7'd0, malformed_q[1]};
