@@ -88,4 +88,18 @@ eco-xcheck-netlist: $(ECO_SRC)/design.json
 eco-model: $(ECO_SRC)/design.json
 	PYTHONDONTWRITEBYTECODE=1 python3 $(ECO_SRC)/model/gen_cases.py --check
 
+# Compare the copy's events with the locked ones, by ECO 2's rule
+# Every locked event must come back with only beat 3 bits [31:28] changed,
+# and those must count the events from each reset.
+.PHONY: eco2-events eco2-events-selftest
+eco2-events: $(ECO_SRC)/design.json
+	@test "$(ECO)" = eco2 || { echo "eco2-events: the rule is ECO 2's, run it with ECO=eco2"; exit 1; }
+	python3 scripts/compare_eco_events.py --locked tests/cases --copy $(ECO_SRC)/tests/cases
+
+# Show that the comparison fails on bad copies of the cases
+eco2-events-selftest: $(ECO_SRC)/design.json
+	@test "$(ECO)" = eco2 || { echo "eco2-events-selftest: the rule is ECO 2's, run it with ECO=eco2"; exit 1; }
+	python3 tests/eco2/compare_selftest.py --locked tests/cases --copy $(ECO_SRC)/tests/cases \
+	    --work $(ECO_DIR)/events-selftest
+
 FORCE:
