@@ -46,12 +46,30 @@ layout_steps() {
     step "${prefix}equivalence" make DESIGN="$block" equiv
 }
 
+# ECO 2's copy of one block: its cases against the patched generator, the
+# patched bench in both simulators, and its events against the locked ones
+eco2_steps() {
+    local block=$1
+    local prefix=
+    [ "$block" = ppu ] || prefix=l4-
+    step "${prefix}eco2-model" make DESIGN="$block" ECO=eco2 eco-model
+    step "${prefix}eco2-bench" make DESIGN="$block" ECO=eco2 eco-bench
+    step "${prefix}eco2-events" make DESIGN="$block" ECO=eco2 eco2-events
+}
+
 # Check the installed tools
 step tools bash tools/check_tools.sh
 
 # Build both layouts side by side, at their pinned thread counts
 layout_steps ppu &
 layout_steps ppu_l4 &
+
+# Check ECO 2's copies of both blocks, one after the other
+{
+    eco2_steps ppu
+    eco2_steps ppu_l4
+    step eco2-events-selftest make ECO=eco2 eco2-events-selftest
+} &
 
 # Check the RTL, the testbench and its mutants, for each block
 step function signoff run signoff/ppu.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
