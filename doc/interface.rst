@@ -356,7 +356,7 @@ gives one event of four 64-bit beats.
      - basis set of the record's coefficients
    * - 3
      - ``[31:28]``
-     - zero
+     - sequence count in ECO 2's layouts, zero in release 1.4's
    * - 3
      - ``[47:32]``
      - baseline ``b``
@@ -371,15 +371,30 @@ Bits ``[27:26]`` give the basis set whose vectors formed the record's
 coefficients. It is the ``set`` field of the pixel's map entry as it stood
 when the record's header was accepted. A map write for that pixel waits
 until the record has left as an event, so it changes the set of later
-records only. Bits ``[31:28]`` are always zero.
+records only.
 
-``m_axis_tuser`` is high on beat 0 and ``m_axis_tlast`` on beat 3. The two
-counts are taken into an event, and restarted, when its beat 3 is formed,
-which is before its beat 0 is first offered. A packet is counted 3 cycles
-after its last beat transfers. So a packet that ends less than 8 cycles
-before an event's beat 0 is first offered, or while that event is waiting
-for the consumer, can be counted in that event or in the next one; that
-order is free. Every counted packet appears in exactly one event.
+Bits ``[31:28]`` depend on the layout. Release 1.4's layouts send zero
+there. ECO 2's layouts send the event's sequence count, with which a merger
+of several chips' event streams can see a lost event. The *k*-th event that
+the block sends after a reset ends (*k* = 0, 1, 2, ...) carries *k* mod 16,
+unsigned, whatever the backpressure. Reset clears the count, so the first
+event after a reset carries 0 even when the reset cut an event short. BIST
+entry and exit keep the count.
+
+``m_axis_tuser`` is high on beat 0 and ``m_axis_tlast`` on beat 3. The
+malformed and discard counts are taken into an event, and restarted, at the
+rising edge at which its beat 2 transfers, when beat 3 loads into the output
+register. A packet is counted 3 cycles after its last beat transfers. A
+packet whose last beat transfers 8 or more cycles before the event's beat 0
+is first offered is therefore counted in that event, and one whose last beat
+transfers at or after the edge at which the event's beat 3 transfers is
+counted in a later event. A packet that ends between the two can be
+counted in that event or in the next one, and that order is free. Every
+counted packet appears in exactly one event.
+
+The testbench allows exactly that window. Beat 2 transfers 3 or more cycles
+after beat 0 is first offered and before beat 3 transfers, so the edge at
+which the formatter takes the counts always lies inside it.
 
 Arithmetic
 ----------
@@ -508,7 +523,8 @@ edge *n*, no header transfers at edge *n* + 3 or later while it stays high,
 and the packet in progress is completed. If ``bist_en`` falls before ``bist_active``
 rises, the entry is abandoned and the block accepts packets again with its
 configuration kept. The run flag is cleared when ``bist_active`` rises. The
-malformed and discard counts are kept through BIST mode.
+malformed and discard counts are kept through BIST mode, and so is the
+sequence count of ECO 2's layouts.
 
 Drop ``bist_en`` to leave BIST mode. If ``bist_en`` is first sampled low
 at edge *n*, ``bist_active`` is low after edge *n*, reads already made still
