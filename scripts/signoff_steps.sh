@@ -164,6 +164,7 @@ eco_steps() {
     signoff_step "$config" "$block"
     step "$config" rtl-equivalence layout "${make[@]}" eco-equiv
     step "$config" bench layout "${make[@]}" eco-bench
+    step "$config" events layout "${make[@]}" eco2-events
     step "$config" xcheck layout "${make[@]}" eco-xcheck
     step "$config" xcheck-netlist layout "${make[@]}" eco-xcheck-netlist
     step "$config" fill-timing layout "${eco_make[@]}" fill-timing
@@ -195,6 +196,7 @@ common_steps() {
     step common antenna-selftest "" make antenna-strict-selftest
     step common xcheck-selftest "" make xcheck-selftest
     step common mutant-proofs-selftest "" make mutant-proofs-selftest
+    step common eco2-events-selftest "" make ECO=eco2 eco2-events-selftest
 }
 
 block_steps ppu &
