@@ -905,6 +905,70 @@ freshly routed layout of each block with ``make eco-selftest`` (and
 ``DESIGN=ppu_l4``), proves it and shows that the stage refuses a change
 that it can't make.
 
+ECO 2, the sequence count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 (``eco/eco2/``) numbers the events in beat 3 bits ``[31:28]``. Its
+model patch numbers the events sent since the last reset, modulo 16, and
+the patched generator writes the expected events of every case in the
+copy. The bench keeps its eleven runs, and each scenario goes into a run
+that exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - scenario
+   * - ``workload``
+     - 44 events, so the count wraps twice
+   * - ``reset``
+     - six events, then a reset in mid-record, after which the next event
+       must carry 0
+   * - ``bist``
+     - the count kept through BIST entry and exit
+   * - ``backpressure``
+     - a reset, then events 0 and 1 behind a consumer that holds
+       ``m_axis_tready`` low for 700 cycles, so event 1 is queued while
+       beat 3 of event 0 waits
+
+The generator appends the new records and commands to each case, so every
+locked case is the start of its copy. The patched bench also checks the
+count against the events that it has seen since the last reset.
+
+``make eco2-events`` (with ``ECO=eco2``) compares the copy's cases with the
+locked ones: the stimulus must start with the locked stimulus, and every
+locked event must come back changed in beat 3 bits ``[31:28]`` alone, with
+those bits counting 0, 1, 2, ... from each reset. ``make
+eco2-events-selftest`` shows it failing on the base's zeros, on a flipped
+beat 0 bit, on a count that ignores resets and on a changed stimulus word.
+
+Three faults of each ECO configuration (``signoff/ppu_eco2.toml``,
+``signoff/ppu_l4_eco2.toml``) must fail the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - fault
+     - runs that fail on the eight-lane copy
+   * - the count's gate left closed in reset (``eco2_count_reset``)
+     - ``reset``, both ``backpressure`` runs, ``bist``
+   * - the count stepped when an event enters the queue
+       (``eco2_count_on_entry``)
+     - both ``backpressure`` runs, ``sets``
+   * - the count stopped at 15 (``eco2_count_stops``)
+     - every run of more than 16 events
+
+No fault clears the count on BIST entry, since the formatter has no BIST
+signal to misuse. The BIST case's expected events cover that rule. Note
+that the patched bench takes the copy's cases from the folder that its
+lane count names, and falls back to ``tests/cases`` when that folder is
+missing, where it then fails on the counts rather than stopping at once.
+
+CI runs ``eco-model``, ``eco-bench`` and ``eco2-events`` on both copies,
+and the comparison's self-test.
+
 Where the specification leaves a choice
 ---------------------------------------
 
