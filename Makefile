@@ -131,9 +131,13 @@ $(RESULTS)/6_route.odb: $(STAMPS)/route.sum
 $(RESULTS)/7_eco.odb: $(STAMPS)/eco.sum
 	$(call run_layout,eco)
 ifeq ($(BUILD),$(ECO_BUILD))
+# The stage then traces the ECO's chains against its scan plan and writes
+# their order, the ECO's scan description, beside its reports.
 $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(RESULTS)/$(DESIGN).v $(RESULTS)/$(DESIGN).spef \
     $(RESULTS)/$(DESIGN).sdc &: $(STAMPS)/spare_eco.sum
 	$(call run_layout,spare_eco)
+	python3 scripts/eco_patch.py chains --layout $(RESULTS)/$(DESIGN).def --plan $(ECO_WORK)/scan.json \
+	    --out $(BUILD)/reports 2>&1 | tee $(LOGS)/spare_eco_chains.log
 else
 $(RESULTS)/8_final.odb $(RESULTS)/$(DESIGN).def $(RESULTS)/$(DESIGN).v $(RESULTS)/$(DESIGN).spef \
     $(RESULTS)/$(DESIGN).sdc &: $(STAMPS)/final.sum
@@ -143,21 +147,38 @@ endif
 # ECO edits: the changed logic of the patched netlist, mapped onto spares
 # The base's synthesized netlist and routed layout are compared with the
 # ECO's netlist, and the edits rewire spare cells alone.
+# The mapping runs again without every spare type that the mapped cone
+# needs more of than the clusters nearest the change hold, so that its gates
+# stay near it, up to five times; the inverter and the two-input NAND and
+# NOR, which map anything, stay.
+ECO_MAP_KEEP := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1
+ECO_MAP_ROUNDS := 5
 $(STAMPS)/spare_eco_patch.sum: $(SYNTH_DIR)/$(DESIGN).v $(BASE_BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/results/$(DESIGN).def \
     $(BASE_BUILD)/results/$(DESIGN).v \
-    scripts/eco_patch.py scripts/eco_netlist.py tools/eco_map.sh FORCE
+    scripts/eco_patch.py scripts/eco_netlist.py scripts/scan_trace.py tools/eco_map.sh FORCE
 	$(call stamp,$(filter-out FORCE,$^),Spare_cells)
 $(ECO_WORK)/edits.tcl: $(STAMPS)/spare_eco_patch.sum
-	@mkdir -p $(ECO_WORK)
+	@mkdir -p $(ECO_WORK) $(LOGS)
 	python3 scripts/eco_patch.py cone --base-synth $(BASE_BUILD)/synth/$(DESIGN).v --new-synth $(SYNTH_DIR)/$(DESIGN).v \
-	    --base-netlist $(BASE_BUILD)/results/$(DESIGN).v $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO_WORK) \
-	    2>&1 | tee $(LOGS)/spare_eco_cone.log
-	$(call run_eco_map,$(ECO_WORK)/cone.v,$(ECO_WORK)/mapped.v)
+	    --base-netlist $(BASE_BUILD)/results/$(DESIGN).v --base-def $(BASE_BUILD)/results/$(DESIGN).def \
+	    $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO_WORK) 2>&1 | tee $(LOGS)/spare_eco_cone.log
+	: > $(ECO_WORK)/barred.txt
+	: > $(LOGS)/spare_eco_map.log
+	for round in $$(seq $(ECO_MAP_ROUNDS)); do \
+	  types=$$(for cell in $(SPARE_LOGIC); do grep -qx $$cell $(ECO_WORK)/barred.txt || echo $$cell; done); \
+	  tools/eco_map.sh $(ECO_WORK)/cone.v $(ECO_WORK)/mapped.v $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	      $(PLATFORM_DIR)/lef/sg13g2_tech.lef $$types 2>&1 | tee -a $(LOGS)/spare_eco_map.log; \
+	  python3 scripts/eco_patch.py types --cone $(ECO_WORK) --mapped $(ECO_WORK)/mapped.v \
+	      --base-def $(BASE_BUILD)/results/$(DESIGN).def $(addprefix --keep ,$(ECO_MAP_KEEP)) \
+	      --out $(ECO_WORK)/short.txt 2>&1 | tee -a $(LOGS)/spare_eco_map.log; \
+	  test -s $(ECO_WORK)/short.txt || break; \
+	  cat $(ECO_WORK)/short.txt >> $(ECO_WORK)/barred.txt; \
+	done
 	python3 scripts/eco_patch.py assign --cone $(ECO_WORK) --mapped $(ECO_WORK)/mapped.v \
 	    --base-def $(BASE_BUILD)/results/$(DESIGN).def $(addprefix --lib ,$(SYNTH_LIBS)) --out $(ECO_WORK) \
 	    2>&1 | tee $(LOGS)/spare_eco_assign.log
 $(STAMPS)/spare_eco.sum: $(ECO_WORK)/edits.tcl $(BASE_BUILD)/results/8_final.odb flow/spare_eco.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Routing)
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Routing Routed_fixes)
 
 # Stream out, then fill
 $(RESULTS)/$(DESIGN).gds: $(STAMPS)/gds.sum

@@ -18,32 +18,121 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# Remove the wires of the nets that an edit touched, for the router
+proc eco_unwire {names} {
+    set count 0
+    foreach name $names {
+        set touched_net [[ord::get_db_block] findNet $name]
+        if {$touched_net eq "NULL"} continue
+        set wire [$touched_net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr count
+    }
+    return $count
+}
+
+proc eco_route {round} {
+    global reports signal_layers route_seed
+    global_route -end_incremental -congestion_report_file $reports/spare_eco.congestion.rpt
+    detailed_route -output_drc $reports/spare_eco.drc.rpt -or_seed $route_seed \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1]
+    global_connect
+    puts "eco: routing round $round done"
+}
+
 # Rewire the spares and route only what the edits touched
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+set eco_shift_paths {}
 source $edits
-set rerouted 0
-foreach name $touched {
-    set touched_net [$block findNet $name]
-    if {$touched_net eq "NULL"} continue
-    set wire [$touched_net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
+set rerouted [eco_unwire $touched]
 puts "eco: $rerouted nets lose their wires"
+eco_route 0
+
+# Hold the new shift paths to the hold margin at every corner
+# A path under the margin takes the nearest spare buffer that the edits
+# offer it as a delay before its capture pin, and the stage routes again.
+# The fast corner decides, where the clock-to-output and wires are
+# quickest; the layout times SCD paths with scan_en free, so the check is
+# the one that shift mode makes.
+proc eco_shift_hold {capture pin} {
+    set worst [list none none]
+    foreach corner $::corners {
+        set paths [find_timing_paths -to [get_pins "$capture/$pin"] -path_delay min -corner $corner]
+        if {![llength $paths]} continue
+        set slack [get_property [lindex $paths 0] slack]
+        if {[lindex $worst 0] eq "none" || $slack < [lindex $worst 0]} {
+            set worst [list $slack $corner]
+        }
+    }
+    return $worst
+}
+
+proc eco_hold_delay {capture pin buffer} {
+    set net [eco_net_of $capture $pin]
+    set delayed [odb::dbNet_create [ord::get_db_block] "${buffer}_hold"]
+    eco_connect $buffer A $net
+    eco_connect $buffer X $delayed
+    eco_connect $capture $pin $delayed
+}
+
+set taken {}
+set delays 0
+set all_touched $touched
+for {set round 1} {1} {incr round} {
+    read_corner_parasitics ${design}_eco_hold
+    set ::touched {}
+    set fixes 0
+    set rows {}
+    foreach path $eco_shift_paths {
+        lassign $path launch capture pin offers
+        lassign [eco_shift_hold $capture $pin] slack corner
+        lappend rows [format "%-44s %-44s %8s %s" $launch "$capture/$pin" \
+            [expr {$slack eq "none" ? "none" : [format %.3f $slack]}] $corner]
+        if {$slack eq "none"} {
+            error "eco: the new shift path into $capture/$pin is not timed"
+        }
+        if {$slack >= $eco_hold_margin} continue
+        set buffer ""
+        foreach offer $offers {
+            if {$offer ni $taken} { set buffer $offer; break }
+        }
+        if {$buffer eq ""} {
+            error "eco: the new shift path into $capture/$pin holds [format %.3f $slack] ns, under the\
+                margin of $eco_hold_margin ns, and no offered spare buffer is left for a delay"
+        }
+        lappend taken $buffer
+        eco_hold_delay $capture $pin $buffer
+        puts [format "eco: shift path %s -> %s/%s holds %.3f ns at the %s corner; %s delays it" \
+            $launch $capture $pin $slack $corner $buffer]
+        incr fixes
+        incr delays
+    }
+    set report [open $reports/spare_eco.shift_hold.rpt w]
+    puts $report "# New shift paths of the ECO, hold slack after routing round [expr {$round - 1}] (margin $eco_hold_margin ns)"
+    puts $report [format "%-44s %-44s %8s %s" launch capture slack corner]
+    puts $report [join $rows \n]
+    close $report
+    if {$fixes == 0} break
+    if {$round > 3} {
+        error "eco: the new shift paths still miss the hold margin after $round rounds of delays"
+    }
+    global_route -start_incremental
+    puts "eco: [eco_unwire $::touched] nets lose their wires for $fixes hold delays"
+    eco_route $round
+    set all_touched [lsort -unique [concat $all_touched $::touched]]
+}
+set touched $all_touched
+puts "eco: [llength $eco_shift_paths] new shift paths, $delays hold delays, report $reports/spare_eco.shift_hold.rpt"
 set list [open $reports/spare_eco.nets w]
 puts $list [join $touched \n]
 close $list
-global_route -end_incremental -congestion_report_file $reports/spare_eco.congestion.rpt
-detailed_route -output_drc $reports/spare_eco.drc.rpt -or_seed $route_seed \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1]
-global_connect
 
 # Refuse any change of a cell
 set changed 0
@@ -64,10 +153,33 @@ puts "eco: [dict size $before] cells, none added, moved or resized"
 check_antennas -report_file $reports/spare_eco.antenna.rpt
 
 # Time the extracted layout at the sign-off RC corners
+foreach file [glob -nocomplain $results/${design}_eco_hold*.spef] {
+    file delete $file
+}
 read_corner_parasitics $design
 report_stage 8_final
 report_paths 8_final
 report_power -corner $setup_corner > $reports/8_final.power.rpt
+
+# Report the slack at every end that the ECO's logic reaches, and on its shift paths
+proc eco_slack {pin side corner} {
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay $side -corner $corner]
+    if {![llength $paths]} { return none }
+    return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+set report [open $reports/spare_eco.paths.rpt w]
+puts $report "# Ends of the ECO's logic and its new shift paths: setup at the $setup_corner corner, hold at every corner"
+puts $report [format "%-52s %8s %8s %8s" end setup "hold $setup_corner" "hold fast"]
+set worst_setup ""
+foreach end [concat $eco_endpoints [lmap path $eco_shift_paths { join [lrange $path 1 2] / }]] {
+    set setup [eco_slack $end max $setup_corner]
+    set row [format "%-52s %8s %8s %8s" $end $setup [eco_slack $end min slow] [eco_slack $end min fast]]
+    puts $report $row
+    puts "eco: $row"
+    if {$setup ne "none" && ($worst_setup eq "" || $setup < $worst_setup)} { set worst_setup $setup }
+}
+close $report
+puts "eco: worst setup slack at the ECO's ends $worst_setup ns, report $reports/spare_eco.paths.rpt"
 
 # Write the netlist, constraints and layout
 write_verilog -remove_cells $fill_cells $results/$design.v

@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import Library, fail, read_def, read_verilog  # noqa: E402
+import scan_trace  # noqa: E402
 
 TAG = "eco_patch"
 SPARE = re.compile(r"^(\w+)_(\d+)_(\d+)_(\d+)$")
@@ -100,6 +101,38 @@ def data_input(netlist, library, register):
     return (register, "D")
 
 
+def tree_nets(netlist, library, loads, net, limit=400):
+    """The nets that carry a net's value through buffers and inverters.
+
+    Returns (net, inverted, driver) for the net itself and for every net
+    that its buffer and inverter tree drives in the netlist.
+    """
+    found = []
+    todo = [(net, False)]
+    seen = set()
+    while todo and len(found) < limit:
+        current, inverted = todo.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        found.append((current, inverted))
+        for inst, pin in loads.get(current, []):
+            if inst == "port":
+                continue
+            cell, pins = netlist.instances[inst]
+            if library.kind(cell) != "logic" or len(library.inputs(cell)) != 1:
+                continue
+            outputs = library.outputs(cell)
+            if len(outputs) != 1 or pins.get(outputs[0]) is None:
+                continue
+            function = (library.function(cell, outputs[0]) or "").replace(" ", "")
+            if function == library.inputs(cell)[0]:
+                todo.append((pins[outputs[0]], inverted))
+            elif function in ("!%s" % library.inputs(cell)[0], "!(%s)" % library.inputs(cell)[0]):
+                todo.append((pins[outputs[0]], not inverted))
+    return found
+
+
 def cone_command(args):
     library = read_libraries(args.lib)
     base = read_verilog(args.base_synth)
@@ -128,6 +161,31 @@ def cone_command(args):
         fail(TAG, "the new netlist adds no register; the patch needs one to find the change")
     say("%d new registers: %s" % (len(added), ", ".join(added)))
 
+    # Find the new clock gates
+    # A new gate goes onto the spare clock gate of the cluster that holds its
+    # registers. It must take the clock from the clock port and its test
+    # enable from an input port, as every gate of the design does; its GATE
+    # is a cone of its own, mapped with the rest.
+    gates = {}
+    base_gates = {name for name, (cell, _) in base.instances.items() if library.kind(cell) == "clock_gate"}
+    for name, (cell, pins) in sorted(new.instances.items()):
+        if library.kind(cell) != "clock_gate" or name in base_gates:
+            continue
+        clock = drivers.get(pins.get("CLK"))
+        test = drivers.get(pins.get("SCE"))
+        if not clock or clock[0] != "port":
+            fail(TAG, "new clock gate %s takes its clock from %s, not from a port; not handled" % (name, clock))
+        if not test or test[0] != "port":
+            fail(TAG, "new clock gate %s takes its test enable from %s, not from a port; not handled" % (name, test))
+        if not pins.get("GATE"):
+            fail(TAG, "new clock gate %s has no GATE" % name)
+        gates[name] = {"clock": clock[1], "test_enable": test[1], "enable_net": pins["GATE"]}
+    dropped = sorted(base_gates - set(new.instances))
+    if dropped:
+        fail(TAG, "the new netlist drops clock gates, which a metal-only ECO can't leave behind: %s" % dropped[:5])
+    if gates:
+        say("%d new clock gates: %s" % (len(gates), ", ".join(sorted(gates))))
+
     # Follow the new registers' outputs to the registers and ports that they reach
     points = set(added)
     frontier = [net for name in added for pin, net in new.instances[name][1].items()
@@ -148,7 +206,8 @@ def cone_command(args):
                     fail(TAG, "a new register reaches pin %s of %s; only D pins can change" % (pin, inst))
                 points.add(inst)
             elif kind == "clock_gate":
-                fail(TAG, "a new register reaches clock gate %s; not handled" % inst)
+                if inst not in gates or pin != "GATE":
+                    fail(TAG, "a new register reaches clock gate %s; not handled" % inst)
             else:
                 outs = [p for p, n in new.instances[inst][1].items() if n and library.direction(cell, p) == "output"]
                 if not outs or any(not library.function(cell, p) for p in outs):
@@ -210,12 +269,80 @@ def cone_command(args):
         return any(holds_new(input_net, seen) for pin, input_net in pins.items()
                    if input_net and library.direction(cell, pin) == "input")
 
+    def cone_of(net):
+        """The cells and the boundary nets of one net's cone."""
+        cells, ends, todo, done = set(), set(), [net], set()
+        while todo:
+            current = todo.pop()
+            if current in done:
+                continue
+            done.add(current)
+            if boundary_of(current) is not None:
+                ends.add(current)
+                continue
+            inst = drivers[current][0]
+            cells.add(inst)
+            cell, pins = new.instances[inst]
+            todo.extend(n for p, n in pins.items() if n and library.direction(cell, p) == "input")
+        return cells, ends
+
+    port_memo = {}
+
+    def reaches_port(net):
+        """Tells whether a net of the new netlist depends on an input port."""
+        if net not in port_memo:
+            port_memo[net] = False
+            found = boundary_of(net)
+            if found is not None:
+                port_memo[net] = found["kind"] == "port"
+            else:
+                cell, pins = new.instances[drivers[net][0]]
+                port_memo[net] = any(reaches_port(n) for p, n in pins.items()
+                                     if n and library.direction(cell, p) == "input")
+        return port_memo[net]
+
+    def select_inputs(point):
+        """The cone inputs of a register's D that reach it only through its load select.
+
+        Ports, the register's own output and every input whose loads in the
+        cone all depend on a port belong to the select of the load mux, or
+        hold the old value. With them quantified away, what the new
+        registers change at D is what they change at the mux's data input.
+        Returns None where a new register feeds the select, or where the
+        inputs are too many to quantify.
+        """
+        d_net = new.instances[point][1]["D"]
+        cells, ends = cone_of(d_net)
+        readers = {}
+        for inst in cells:
+            cell, pins = new.instances[inst]
+            out = [n for p, n in pins.items() if n and library.direction(cell, p) == "output"]
+            for p, n in pins.items():
+                if n and library.direction(cell, p) == "input":
+                    readers.setdefault(n, []).extend(out)
+        chosen = []
+        for net in sorted(ends):
+            entry = boundary_of(net)
+            if entry["kind"] == "constant":
+                continue
+            own = entry["kind"] == "pin" and entry["instance"] == point
+            select = entry["kind"] == "port" or all(reaches_port(n) for n in readers.get(net, []))
+            if own or select:
+                if entry["kind"] == "new":
+                    return None
+                chosen.append(net)
+        if not chosen or len(chosen) > 6:
+            return None
+        return chosen
+
     # Choose where each changed register takes its difference
     # Where the base's register takes it at a data input of its load mux, the
     # difference is formed from the new netlist's matching input, not from D,
     # so that the mux's select, often late from a port, stays off the new
-    # logic. Where that input holds no new register, the change comes through
-    # the select, and D takes the whole difference.
+    # logic. Where the new netlist has no such single input, the difference
+    # of D is taken with the select's inputs and the register's own output
+    # quantified away, which leaves the difference at the data input. Where
+    # neither holds, D takes the whole difference.
     routed = read_verilog(args.base_netlist) if args.base_netlist else None
     outputs = {}
     for point in sorted(points):
@@ -224,6 +351,7 @@ def cone_command(args):
             fail(TAG, "register %s has no D" % point)
         outputs[point] = pins["D"]
     targets = {}
+    quantified = {}
     for point in changed:
         target = (point, "D")
         if routed is not None:
@@ -234,12 +362,20 @@ def cone_command(args):
             if inst != point and holds_new(net, set()):
                 outputs[point] = net
             else:
-                say("%s: the new registers reach its load mux's select, so D takes the difference" % point)
-                target = (point, "D")
+                chosen = select_inputs(point)
+                if chosen is None:
+                    say("%s: the new registers reach its load mux's select, so D takes the difference" % point)
+                    target = (point, "D")
+                else:
+                    quantified[point] = chosen
+                    say("%s: the new netlist merges its load mux, so the difference of D is taken with %s quantified"
+                        % (point, ", ".join(chosen)))
         targets[point] = target
+    for gate, entry in gates.items():
+        outputs[gate] = entry["enable_net"]
 
     visited = set()
-    for point in sorted(points):
+    for point in sorted(outputs):
         walk(outputs[point])
 
     # Describe the new registers' clocks and resets
@@ -250,6 +386,8 @@ def cone_command(args):
         source = drivers.get(clock_net)
         if source and source[0] == "port":
             clocks[name] = {"kind": "free", "port": source[1]}
+        elif source and source[0] in gates:
+            clocks[name] = {"kind": "new_gate", "gate": source[0]}
         elif source and library.kind(new.instances[source[0]][0]) == "clock_gate":
             clocks[name] = {"kind": "gated", "gate": source[0]}
         else:
@@ -261,6 +399,11 @@ def cone_command(args):
             if not found or found["kind"] != "constant":
                 fail(TAG, "pin %s of new register %s is not tied; not handled" % (pin, name))
             clocks[name].setdefault("ties", {})[pin] = found["value"]
+    for gate in gates:
+        gated = sorted(name for name, clock in clocks.items() if clock.get("gate") == gate)
+        if not gated:
+            fail(TAG, "new clock gate %s clocks no new register; not handled" % gate)
+        gates[gate]["registers"] = gated
 
     # Write the cone as plain logic for mapping onto the spare cells
     names = {}
@@ -286,13 +429,78 @@ def cone_command(args):
         insertion[point] = {"instance": target[0], "pin": target[1]}
         say("%s takes its difference at %s/%s" % (point, target[0], target[1]))
 
+    # Take a far register's value from the nearest net of its routed tree
+    # A register output that the routed base spreads through buffers and
+    # inverters, such as a reset, is read from the net of that tree that
+    # lies nearest the change, in either polarity; the mapping takes up an
+    # inversion.
+    taps = {}
+    if routed is not None and args.base_def:
+        components, _, _ = read_def(args.base_def, lambda inst: False)
+        routed_loads = routed.loads(library)
+        routed_drivers = routed.drivers(library)
+
+        def place(inst):
+            entry = components.get(inst)
+            return entry[1] if entry and entry[1] else None
+
+        anchors = [place(entry["instance"]) for entry in boundary.values() if entry["kind"] == "pin"]
+        trees = {}
+        for net, entry in boundary.items():
+            if entry["kind"] != "pin" or entry["pin"] != "Q" or entry["instance"] not in routed.instances:
+                continue
+            start = routed.instances[entry["instance"]][1].get("Q")
+            if start:
+                found = tree_nets(routed, library, routed_loads, start)
+                if len(found) > 1:
+                    trees[net] = found
+        points_at = [p for net, entry in boundary.items() if net not in trees and entry["kind"] == "pin"
+                     for p in [place(entry["instance"])] if p]
+        points_at = points_at or [p for p in anchors if p]
+        if trees and points_at:
+            centre = (sum(x for x, _ in points_at) / len(points_at), sum(y for _, y in points_at) / len(points_at))
+            for net, found in sorted(trees.items()):
+                best = None
+                root = None
+                for tap, inverted in found:
+                    ends = [routed_drivers.get(tap, ("port", None))[0]] + [inst for inst, _ in routed_loads.get(tap, [])]
+                    spots = [place(inst) for inst in ends if inst != "port" and place(inst)]
+                    if not spots:
+                        continue
+                    reach = min(abs(x - centre[0]) + abs(y - centre[1]) for x, y in spots)
+                    key = (round(reach, 1), inverted, tap)
+                    if tap == found[0][0]:
+                        root = reach
+                    if best is None or key < best[0]:
+                        spot = min(spots, key=lambda s: abs(s[0] - centre[0]) + abs(s[1] - centre[1]))
+                        best = (key, tap, inverted, spot)
+                if best is None or root is None or best[0][0] > root - args.tap_gain:
+                    continue
+                _, tap, inverted, spot = best
+                origin = boundary[net]
+                taps[net] = {"kind": "net", "net": tap, "inverted": inverted, "at": list(spot),
+                             "value_of": "%s/%s" % (origin["instance"], origin["pin"])}
+                say("%s/%s is read from net %s%s of its routed tree, %.0f um from the change where its own net"
+                    " comes to %.0f um" % (origin["instance"], origin["pin"], tap, " (inverted)" if inverted else "",
+                                           best[0][0], root))
+
     inputs = sorted((net for net, entry in boundary.items() if entry["kind"] != "constant"), key=variable)
+
+    def port_name(net):
+        return variable(net) + ("_tap" if net in taps and taps[net]["inverted"] else "")
+
     lines = ["module eco_cone ("]
-    ports = ["  input %s" % variable(net) for net in inputs]
-    ports += ["  output p_%d" % index for index, _ in enumerate(sorted(points))]
+    ports = ["  input %s" % port_name(net) for net in inputs]
+    gate_names = sorted(gates)
+    point_names = sorted(points)
+    ports += ["  output p_%d" % index for index, _ in enumerate(point_names)]
+    ports += ["  output g_%d" % index for index, _ in enumerate(gate_names)]
     lines.append(",\n".join(ports))
     lines.append(");")
     body = []
+    for net in inputs:
+        if net in taps and taps[net]["inverted"]:
+            body.append("  wire %s = ~%s;" % (variable(net), port_name(net)))
     for net, entry in boundary.items():
         if entry["kind"] == "constant":
             body.append("  wire %s = 1'b%s;" % (variable(net), entry["value"]))
@@ -301,43 +509,86 @@ def cone_command(args):
             body.append("  wire %s_z = 1'b0;" % variable(net))
         else:
             body.append("  wire %s_z = %s;" % (variable(net), variable(net)))
-    for inst in sorted(cone_cells):
-        cell, pins = new.instances[inst]
-        for pin in library.outputs(cell):
-            if pins.get(pin) is None:
-                continue
-            function = library.function(cell, pin)
-            if not function:
-                fail(TAG, "%s (%s) pin %s has no function" % (inst, cell, pin))
-            for suffix in ("", "_z"):
-                mapping = {p: variable(n) + suffix if n else "1'b0" for p, n in pins.items()}
-                body.append("  wire %s%s = %s;" % (variable(pins[pin]), suffix, verilog_expression(function, mapping)))
-    for index, point in enumerate(sorted(points)):
+
+    def emit(cells, suffix, zero, forced):
+        """Writes the cells once, their own nets with the suffix and the cone's inputs as given."""
+        for inst in sorted(cells):
+            cell, pins = new.instances[inst]
+            for pin in library.outputs(cell):
+                if pins.get(pin) is None:
+                    continue
+                function = library.function(cell, pin)
+                if not function:
+                    fail(TAG, "%s (%s) pin %s has no function" % (inst, cell, pin))
+                mapping = {}
+                for p, n in pins.items():
+                    if not n:
+                        mapping[p] = "1'b0"
+                    elif n in forced:
+                        mapping[p] = "1'b%d" % forced[n]
+                    elif n in boundary:
+                        mapping[p] = variable(n) + ("_z" if zero else "")
+                    else:
+                        mapping[p] = variable(n) + suffix + ("_z" if zero else "")
+                body.append("  wire %s%s%s = %s;" % (variable(pins[pin]), suffix, "_z" if zero else "",
+                                                    verilog_expression(function, mapping)))
+
+    emit(cone_cells, "", False, {})
+    emit(cone_cells, "", True, {})
+    for index, point in enumerate(point_names):
         value = variable(outputs[point])
-        if point in old_d:
+        if point in quantified:
+            cells, _ = cone_of(outputs[point])
+            chosen = quantified[point]
+            terms = []
+            for case in range(1 << len(chosen)):
+                forced = {net: (case >> bit) & 1 for bit, net in enumerate(chosen)}
+                suffix = "_q%d_%d" % (index, case)
+                emit(cells, suffix, False, forced)
+                emit(cells, suffix, True, forced)
+                terms.append("(%s%s ^ %s%s_z)" % (value, suffix, value, suffix))
+            body.append("  assign p_%d = %s ^ (%s);" % (index, variable(old_d[point]), " | ".join(terms)))
+        elif point in old_d:
             body.append("  assign p_%d = %s ^ (%s ^ %s_z);" % (index, variable(old_d[point]), value, value))
         else:
             body.append("  assign p_%d = %s;" % (index, value))
+    for index, gate in enumerate(gate_names):
+        body.append("  assign g_%d = %s;" % (index, variable(outputs[gate])))
     lines += body
     lines.append("endmodule")
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "cone.v"), "w") as handle:
         handle.write("// ECO cone, written by scripts/eco_patch.py from %s\n" % args.new_synth)
         handle.write("\n".join(lines) + "\n")
+    described = {}
+    for net in inputs:
+        described[port_name(net)] = taps.get(net, boundary[net])
     description = {
         "insertion": insertion,
         "new_synth": args.new_synth,
         "added": added,
         "changed": changed,
         "clocks": clocks,
-        "inputs": {variable(net): boundary[net] for net in inputs},
-        "outputs": {"p_%d" % index: point for index, point in enumerate(sorted(points))},
+        "gates": {gate: {"output": "g_%d" % index, "clock": gates[gate]["clock"],
+                         "test_enable": gates[gate]["test_enable"], "registers": gates[gate]["registers"]}
+                  for index, gate in enumerate(gate_names)},
+        "inputs": described,
+        "outputs": {"p_%d" % index: point for index, point in enumerate(point_names)},
+        "quantified": {point: [boundary_name(boundary[net]) for net in nets] for point, nets in quantified.items()},
         "cone_cells": len(cone_cells),
     }
     with open(os.path.join(args.out, "cone.json"), "w") as handle:
         json.dump(description, handle, indent=1, sort_keys=True)
-    say("cone of %d cells from %d inputs to %d points, written to %s"
-        % (len(cone_cells), len(inputs), len(points), os.path.join(args.out, "cone.v")))
+    say("cone of %d cells from %d inputs to %d points and %d clock gate enables, written to %s"
+        % (len(cone_cells), len(inputs), len(points), len(gates), os.path.join(args.out, "cone.v")))
+
+
+def boundary_name(entry):
+    if entry["kind"] == "port":
+        return entry["name"]
+    if entry["kind"] == "new":
+        return "%s/%s" % (entry["register"], entry["pin"])
+    return "%s/%s" % (entry.get("instance"), entry.get("pin"))
 
 
 def read_settings(path):
@@ -357,10 +608,33 @@ def assign_command(args):
     settings = read_settings(args.settings)
     prefix = settings["spare_prefix"][0]
     cone = json.load(open(os.path.join(args.cone, "cone.json")))
+    cone.setdefault("gates", {})
     mapped = read_verilog(args.mapped)
     say("mapped cone %s: %d cells" % (args.mapped, len(mapped.instances)))
+
+    # An output that the mapping joins to an input or a constant by an assign
+    # takes that net directly
+    joined = {}
+    for left, right in mapped.assigns:
+        if left not in cone["outputs"] and left not in {g["output"] for g in cone["gates"].values()}:
+            fail(TAG, "the mapped cone joins %s to %s without a cell; not handled" % (left, right))
+        if right.startswith("1'b"):
+            fail(TAG, "the mapped cone ties output %s to %s; not handled" % (left, right))
+        if right not in cone["inputs"]:
+            fail(TAG, "the mapped cone joins output %s to %s, which is no input" % (left, right))
+        joined[left] = right
+
+    # Leave out the inputs that the mapped logic no longer reads
+    read = {net for _, connections in mapped.instances.values() for net in connections.values() if net}
+    read |= set(joined.values())
+    unread = sorted(set(cone["inputs"]) - read)
+    if unread:
+        say("%d cone inputs are read by no mapped cell: %s" % (len(unread), ", ".join(unread)))
+    inputs = {variable: entry for variable, entry in cone["inputs"].items() if variable in read}
+
     gated = {clock["gate"] for clock in cone["clocks"].values() if clock["kind"] == "gated"}
-    wanted = set([prefix]) | {entry.get("instance") for entry in cone["inputs"].values()} | set(cone["changed"]) | gated
+    wanted = set([prefix]) | {entry.get("instance") for entry in inputs.values()} | set(cone["changed"]) | gated
+    wanted |= {entry["instance"] for entry in cone["insertion"].values()}
     components, pins, nets = read_def(
         args.base_def, lambda inst: inst in wanted or inst.startswith(prefix + "_") or inst == "PIN")
     say("base layout %s: %d components" % (args.base_def, len(components)))
@@ -381,14 +655,18 @@ def assign_command(args):
     if not clusters:
         fail(TAG, "the base layout has no spare cells named %s_*" % prefix)
 
+    def cluster_of(name):
+        match = SPARE.match(name)
+        return (int(match.group(2)), int(match.group(3)))
+
     def is_free(name):
         master = components[name][0]
-        inputs = [p for p in library.inputs(master)]
+        inputs_of = [p for p in library.inputs(master)]
         if master == settings["clock_gate_cell"][0]:
-            inputs = ["GATE"]
+            inputs_of = ["GATE"]
         elif master.startswith("sg13g2_sdf"):
-            inputs = ["D"]
-        return all(tie_net.match(pin_net.get((name, p), "")) for p in inputs)
+            inputs_of = ["D"]
+        return all(tie_net.match(pin_net.get((name, p), "")) for p in inputs_of)
 
     free = {name for names in clusters.values() for name in names
             if components[name][0] not in ("sg13g2_tielo", "sg13g2_tiehi", settings["diode_cell"][0]) and is_free(name)}
@@ -403,6 +681,8 @@ def assign_command(args):
             if entry["instance"] not in components:
                 fail(TAG, "%s is not in the base layout" % entry["instance"])
             return components[entry["instance"]][1]
+        if entry["kind"] == "net":
+            return tuple(entry["at"])
         return None
 
     def distance(a, b):
@@ -413,7 +693,9 @@ def assign_command(args):
 
     # Collect the nets of the mapped cone with their fixed ends
     # Registers, old and new, count as cells of the cone, so that the new
-    # ones take their place from what they join.
+    # ones take their place from what they join. A net may have several
+    # fixed ends, as a new clock gate's enable has one at each spare clock
+    # gate that carries it.
     gate_master = settings["clock_gate_cell"][0]
     cells = sorted(mapped.instances)
     members = {name: {} for name in cells + cone["added"]}
@@ -422,25 +704,26 @@ def assign_command(args):
         for pin, net in mapped.instances[name][1].items():
             if net and not net.startswith("1'b"):
                 members[name].setdefault(net, []).append(pin)
-    for variable, entry in cone["inputs"].items():
+    for variable, entry in inputs.items():
         if entry["kind"] == "new":
             members[entry["register"]].setdefault(variable, []).append("Q")
         else:
             place = location(entry)
             if place is None:
                 fail(TAG, "input %s has no place" % variable)
-            fixed[variable] = place
+            fixed.setdefault(variable, []).append(place)
     for port, point in cone["outputs"].items():
+        net = joined.get(port, port)
         if point in members:
-            members[point].setdefault(port, []).append("D")
+            members[point].setdefault(net, []).append("D")
         else:
-            fixed[port] = components[cone["insertion"][point]["instance"]][1]
+            fixed.setdefault(net, []).append(components[cone["insertion"][point]["instance"]][1])
     nets_of_cell = {name: sorted(cell_nets) for name, cell_nets in members.items()}
     cells_of_net = {}
     for name, cell_nets in nets_of_cell.items():
         for net in cell_nets:
             cells_of_net.setdefault(net, []).append(name)
-    all_fixed = list(fixed.values())
+    all_fixed = [place for places in fixed.values() for place in places]
     if not all_fixed:
         fail(TAG, "the cone touches nothing placed")
     centre = mean(all_fixed)
@@ -454,8 +737,7 @@ def assign_command(args):
             for name in movable:
                 points = []
                 for net in nets_of_cell[name]:
-                    if net in fixed:
-                        points.append(fixed[net])
+                    points.extend(fixed.get(net, []))
                     points.extend(place[other] for other in cells_of_net.get(net, []) if other != name)
                 if points:
                     place[name] = mean(points)
@@ -463,6 +745,8 @@ def assign_command(args):
     settle(list(members))
 
     # Put each clock group's registers behind the nearest free spare clock gate
+    # A new clock gate of the patched netlist is a group of its own, whose
+    # enable cone drives the GATE of each spare clock gate that it takes.
     groups = {}
     for register in cone["added"]:
         clock = cone["clocks"][register]
@@ -484,7 +768,7 @@ def assign_command(args):
     # at the gate.
     for key in sorted(groups, key=lambda k: (-len(groups[k]), k)):
         waiting = sorted(groups[key])
-        enable = None if key == "free" else enable_driver(key)
+        enable = None if key == "free" or key in cone["gates"] else enable_driver(key)
         while waiting:
             target = mean([place[name] for name in waiting])
             ranked = []
@@ -497,10 +781,13 @@ def assign_command(args):
                         cost += 10.0 * distance(components[gates[0]][1], enable)
                     ranked.append((cost, cluster, gates[0], sorted(flops)))
             if not ranked:
-                fail(TAG, "no free spare flops behind a free clock gate are left")
+                fail(TAG, "no free spare flops behind a free clock gate are left for %s" % ", ".join(waiting))
             _, cluster, gate, flops = min(ranked)
             free.discard(gate)
             cluster_gate[gate] = key
+            if key in cone["gates"]:
+                output = cone["gates"][key]["output"]
+                fixed.setdefault(joined.get(output, output), []).append(components[gate][1])
             taken = sorted(waiting, key=lambda name: distance(place[name], components[flops[0]][1]))[:len(flops)]
             for register, flop in zip(taken, flops):
                 register_flop[register] = flop
@@ -509,11 +796,16 @@ def assign_command(args):
                 place[register] = components[flop][1]
             say("cluster %d %d takes %d registers clocked by %s" % (cluster[0], cluster[1], len(taken), key))
 
+    # Plan the scan edits of every cluster whose flops the ECO uses
+    # Each such cluster gives one spare buffer to scan_en, taken before the
+    # logic takes its gates, so the plan comes first.
+    scan = plan_scan(args, prefix, components, clusters, free, register_flop, cluster_gate, distance, mean)
+
     # Give each gate the nearest free spare of its type, then improve by moves and swaps
     settle(cells)
 
     def net_length(net):
-        points = [fixed[net]] if net in fixed else []
+        points = list(fixed.get(net, []))
         points += [place[name] for name in cells_of_net.get(net, [])]
         if len(points) < 2:
             return 0.0
@@ -524,9 +816,11 @@ def assign_command(args):
     # Weigh long nets most, since a spare gate drives its wire weakly
     # The old D net and the D pin of a changed register lie on a path that
     # the base has already timed, so the gate between them stands beside
-    # the register.
-    critical = {net for net, entry in cone["inputs"].items() if entry["kind"] == "pin" and entry["pin"] == "D"}
-    critical |= {port for port, point in cone["outputs"].items() if point in cone["changed"]}
+    # the register. A new clock gate's enable is timed to the early edge at
+    # the gate, so its cone stands beside the gate.
+    critical = {net for net, entry in inputs.items() if entry["kind"] == "pin" and entry["pin"] == "D"}
+    critical |= {joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["changed"]}
+    critical |= {joined.get(gate["output"], gate["output"]) for gate in cone["gates"].values()}
     weight = {net: (10.0 if net in critical else 1.0) for net in set(cells_of_net) | set(fixed)}
 
     def cell_length(name):
@@ -543,7 +837,7 @@ def assign_command(args):
         cell_spare[name] = spare
         free.discard(spare)
         place[name] = components[spare][1]
-    before = sum(net_length(net) for net in cells_of_net) + sum(net_length(net) for net in fixed if net not in cells_of_net)
+    before = sum(net_length(net) for net in set(cells_of_net) | set(fixed))
     for _ in range(30):
         improved = False
         for name in cells:
@@ -590,14 +884,14 @@ def assign_command(args):
     # A spare buffer beside the driver takes the long wire, which the
     # driver's own pin would else see added to its load.
     buffer_master = "sg13g2_buf_2"
-    for variable in sorted(cone["inputs"]):
+    for variable in sorted(inputs):
         if variable not in fixed or variable not in cells_of_net or variable in critical:
             continue
         loads = [place[name] for name in cells_of_net[variable]]
-        reach = distance(fixed[variable], mean(loads))
+        reach = distance(fixed[variable][0], mean(loads))
         if reach < args.buffer_reach:
             continue
-        options = [(distance(components[spare][1], fixed[variable]), spare) for spare in free
+        options = [(distance(components[spare][1], fixed[variable][0]), spare) for spare in free
                    if components[spare][0] == buffer_master]
         if not options or min(options)[0] > reach / 3:
             say("input %s drives %.0f um to its loads, and no spare buffer stands near its driver" % (variable, reach))
@@ -618,14 +912,30 @@ def assign_command(args):
     worst = sorted(((net_length(net), net) for net in set(cells_of_net) | set(fixed)), reverse=True)[:5]
     say("longest nets: %s" % ", ".join("%s %.0f um" % (net, length) for length, net in worst))
 
+    # Offer each new shift path the free spare buffers nearest its capture pin
+    # The ECO stage times the routed paths and takes one as a hold delay
+    # only where a path's fast-corner hold slack falls under the margin.
+    for path in scan["paths"]:
+        spot = components[path["capture"]][1]
+        options = sorted((distance(components[spare][1], spot), spare) for spare in free
+                         if components[spare][0] == buffer_master)
+        path["delays"] = [spare for reach, spare in options[:args.delay_offers] if reach <= args.delay_reach]
+
     # Write the edits as database commands
     tcl = ["# ECO edits, written by scripts/eco_patch.py from %s and %s" % (args.mapped, args.base_def), ""]
     tcl.append("set block [ord::get_db_block]")
     tcl.append("set touched {}")
     tcl.append("proc eco_net_of {inst pin} {")
-    tcl.append("    set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]")
+    tcl.append("    set found [[ord::get_db_block] findInst $inst]")
+    tcl.append("    if {$found eq \"NULL\"} { error \"eco: no instance $inst\" }")
+    tcl.append("    set iterm [$found findITerm $pin]")
     tcl.append("    set net [$iterm getNet]")
     tcl.append("    if {$net eq \"NULL\"} { error \"eco: $inst/$pin is on no net\" }")
+    tcl.append("    return $net")
+    tcl.append("}")
+    tcl.append("proc eco_find_net {name} {")
+    tcl.append("    set net [[ord::get_db_block] findNet $name]")
+    tcl.append("    if {$net eq \"NULL\"} { error \"eco: no net $name\" }")
     tcl.append("    return $net")
     tcl.append("}")
     tcl.append("proc eco_output_net {inst pin} {")
@@ -664,17 +974,20 @@ def assign_command(args):
     tcl.append("}")
     tcl.append("")
     tcl.append("# Nets of the cone's inputs")
-    net_expression = {}
-    for variable, entry in sorted(cone["inputs"].items()):
+    for variable, entry in sorted(inputs.items()):
         if entry["kind"] == "port":
-            net_expression[variable] = "[eco_port_net {%s}]" % entry["name"]
+            expression = "[eco_port_net {%s}]" % entry["name"]
         elif entry["kind"] == "pin":
-            net_expression[variable] = "[eco_net_of {%s} %s]" % (odb(entry["instance"]), entry["pin"])
+            expression = "[eco_net_of {%s} %s]" % (odb(entry["instance"]), entry["pin"])
+        elif entry["kind"] == "net":
+            expression = "[eco_find_net {%s}]" % odb(entry["net"])
         elif entry["kind"] == "new":
-            net_expression[variable] = "[eco_output_net {%s} Q]" % register_flop[entry["register"]]
+            expression = "[eco_output_net {%s} Q]" % register_flop[entry["register"]]
         else:
             fail(TAG, "input %s of kind %s" % (variable, entry["kind"]))
-        tcl.append("set net(%s) %s" % (variable, net_expression[variable]))
+        tcl.append("set net(%s) %s" % (variable, expression))
+    for output, variable in sorted(joined.items()):
+        tcl.append("set net(%s) $net(%s)" % (output, variable))
     tcl.append("")
     tcl.append("# New nets inside the cone and at its outputs")
     internal = set()
@@ -683,12 +996,8 @@ def assign_command(args):
         for pin, net in connections.items():
             if net and net not in cone["inputs"] and not net.startswith("1'b"):
                 internal.add(net)
-    net_names = {}
     for index, net in enumerate(sorted(internal)):
-        net_names[net] = "eco_net_%d" % index
-        tcl.append("set net(%s) [odb::dbNet_create $block %s]" % (net, net_names[net]))
-    for left, right in mapped.assigns:
-        fail(TAG, "the mapped cone joins %s to %s without a cell; not handled" % (left, right))
+        tcl.append("set net(%s) [odb::dbNet_create $block eco_net_%d]" % (net, index))
     tcl.append("")
     tcl.append("# Wire the spare gates")
     used = []
@@ -702,7 +1011,7 @@ def assign_command(args):
             if net == "1'b0":
                 continue
             if net == "1'b1":
-                high = [n for n, members in nets.items() if re.match(r"^%s_%s_%s_high_\d+$" % ((prefix,) + SPARE.match(spare).groups()[1:3]), n)]
+                high = [n for n in nets if re.match(r"^%s_%s_%s_high_\d+$" % ((prefix,) + SPARE.match(spare).groups()[1:3]), n)]
                 tcl.append("eco_connect {%s} %s [$block findNet {%s}]" % (spare, pin, high[0]))
                 continue
             tcl.append("eco_connect {%s} %s $net(%s)" % (spare, pin, net))
@@ -716,6 +1025,7 @@ def assign_command(args):
             tcl.append("eco_connect {%s} D $net(%s)" % (odb(register_flop.get(point, point)), port))
     tcl.append("")
     tcl.append("# Open the clock gates of the flops in use")
+    tcl.append("# A new clock gate's enable comes from its cone, and every enable opens in reset.")
     for gate, key in sorted(cluster_gate.items()):
         if key == "free":
             cluster = SPARE.match(gate).groups()[1:3]
@@ -723,8 +1033,25 @@ def assign_command(args):
             if not high:
                 fail(TAG, "cluster of %s has no high tie net" % gate)
             tcl.append("eco_connect {%s} GATE [$block findNet {%s}]" % (gate, high[0]))
+        elif key in cone["gates"]:
+            tcl.append("eco_connect {%s} GATE $net(%s)  ;# enable of %s" % (gate, cone["gates"][key]["output"], key))
         else:
             tcl.append("eco_connect {%s} GATE [eco_net_of {%s} GATE]" % (gate, odb(key)))
+    tcl.append("")
+    tcl.append("# The timing ends that the ECO's logic reaches, for the stage's report")
+    tcl.append("set eco_endpoints {}")
+    ends = []
+    for point in sorted(cone["changed"]):
+        ends.append("%s/D" % odb(point))
+    for register in sorted(register_flop):
+        ends.append("%s/D" % register_flop[register])
+    for gate, key in sorted(cluster_gate.items()):
+        if key in cone["gates"]:
+            ends.append("%s/GATE" % gate)
+    for end in ends:
+        tcl.append("lappend eco_endpoints {%s}" % end)
+    tcl.append("")
+    tcl += scan_edits(scan)
     tcl.append("")
     tcl.append("# Cut the logic that no register reads any more")
     tcl.append("set dead 0")
@@ -742,18 +1069,336 @@ def assign_command(args):
     with open(os.path.join(args.out, "edits.tcl"), "w") as handle:
         handle.write("\n".join(tcl) + "\n")
 
-    # Report the spares in use
+    # Report the spares in use and the scan plan
     report = {"registers": register_flop, "gates": {name: cell_spare[name] for name in cells},
-              "clock_gates": cluster_gate}
+              "clock_gates": cluster_gate,
+              "scan": {"buffers": {item["buffer"]: item["cluster"] for item in scan["clusters"]},
+                       "delays": sorted({spare for path in scan["paths"] for spare in path["delays"]})}}
     with open(os.path.join(args.out, "assignment.json"), "w") as handle:
         json.dump(report, handle, indent=1, sort_keys=True)
+    with open(os.path.join(args.out, "scan.json"), "w") as handle:
+        json.dump(scan, handle, indent=1, sort_keys=True)
     for register, flop in sorted(register_flop.items()):
         say("register %s on %s at %.0f %.0f um" % ((register, flop) + components[flop][1]))
+    for item in scan["clusters"]:
+        say("cluster %s: scan_en through %s in place of %s/%s on %s; %s into chain %d before %s"
+            % (item["cluster"], item["buffer"], item["moved"][0], item["moved"][1], item["leaf"],
+               ", ".join(item["flops"]), item["chain"], item["before"]))
     counts = {}
     for spare, cell, _ in used:
         counts[cell] = counts.get(cell, 0) + 1
     say("spare gates in use: %s" % ", ".join("%s %d" % item for item in sorted(counts.items())))
     say("edits written to %s" % os.path.join(args.out, "edits.tcl"))
+
+
+def plan_scan(args, prefix, components, clusters, free, register_flop, cluster_gate, distance, mean):
+    """Plans how the ECO's registers join the scan chains.
+
+    For each cluster whose flops the ECO uses: a free spare buffer of the
+    cluster hangs on a scan_en leaf in place of the leaf's load nearest it,
+    and drives that load, the cluster's clock gate's test enable and the
+    used flops' scan enables; the used flops are cut as one run into the
+    chain whose band holds the cluster, before the chain flop nearest them.
+    A register that can't be put on a chain fails the step.
+    """
+    design = scan_trace.read_def(args.base_def)
+    chains = scan_trace.trace_chains(design, lambda line: None)
+    broken = [k for k, chain in chains.items() if chain["fault"] or not chain["end"]]
+    if broken or not chains:
+        fail(TAG, "the base's scan chains don't trace (broken: %s), so no register can join one" % (broken or "none"))
+    spare = re.compile(r"^%s_\d+_\d+_\d+$" % re.escape(prefix))
+    position = {}
+    for k, chain in chains.items():
+        for index, flop in enumerate(chain["flops"]):
+            position[flop] = (k, index)
+
+    # The chain bands, from the places of their flops
+    bands = {}
+    for k, chain in chains.items():
+        xs = sorted(design.locations[flop][0] for flop in chain["flops"] if flop in design.locations)
+        if xs:
+            bands[k] = (xs[len(xs) // 100], xs[-1 - len(xs) // 100])
+
+    # The scan_en tree and its loads
+    # Repair may have rebuffered it with inverter pairs, so only the loads of
+    # nets that carry scan_en itself, not its inverse, can be taken over.
+    port_net = design.net(design.ports["scan_en"][1])
+    tree, sinks, todo = set(), [], [(port_net, False)]
+    while todo:
+        net, inverted = todo.pop()
+        if net in tree:
+            continue
+        tree.add(net)
+        for inst, pin in design.loads.get(net, []):
+            if inst is None:
+                continue
+            through = scan_trace.pass_through(design.masters[inst])
+            if through and pin == through[0] and through[1] != "Q":
+                output = design.pin_net(inst, through[1])
+                if output is not None:
+                    todo.append((output, inverted ^ through[2]))
+                    continue
+            if pin not in ("X", "Y", "Q", "GCLK") and not inverted and "antenna" not in design.masters[inst]:
+                sinks.append((inst, pin, net))
+    loads = {}
+    for net in tree:
+        loads[net] = len([1 for inst, pin in design.loads.get(net, []) if inst is not None
+                          and pin not in ("X", "Y", "Q", "GCLK")])
+    widest = max(loads.values()) if loads else 0
+    say("base scan_en tree: %d nets, %d loads, widest net %d loads; %d chains of %s flops"
+        % (len(tree), len(sinks), widest, len(chains), "/".join(str(len(c["flops"])) for c in chains.values())))
+
+    # Group the used flops by cluster
+    used = {}
+    for register, flop in sorted(register_flop.items()):
+        match = SPARE.match(flop)
+        used.setdefault((int(match.group(2)), int(match.group(3))), []).append((register, flop))
+    gate_of = {}
+    for gate in cluster_gate:
+        match = SPARE.match(gate)
+        gate_of[(int(match.group(2)), int(match.group(3)))] = gate
+
+    plan = {"clusters": [], "paths": [], "chains": {}}
+    taken_sinks = set()
+    taken_before = set()
+    orders = {k: list(chain["flops"]) for k, chain in chains.items()}
+    buffer_master = "sg13g2_buf_2"
+    for key in sorted(used):
+        flops = [flop for _, flop in used[key]]
+        names = [register for register, _ in used[key]]
+        label = "%d_%d" % key
+        gate = gate_of.get(key)
+        if gate is None:
+            fail(TAG, "registers %s on cluster %s have no clock gate of theirs; they can't join a chain"
+                 % (", ".join(names), label))
+        spot = mean([components[flop][1] for flop in flops])
+
+        # A spare buffer of the cluster for scan_en
+        options = sorted((distance(components[name][1], spot), name) for name in clusters[key]
+                         if name in free and components[name][0] == buffer_master)
+        if not options:
+            options = sorted((distance(components[name][1], spot), name) for name in free
+                             if components[name][0] == buffer_master)
+            if not options or options[0][0] > args.delay_reach:
+                fail(TAG, "registers %s on cluster %s can't join a chain: no free spare buffer for scan_en"
+                     % (", ".join(names), label))
+        buffer = options[0][1]
+        free.discard(buffer)
+        at = components[buffer][1]
+
+        # The scan_en load nearest the buffer, a design flop's SCE where one is near
+        ranked = []
+        for inst, pin, net in sinks:
+            if (inst, pin) in taken_sinks or inst not in design.locations or spare.match(inst):
+                continue
+            cost = distance(design.locations[inst], at)
+            if pin != "SCE" or inst not in position:
+                cost += 50.0
+            ranked.append((cost, inst, pin, net))
+        if not ranked:
+            fail(TAG, "registers %s on cluster %s can't join a chain: no scan_en load to take over"
+                 % (", ".join(names), label))
+        _, moved_inst, moved_pin, leaf = min(ranked)
+        taken_sinks.add((moved_inst, moved_pin))
+        if 2 + len(flops) > scan_trace_fanout():
+            fail(TAG, "registers %s on cluster %s can't join a chain: the scan_en buffer would drive %d loads"
+                 % (", ".join(names), label, 2 + len(flops)))
+
+        # The chain whose band holds the cluster, and its flop nearest the run
+        holding = [k for k, (low, high) in bands.items() if low <= spot[0] <= high]
+        candidates = []
+        for k in holding or list(chains):
+            for flop in orders[k]:
+                if flop in taken_before or spare.match(flop) or flop not in design.locations:
+                    continue
+                scd = design.pin_net(flop, "SCD")
+                driver = [inst for inst, pin in design.loads.get(scd, []) if inst is not None
+                          and pin in ("Q", "X", "Y")]
+                source = design.locations.get(driver[0]) if driver else None
+                cost = distance(design.locations[flop], spot) + (distance(source, spot) if source else 0.0)
+                candidates.append((cost, k, flop))
+        if not candidates:
+            fail(TAG, "registers %s on cluster %s can't join a chain: no chain flop near them"
+                 % (", ".join(names), label))
+        _, chain, before = min(candidates)
+        taken_before.add(before)
+        index = orders[chain].index(before)
+        previous = orders[chain][index - 1] if index > 0 else "scan_in[%d]" % chain
+        orders[chain][index:index] = flops
+        plan["clusters"].append({"cluster": label, "gate": gate, "buffer": buffer, "leaf": leaf,
+                                 "moved": [moved_inst, moved_pin], "flops": flops, "registers": names,
+                                 "chain": chain, "before": before, "after": previous})
+        # The new shift paths: into the run, along it and out of it
+        links = [previous] + flops + [before]
+        for launch, capture in zip(links, links[1:]):
+            plan["paths"].append({"launch": launch, "capture": capture, "pin": "SCD", "chain": chain})
+    plan["chains"] = {str(k): order for k, order in orders.items()}
+    plan["base_lengths"] = {str(k): len(chain["flops"]) for k, chain in chains.items()}
+    plan["registers"] = {flop: register for register, flop in register_flop.items()}
+    return plan
+
+
+def scan_trace_fanout():
+    """The most loads that a scan_en net may drive (design review finding 20)."""
+    return 8
+
+
+def scan_edits(scan):
+    """The database commands of the scan plan."""
+    tcl = ["# Put the ECO's registers on the scan chains"]
+    tcl.append("# Each cluster's spare buffer takes one load of a scan_en leaf and drives it,")
+    tcl.append("# the cluster's clock gate's test enable and the used flops' scan enables;")
+    tcl.append("# the used flops are cut into a chain as one run before a chain flop.")
+    for item in scan["clusters"]:
+        label = item["cluster"]
+        tcl.append("# cluster %s: %s" % (label, ", ".join(item["registers"])))
+        tcl.append("set leaf [eco_net_of {%s} %s]" % (odb(item["moved"][0]), item["moved"][1]))
+        tcl.append("set scan_net [odb::dbNet_create $block {eco_scan_en_%s}]" % label)
+        tcl.append("eco_connect {%s} A $leaf" % item["buffer"])
+        tcl.append("eco_connect {%s} X $scan_net" % item["buffer"])
+        tcl.append("eco_connect {%s} %s $scan_net" % (odb(item["moved"][0]), item["moved"][1]))
+        tcl.append("eco_connect {%s} SCE $scan_net" % item["gate"])
+        for flop in item["flops"]:
+            tcl.append("eco_connect {%s} SCE $scan_net" % flop)
+        tcl.append("set chain_net [eco_net_of {%s} SCD]" % odb(item["before"]))
+        for flop in item["flops"]:
+            tcl.append("eco_connect {%s} SCD $chain_net" % flop)
+            tcl.append("set chain_net [eco_output_net {%s} Q]" % flop)
+        tcl.append("eco_connect {%s} SCD $chain_net" % odb(item["before"]))
+    tcl.append("")
+    tcl.append("# The new shift paths, each with the spare buffers that may serve as its hold delay")
+    tcl.append("set eco_shift_paths {}")
+    for path in scan["paths"]:
+        tcl.append("lappend eco_shift_paths [list {%s} {%s} {%s} {%s}]"
+                   % (odb(path["launch"]), odb(path["capture"]), path["pin"], " ".join(path["delays"])))
+    return tcl
+
+
+def types_command(args):
+    """Names the spare types that the mapped cone needs more of than the clusters near the change hold."""
+    settings = read_settings(args.settings)
+    prefix = settings["spare_prefix"][0]
+    cone = json.load(open(os.path.join(args.cone, "cone.json")))
+    mapped = read_verilog(args.mapped)
+    wanted = {entry.get("instance") for entry in cone["inputs"].values()}
+    wanted |= {entry["instance"] for entry in cone["insertion"].values()}
+    components, pins, _ = read_def(args.base_def, lambda inst: False)
+    places = []
+    for entry in cone["inputs"].values():
+        if entry["kind"] == "pin" and entry["instance"] in components:
+            places.append(components[entry["instance"]][1])
+        elif entry["kind"] == "net":
+            places.append(tuple(entry["at"]))
+    places += [components[entry["instance"]][1] for entry in cone["insertion"].values()
+               if entry["instance"] in components]
+    if not places:
+        fail(TAG, "the cone touches nothing placed")
+    centre = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+    clusters = {}
+    for name, (master, location) in components.items():
+        match = SPARE.match(name)
+        if match and match.group(1) == prefix:
+            clusters.setdefault((int(match.group(2)), int(match.group(3))), []).append((master, location))
+    near = sorted(clusters, key=lambda key: min(abs(x - centre[0]) + abs(y - centre[1])
+                                                for _, (x, y) in clusters[key]))[:args.clusters]
+    supply = {}
+    for key in near:
+        for master, _ in clusters[key]:
+            supply[master] = supply.get(master, 0) + 1
+    demand = {}
+    for cell, _ in mapped.instances.values():
+        demand[cell] = demand.get(cell, 0) + 1
+    kept = set(args.keep or [])
+    short = sorted(cell for cell, count in demand.items() if count > supply.get(cell, 0) and cell not in kept)
+    say("the mapped cone needs %s; the %d clusters nearest %.0f %.0f um (%s) hold %s"
+        % (", ".join("%s %d" % item for item in sorted(demand.items())), len(near), centre[0], centre[1],
+           ", ".join("%d_%d" % key for key in near),
+           ", ".join("%s %d" % (cell, supply.get(cell, 0)) for cell in sorted(demand))))
+    if short:
+        say("short of %s" % ", ".join(short))
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write("".join(cell + "\n" for cell in short))
+
+
+def chains_command(args):
+    """Traces the ECO layout's chains and holds them to the stage's scan plan."""
+    plan = json.load(open(args.plan))
+    settings = read_settings(args.settings)
+    prefix = settings["spare_prefix"][0]
+    design = scan_trace.read_def(args.layout)
+    chains = scan_trace.trace_chains(design, lambda line: say(line))
+    faults = []
+    broken = [k for k, chain in chains.items() if chain["fault"] or chain["end"] != "scan_out[%d]" % k]
+    if broken:
+        faults.append("chains %s are broken" % broken)
+    if len(chains) != len(plan["chains"]):
+        faults.append("%d chains traced where the base has %d" % (len(chains), len(plan["chains"])))
+    chained = {flop: k for k, chain in chains.items() for flop in chain["flops"]}
+    for flop, register in sorted(plan["registers"].items()):
+        if flop not in chained:
+            faults.append("register %s on %s is on no scan chain" % (register, flop))
+    for k, chain in chains.items():
+        if chain["flops"] != plan["chains"].get(str(k)):
+            faults.append("chain %d does not follow the plan's order" % k)
+    spare = re.compile(r"^%s_\d+_\d+_\d+$" % re.escape(prefix))
+    unused = sorted(flop for flop in chained if spare.match(flop) and flop not in plan["registers"])
+    if unused:
+        faults.append("unused spare flops on a chain: %s" % ", ".join(unused[:5]))
+    lengths = [len(chain["flops"]) for chain in chains.values()]
+    spread = max(lengths) - min(lengths) if lengths else 0
+    allowed = max(1, int(0.02 * max(lengths))) if lengths else 0
+    if spread > allowed:
+        faults.append("chain lengths %d to %d differ by more than %d" % (min(lengths), max(lengths), allowed))
+
+    # scan_en: no net of its tree over the design's fanout limit
+    todo, seen, widest = [design.net(design.ports["scan_en"][1])], set(), (0, None)
+    while todo:
+        net = todo.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        loads = [(inst, pin) for inst, pin in design.loads.get(net, []) if inst is not None
+                 and pin not in ("X", "Y", "Q", "GCLK")]
+        widest = max(widest, (len(loads), net))
+        for inst, pin in loads:
+            through = scan_trace.pass_through(design.masters[inst])
+            if through and pin == through[0] and through[1] != "Q":
+                todo.append(design.pin_net(inst, through[1]))
+    if widest[0] > scan_trace_fanout():
+        faults.append("scan_en net %s drives %d loads, over %d" % (widest[1], widest[0], scan_trace_fanout()))
+
+    # Write the chain order
+    os.makedirs(args.out, exist_ok=True)
+    lines = ["%-6s %7s %7s %5s  %-40s %s" % ("chain", "length", "base", "eco", "first", "last")]
+    for k, chain in sorted(chains.items()):
+        flops = chain["flops"]
+        ours = [flop for flop in flops if flop in plan["registers"]]
+        lines.append("%-6s %7d %7d %5d  %-40s %s" % (k, len(flops), plan["base_lengths"].get(str(k), 0), len(ours),
+                                                   flops[0] if flops else "-", flops[-1] if flops else "-"))
+    lines.append("")
+    lines.append("scan flops: %d, %d of them ECO registers on spare flops" % (len(chained), len(plan["registers"])))
+    for item in plan["clusters"]:
+        lines.append("cluster %s: %s into chain %d between %s and %s; scan_en through %s in place of %s/%s"
+                     % (item["cluster"], " ".join("%s (%s)" % (flop, plan["registers"][flop]) for flop in item["flops"]),
+                        item["chain"], item["after"], item["before"], item["buffer"], item["moved"][0], item["moved"][1]))
+    lines.append("scan_en widest net: %d loads" % widest[0])
+    with open(os.path.join(args.out, "scan_chains.rpt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(args.out, "scan_chains.order"), "w") as handle:
+        handle.write("# chain position flop, from scan_in[k] to scan_out[k], traced on %s\n" % args.layout)
+        for k, chain in sorted(chains.items()):
+            for index, flop in enumerate(chain["flops"]):
+                handle.write("%d %d %s%s\n" % (k, index, flop,
+                                                 " eco %s" % plan["registers"][flop] if flop in plan["registers"] else ""))
+    for line in lines:
+        say(line)
+    if faults:
+        for fault in faults:
+            say("FAIL, %s" % fault)
+        sys.exit(1)
+    say("every ECO register is on a scan chain as planned; chain order in %s"
+        % os.path.join(args.out, "scan_chains.order"))
 
 
 def main():
@@ -765,6 +1410,9 @@ def main():
     cone.add_argument("--lib", action="append", required=True)
     cone.add_argument("--macro", action="append")
     cone.add_argument("--base-netlist", help="the routed netlist of the start database, to place each difference")
+    cone.add_argument("--base-def", help="the routed DEF of the start database, to read a far register from its tree")
+    cone.add_argument("--tap-gain", type=float, default=100.0,
+                      help="read a register from a net of its routed tree that comes this much nearer the change (um)")
     cone.add_argument("--out", required=True)
     assign = commands.add_parser("assign", help="map the mapped cone onto spare cells")
     assign.add_argument("--cone", required=True)
@@ -774,11 +1422,32 @@ def main():
     assign.add_argument("--settings", default="flow/settings.tcl")
     assign.add_argument("--buffer-reach", type=float, default=300.0,
                         help="buffer a cone input whose loads lie farther than this from its driver (um)")
+    assign.add_argument("--delay-offers", type=int, default=3,
+                        help="free spare buffers offered to each new shift path as a hold delay")
+    assign.add_argument("--delay-reach", type=float, default=250.0,
+                        help="farthest that a spare buffer for scan_en or a hold delay may stand (um)")
     assign.add_argument("--out", required=True)
+    types = commands.add_parser("types", help="name the spare types that the clusters near the change lack")
+    types.add_argument("--cone", required=True)
+    types.add_argument("--mapped", required=True)
+    types.add_argument("--base-def", required=True)
+    types.add_argument("--settings", default="flow/settings.tcl")
+    types.add_argument("--clusters", type=int, default=3, help="how many clusters nearest the change to count")
+    types.add_argument("--keep", action="append", help="a type never to name, as the mapping needs it")
+    types.add_argument("--out", help="file for the types named, one a line")
+    chains = commands.add_parser("chains", help="trace the ECO layout's chains against the scan plan")
+    chains.add_argument("--layout", required=True, help="the ECO's routed DEF")
+    chains.add_argument("--plan", required=True, help="scan.json of the assign step")
+    chains.add_argument("--settings", default="flow/settings.tcl")
+    chains.add_argument("--out", required=True, help="folder for scan_chains.rpt and scan_chains.order")
     args = parser.parse_args()
     try:
         if args.command == "cone":
             cone_command(args)
+        elif args.command == "types":
+            types_command(args)
+        elif args.command == "chains":
+            chains_command(args)
         else:
             assign_command(args)
     except (KeyError, ValueError, OSError) as error:
