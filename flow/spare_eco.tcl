@@ -181,6 +181,17 @@ foreach end [concat $eco_endpoints [lmap path $eco_shift_paths { join [lrange $p
 close $report
 puts "eco: worst setup slack at the ECO's ends $worst_setup ns, report $reports/spare_eco.paths.rpt"
 
+# Keep the full paths for reading
+set paths_file $reports/spare_eco.paths_full.rpt
+file delete $paths_file
+foreach end $eco_endpoints {
+    report_checks -to [get_pins $end] -path_delay max -corner $setup_corner -fields {slew cap fanout} -digits 3 >> $paths_file
+}
+foreach path $eco_shift_paths {
+    report_checks -to [get_pins [join [lrange $path 1 2] /]] -path_delay min -corner fast -fields {slew cap fanout} \
+        -digits 3 >> $paths_file
+}
+
 # Write the netlist, constraints and layout
 write_verilog -remove_cells $fill_cells $results/$design.v
 write_sdc $results/$design.sdc

@@ -107,6 +107,15 @@ def pin_side(master, orient):
     return "south" if south else "north"
 
 
+def spare_used(design, flop):
+    """Tells whether an ECO uses a spare flop: its D is on a net that no tie cell drives."""
+    net = design.pin_net(flop, "D")
+    if net is None:
+        return False
+    return not any(inst is not None and re.search(r"_tie(lo|hi)$", design.masters[inst])
+                   for inst, _ in design.loads.get(net, []))
+
+
 def read_def_extras(path):
     """Returns rows, blockages and the layers of signal wires in a DEF."""
     rows, blockages, layers = [], [], set()
@@ -262,14 +271,19 @@ def main():
         spread = max(lengths) - min(lengths)
         check(min(lengths) > 0 and spread <= max(1, 0.02 * max(lengths)),
               "chain lengths %d to %d" % (min(lengths), max(lengths)))
-    # The spare pool's flops stay off the chains by the pool's rule
+    # The spare pool's unused flops stay off the chains by the pool's rule,
+    # and every spare flop that an ECO uses joins one with the design's flops
     spare = re.compile(r"^%s_\d+_\d+_\d+$" % re.escape(settings.get("spare_prefix", "spare")))
     flops = [i for i, m in placed.masters.items() if "SCD" in placed.pins[i] or fnmatch.fnmatch(m, "*_sdf*")]
     spares = {i for i in flops if spare.match(i)}
+    used = {i for i in spares if spare_used(placed, i)}
+    wanted = (set(flops) - spares) | used
     chained = {i for c in chains.values() for i in c["flops"]}
-    check(chained == set(flops) - spares, "%d of %d scan flops on a chain, beside %d spare flops"
-          % (len(chained & (set(flops) - spares)), len(flops) - len(spares), len(spares)))
-    check(not chained & spares, "%d spare flops on a chain" % len(chained & spares))
+    check(chained == wanted, "%d of %d scan flops on a chain, %d of them used spare flops, beside %d unused spare flops"
+          % (len(chained & wanted), len(wanted), len(chained & used), len(spares - used)))
+    off = sorted(used - chained)
+    check(not off, "%d used spare flops off the chains%s" % (len(off), ": %s" % ", ".join(off[:4]) if off else ""))
+    check(not chained & (spares - used), "%d unused spare flops on a chain" % len(chained & (spares - used)))
     unscanned = [i for i, m in placed.masters.items() if re.match(r"sg13g2_df", m)]
     check(not unscanned, "%d flops without scan" % len(unscanned))
 

@@ -133,6 +133,17 @@ def tree_nets(netlist, library, loads, net, limit=400):
     return found
 
 
+def is_buffer(netlist, library, inst):
+    """Tells whether a cell passes one input through, inverted or not."""
+    cell, pins = netlist.instances[inst]
+    inputs = library.inputs(cell)
+    outputs = library.outputs(cell)
+    if library.kind(cell) != "logic" or len(inputs) != 1 or len(outputs) != 1:
+        return False
+    function = (library.function(cell, outputs[0]) or "").replace(" ", "")
+    return function in (inputs[0], "!%s" % inputs[0], "!(%s)" % inputs[0])
+
+
 def cone_command(args):
     library = read_libraries(args.lib)
     base = read_verilog(args.base_synth)
@@ -454,6 +465,16 @@ def cone_command(args):
                 found = tree_nets(routed, library, routed_loads, start)
                 if len(found) > 1:
                     trees[net] = found
+
+        # Prefer the polarity in which the new netlist's cone reads the value
+        wanted_polarity = {}
+        for net in trees:
+            counts = [0, 0]
+            for branch, inverted in tree_nets(new, library, loads, net):
+                for inst, _ in loads.get(branch, []):
+                    if inst in cone_cells and not is_buffer(new, library, inst):
+                        counts[inverted] += 1
+            wanted_polarity[net] = counts[1] > counts[0]
         points_at = [p for net, entry in boundary.items() if net not in trees and entry["kind"] == "pin"
                      for p in [place(entry["instance"])] if p]
         points_at = points_at or [p for p in anchors if p]
@@ -468,6 +489,8 @@ def cone_command(args):
                     if not spots:
                         continue
                     reach = min(abs(x - centre[0]) + abs(y - centre[1]) for x, y in spots)
+                    if inverted != wanted_polarity[net]:
+                        reach += args.tap_invert
                     key = (round(reach, 1), inverted, tap)
                     if tap == found[0][0]:
                         root = reach
@@ -483,6 +506,56 @@ def cone_command(args):
                 say("%s/%s is read from net %s%s of its routed tree, %.0f um from the change where its own net"
                     " comes to %.0f um" % (origin["instance"], origin["pin"], tap, " (inverted)" if inverted else "",
                                            best[0][0], root))
+
+    # Find the outputs that a tapped register forces to a constant
+    # Such an input is a synchronous reset, which comes late from its tree,
+    # so it enters each such output at a last gate of its own, which the
+    # assign step adds after the mapping.
+    functions = {}
+
+    def value_of(net, values, memo):
+        if net in values:
+            return values[net]
+        if net not in memo:
+            entry = boundary.get(net)
+            if entry is not None:
+                if entry["kind"] != "constant":
+                    raise KeyError(net)
+                memo[net] = int(entry["value"])
+            else:
+                inst, pin = drivers[net]
+                cell, pins = new.instances[inst]
+                if (inst, pin) not in functions:
+                    functions[(inst, pin)] = verilog_expression(
+                        library.function(cell, pin), {p: "v[%r]" % n if n else "0" for p, n in pins.items()})
+                memo[net] = eval(functions[(inst, pin)], {"v": _Values(values, memo, value_of)}) & 1
+        return memo[net]
+
+    kills = {}
+    for point in sorted(set(added)) + sorted(gates):
+        net = outputs[point]
+        _, ends = cone_of(net)
+        free = sorted(end for end in ends if boundary[end]["kind"] != "constant")
+        for reset in [end for end in free if end in taps]:
+            others = [end for end in free if end != reset]
+            if len(others) > 14:
+                continue
+            for kill in (0, 1):
+                seen = set()
+                for case in range(1 << len(others)):
+                    values = {end: (case >> bit) & 1 for bit, end in enumerate(others)}
+                    values[reset] = kill
+                    seen.add(value_of(net, values, {}))
+                    if len(seen) > 1:
+                        break
+                if len(seen) == 1:
+                    kills[point] = {"net": reset, "kill": kill, "value": seen.pop()}
+                    break
+            if point in kills:
+                break
+    for point, entry in sorted(kills.items()):
+        say("%s is held at %d while %s is %d, so that input enters at its last gate"
+            % (point, entry["value"], taps[entry["net"]]["value_of"], entry["kill"]))
 
     inputs = sorted((net for net, entry in boundary.items() if entry["kind"] != "constant"), key=variable)
 
@@ -535,6 +608,26 @@ def cone_command(args):
 
     emit(cone_cells, "", False, {})
     emit(cone_cells, "", True, {})
+
+    # Cells that take a reset at the last gate: (tap value at reset, value held)
+    last_gates = {(1, 0): ("sg13g2_nor2_1", True), (1, 1): ("sg13g2_or2_1", False),
+                  (0, 0): ("sg13g2_and2_1", False), (0, 1): ("sg13g2_nand2_1", True)}
+    gated_outputs = {}
+
+    def output_of(point, name):
+        """The expression of an output, or of its part before a reset's last gate."""
+        value = variable(outputs[point])
+        if point not in kills:
+            return value
+        entry = kills[point]
+        suffix = "_k%s" % name
+        cells, _ = cone_of(outputs[point])
+        emit(cells, suffix, False, {entry["net"]: 1 - entry["kill"]})
+        tap_value = entry["kill"] ^ int(taps[entry["net"]]["inverted"])
+        cell, invert = last_gates[(tap_value, entry["value"])]
+        gated_outputs[name] = {"cell": cell, "input": port_name(entry["net"])}
+        return ("~" if invert else "") + value + suffix
+
     for index, point in enumerate(point_names):
         value = variable(outputs[point])
         if point in quantified:
@@ -551,9 +644,9 @@ def cone_command(args):
         elif point in old_d:
             body.append("  assign p_%d = %s ^ (%s ^ %s_z);" % (index, variable(old_d[point]), value, value))
         else:
-            body.append("  assign p_%d = %s;" % (index, value))
+            body.append("  assign p_%d = %s;" % (index, output_of(point, "p_%d" % index)))
     for index, gate in enumerate(gate_names):
-        body.append("  assign g_%d = %s;" % (index, variable(outputs[gate])))
+        body.append("  assign g_%d = %s;" % (index, output_of(gate, "g_%d" % index)))
     lines += body
     lines.append("endmodule")
     os.makedirs(args.out, exist_ok=True)
@@ -574,6 +667,7 @@ def cone_command(args):
                   for index, gate in enumerate(gate_names)},
         "inputs": described,
         "outputs": {"p_%d" % index: point for index, point in enumerate(point_names)},
+        "last_gates": gated_outputs,
         "quantified": {point: [boundary_name(boundary[net]) for net in nets] for point, nets in quantified.items()},
         "cone_cells": len(cone_cells),
     }
@@ -581,6 +675,16 @@ def cone_command(args):
         json.dump(description, handle, indent=1, sort_keys=True)
     say("cone of %d cells from %d inputs to %d points and %d clock gate enables, written to %s"
         % (len(cone_cells), len(inputs), len(points), len(gates), os.path.join(args.out, "cone.v")))
+
+
+class _Values:
+    """Net values for evaluating a cone, looked up as they are needed."""
+
+    def __init__(self, values, memo, lookup):
+        self.values, self.memo, self.lookup = values, memo, lookup
+
+    def __getitem__(self, net):
+        return self.lookup(net, self.values, self.memo)
 
 
 def boundary_name(entry):
@@ -623,6 +727,17 @@ def assign_command(args):
         if right not in cone["inputs"]:
             fail(TAG, "the mapped cone joins output %s to %s, which is no input" % (left, right))
         joined[left] = right
+
+    # Add the last gates that take a reset after the mapped logic
+    for output, entry in sorted(cone.get("last_gates", {}).items()):
+        before = joined.pop(output, None) or "%s_before_reset" % output
+        for name, (cell, connections) in mapped.instances.items():
+            for pin, net in connections.items():
+                if net == output:
+                    connections[pin] = before
+        out_pin = library.outputs(entry["cell"])[0]
+        mapped.instances["eco_last_%s" % output] = (entry["cell"], {"A": entry["input"], "B": before, out_pin: output})
+        say("output %s takes input %s at a last %s" % (output, entry["input"], entry["cell"]))
 
     # Leave out the inputs that the mapped logic no longer reads
     read = {net for _, connections in mapped.instances.values() for net in connections.values() if net}
@@ -821,6 +936,7 @@ def assign_command(args):
     critical = {net for net, entry in inputs.items() if entry["kind"] == "pin" and entry["pin"] == "D"}
     critical |= {joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["changed"]}
     critical |= {joined.get(gate["output"], gate["output"]) for gate in cone["gates"].values()}
+    critical |= {joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["added"]}
     weight = {net: (10.0 if net in critical else 1.0) for net in set(cells_of_net) | set(fixed)}
 
     def cell_length(name):
@@ -1411,6 +1527,8 @@ def main():
     cone.add_argument("--macro", action="append")
     cone.add_argument("--base-netlist", help="the routed netlist of the start database, to place each difference")
     cone.add_argument("--base-def", help="the routed DEF of the start database, to read a far register from its tree")
+    cone.add_argument("--tap-invert", type=float, default=150.0,
+                      help="count a tap of the other polarity than the cone reads as this much farther (um)")
     cone.add_argument("--tap-gain", type=float, default=100.0,
                       help="read a register from a net of its routed tree that comes this much nearer the change (um)")
     cone.add_argument("--out", required=True)

@@ -17,6 +17,15 @@ CELL_MODELS = [
 ]
 EXTRA_BITS = 64
 SPARE = re.compile(r"^spare_\d+_\d+_\d+$")
+TIE = re.compile(r"_tie(lo|hi)$")
+
+
+def spare_used(design, flop):
+    """Tells whether an ECO uses a spare flop: its D is on a net that no tie cell drives."""
+    net = design.pin_net(flop, "D")
+    if net is None:
+        return False
+    return not any(inst is not None and TIE.search(design.masters[inst]) for inst, _ in design.loads.get(net, []))
 
 
 def verilog_name(name):
@@ -142,14 +151,21 @@ def main():
         return 1
 
     # Count every scan flop on the chains, the spare pool's apart
+    # A spare flop that an ECO uses carries a design register and belongs on
+    # a chain; an unused one, whose D its cluster ties, stays off them.
     flops = {i for i, master in design.masters.items() if master.startswith("sg13g2_sdf")}
     spares = {i for i in flops if SPARE.match(scan_trace.plain(i))}
+    used = {i for i in spares if spare_used(design, i)}
+    unused = spares - used
     chained = {i for c in chains.values() for i in c["flops"]}
-    print("scan shift: %d of %d scan flops on the chains, %d spare flops off them"
-          % (len(chained & (flops - spares)), len(flops - spares), len(spares - chained)), flush=True)
-    if chained != flops - spares:
-        print("scan shift: FAIL, %d scan flops off the chains, %d spare flops on them"
-              % (len(flops - spares - chained), len(chained & spares)))
+    wanted = (flops - spares) | used
+    print("scan shift: %d of %d scan flops on the chains, %d of %d used spare flops among them, %d unused spare flops off them"
+          % (len(chained & wanted), len(wanted), len(chained & used), len(used), len(unused - chained)), flush=True)
+    for name in sorted(used - chained)[:10]:
+        print("scan shift: used spare flop %s is on no chain" % name)
+    if chained != wanted:
+        print("scan shift: FAIL, %d scan flops off the chains, %d used spare flops off them, %d unused spare flops on them"
+              % (len(flops - spares - chained), len(used - chained), len(chained & unused)))
         return 1
 
     os.makedirs(args.out, exist_ok=True)
