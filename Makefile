@@ -221,6 +221,14 @@ $(VIEWS)/$(DESIGN).v: $(RESULTS)/$(DESIGN).v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
+# An ECO's views carry its own scan description, the chains that its stage traced
+ifeq ($(BUILD),$(ECO_BUILD))
+views: $(VIEWS)/$(DESIGN)_scan_chains.rpt $(VIEWS)/$(DESIGN)_scan_chains.order
+$(VIEWS)/$(DESIGN)_scan_chains.%: $(RESULTS)/$(DESIGN).def
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/reports/scan_chains.$* $@
+endif
+
 # Checks of the views
 CHECK_VIEWS := python3 scripts/check_views.py --design $(DESIGN) --views $(VIEWS) --def $(RESULTS)/$(DESIGN).def \
     --site-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --modes $(VIEW_MODES)
@@ -409,10 +417,32 @@ eco-picture:
 	    ECO_NETS=$(ECO_BUILD)/reports/spare_eco.nets ECO_LEFS="$(SPARE_LEFS)" ECO_PNG=$(ECO_BUILD)/images/$(ECO).png \
 	    ECO_WIDTH=1600 $(STREAM) -zz -r scripts/eco_picture.py
 
-# Show that the scan flush's count fails on a chained spare and an unchained flop
-.PHONY: scan-shift-selftest
+# Scan flush through every chain of the routed netlist
+.PHONY: scan-shift scan-shift-selftest
+scan-shift: $(RESULTS)/$(DESIGN).v
+	@mkdir -p $(LOGS)
+	python3 scripts/scan_shift.py $(RESULTS)/$(DESIGN).v --top $(DESIGN) --out $(BUILD)/scan_shift 2>&1 \
+	    | tee $(LOGS)/scan_shift.log
+
+# Show that the scan flush's count fails on an unused spare on a chain, an
+# unchained flop and a used spare off the chains
 scan-shift-selftest: $(RESULTS)/$(DESIGN).v
 	tests/scan_shift/selftest.sh $(RESULTS)/$(DESIGN).v $(BUILD)/scan_shift_selftest
+
+# Floorplan and scan targets of the routed layout
+# An ECO's layout is checked against its base's floorplan.
+.PHONY: floorplan-check floorplan-check-selftest
+floorplan-check: $(RESULTS)/$(DESIGN).def
+	@mkdir -p $(LOGS)
+	python3 scripts/check_floorplan.py --floorplan $(BASE_BUILD)/results/1_floorplan.def --placed $< 2>&1 \
+	    | tee $(LOGS)/check_floorplan.log
+
+# The check must fail on an ECO layout with a used spare off the chains, and
+# with an unused spare on one
+floorplan-check-selftest:
+	@mkdir -p $(ECO_BUILD)/logs
+	tests/floorplan_check/selftest.sh $(BASE_BUILD)/results/1_floorplan.def $(ECO_BUILD)/results/$(DESIGN).def \
+	    $(ECO_BUILD)/floorplan_selftest 2>&1 | tee $(ECO_BUILD)/logs/check_floorplan_selftest.log
 
 # Folded RTL against release 1.2's ECO 1
 # The hand-off netlist and the ECO's build folder come from a build of
