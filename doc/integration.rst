@@ -443,37 +443,66 @@ Metal-only ECOs).
 Scan and a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO script places each new register on a spare flop and leaves it
-outside the scan chains, with the spare's ``SCD`` and ``SCE`` still tied
-low. Release 1.2's ECO 1 left 8 registers unscanned in this way. A metal-only
-ECO can put such a register on a chain, as the spare flop is an
-``sg13g2_sdfrbpq_1``. For each register:
+Every register that an ECO places on a spare flop joins a scan chain, and
+the ECO stage makes the edits itself, by query on the base's routed layout.
+For each cluster whose flops the ECO uses:
 
-1. Re-tie the spare's ``SCE`` from its cluster's tie-low net to the
-   ``scan_en`` net.
-2. Pick a chain flop near the cluster. Its ``SCD`` is driven by the ``Q`` of
-   the previous flop in the chain. Cut the chain there and insert the spare,
-   with the spare's ``SCD`` on the previous flop's ``Q`` and the chain flop's
-   ``SCD`` on the spare's ``Q``.
-3. Re-tie the test enable (``SCE``) of the cluster's spare clock gate
-   (``sg13g2_slgcp_1``) to ``scan_en``, so that the spare is clocked in shift.
-   This clocks every flop behind that gate in shift, the unused spares too,
-   which load their tied-low ``D``.
+1. One of the cluster's spare buffers (``sg13g2_buf_2``) takes over the
+   ``scan_en`` leaf load nearest it. The buffer's input joins that leaf, and
+   its output drives the load it took over, the used flops' ``SCE`` and the
+   ``SCE`` of the cluster's spare clock gate. The leaf keeps its count of
+   loads and the buffer drives six at most, so no ``scan_en`` net exceeds 8
+   loads.
+2. The used flops are cut into the chain whose band holds the cluster, as
+   one run before the chain flop nearest them. The first spare's ``SCD``
+   takes that flop's old scan input, each spare's ``Q`` feeds the next
+   spare's ``SCD``, and the last spare's ``Q`` feeds the chain flop's
+   ``SCD``.
+3. The cluster's clock gate takes its enable from the change. A register
+   behind a gate of the base shares that gate's enable, a new clock gate of
+   the patched netlist has its enable cone mapped onto spare gates, and a
+   free-running register gets the cluster's tie-high net. Each of these
+   opens in reset, as every clock gate of the design does, because the
+   registers clear synchronously.
 
-Each insertion lengthens one chain by one flop, so spread the insertions
-over the chains. It also adds two shift paths, into the spare and out of it,
-whose launch and capture clocks can come from different leaves of the tree.
-Check hold on both at the fast corner in shift mode, where a spare buffer
-from the pool may be needed as a delay. The chain order then changes, so
-rerun the scan flush (``scripts/scan_shift.py``) and the floorplan check
-(``scripts/check_floorplan.py``) on the ECO's results, and generate the test
-patterns from the ECO's netlist. Note that both scripts fail on a spare flop
-on a chain, so their rule must then count the ECO's chained spares with the
-design's registers.
+The stage stops and names the register when it finds no buffer, leaf or
+chain for it. After routing it times each new shift path (into the run,
+along it and out of it), and a path whose hold slack at either corner is
+under the routed fixes' margin of 0.05 ns gets a free spare buffer near its
+capture pin as a delay before the stage routes again. It then traces the
+routed layout's chains against its plan and writes their order to
+``reports/scan_chains.rpt`` and ``reports/scan_chains.order`` in the ECO's
+build folder. ``make eco-views`` copies both into the views beside the
+netlist, which carries the same order. Generate the test patterns from the
+ECO's netlist.
 
-The project's ECO script does not make these edits yet. Until it does, the
-registers that an ECO adds are not tested by scan, and stuck-at faults in
-their cones are covered only by the function tests.
+Each insertion lengthens one chain by one flop. The chains may differ by 2%
+of the longest one, which allows 34 extra flops on one chain of ``ppu`` and
+27 on ``ppu_l4``. Note that the unused flops behind an opened clock gate
+are clocked in shift too, and load their tied-low ``D``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - block
+     - ECO 2 registers
+     - chain, length
+     - cut in before
+   * - ``ppu``
+     - ``event_count[3:0]`` on ``spare_6_3_22`` to ``_25``
+     - 4, 1,717
+     - ``u_energy.table_map[1][110]``
+   * - ``ppu_l4``
+     - ``event_count[3:0]`` on ``spare_4_3_22`` to ``_25``
+     - 3, 1,377
+     - ``u_ppu.u_energy.table_map[1][111]``
+
+The scan flush (``make scan-shift``) and the floorplan check (``make
+floorplan-check``) take a spare flop whose ``D`` no tie cell drives as used.
+Both fail unless every used spare is on a chain and every unused spare is
+off the chains. Run them on an ECO with its build folder, for example
+``make BUILD=build/eco2/flow ECO=eco2 scan-shift``.
 
 Fill, density and antennas
 --------------------------

@@ -55,12 +55,12 @@ set rerouted [eco_unwire $touched]
 puts "eco: $rerouted nets lose their wires"
 eco_route 0
 
-# Hold the new shift paths to the hold margin at every corner
-# A path under the margin takes the nearest spare buffer that the edits
-# offer it as a delay before its capture pin, and the stage routes again.
-# The fast corner decides, where the clock-to-output and wires are
-# quickest; the layout times SCD paths with scan_en free, so the check is
-# the one that shift mode makes.
+# Hold the new shift paths to the hold margin at both corners
+# A path under the margin takes the nearest delay that the edits offer it
+# before its capture pin, and the stage routes again. A spare flop's clock
+# comes late through its cluster's gate, so the paths into a run of spares
+# are the ones at risk. The layout times SCD paths with scan_en free, so
+# this is the check that shift mode makes.
 proc eco_shift_hold {capture pin} {
     set worst [list none none]
     foreach corner $::corners {
@@ -74,12 +74,19 @@ proc eco_shift_hold {capture pin} {
     return $worst
 }
 
-proc eco_hold_delay {capture pin buffer} {
+proc eco_hold_delay {capture pin offer} {
     set net [eco_net_of $capture $pin]
-    set delayed [odb::dbNet_create [ord::get_db_block] "${buffer}_hold"]
-    eco_connect $buffer A $net
-    eco_connect $buffer X $delayed
-    eco_connect $capture $pin $delayed
+    set spares {}
+    foreach cell [split $offer ,] {
+        lassign [split $cell :] spare input output
+        set delayed [odb::dbNet_create [ord::get_db_block] "${spare}_hold"]
+        eco_connect $spare $input $net
+        eco_connect $spare $output $delayed
+        set net $delayed
+        lappend spares $spare
+    }
+    eco_connect $capture $pin $net
+    return $spares
 }
 
 set taken {}
@@ -101,14 +108,17 @@ for {set round 1} {1} {incr round} {
         if {$slack >= $eco_hold_margin} continue
         set buffer ""
         foreach offer $offers {
-            if {$offer ni $taken} { set buffer $offer; break }
+            set free 1
+            foreach cell [split $offer ,] {
+                if {[lindex [split $cell :] 0] in $taken} { set free 0 }
+            }
+            if {$free} { set buffer $offer; break }
         }
         if {$buffer eq ""} {
             error "eco: the new shift path into $capture/$pin holds [format %.3f $slack] ns, under the\
-                margin of $eco_hold_margin ns, and no offered spare buffer is left for a delay"
+                margin of $eco_hold_margin ns, and no offered spare is left for a delay"
         }
-        lappend taken $buffer
-        eco_hold_delay $capture $pin $buffer
+        lappend taken {*}[eco_hold_delay $capture $pin $buffer]
         puts [format "eco: shift path %s -> %s/%s holds %.3f ns at the %s corner; %s delays it" \
             $launch $capture $pin $slack $corner $buffer]
         incr fixes
@@ -120,7 +130,7 @@ for {set round 1} {1} {incr round} {
     puts $report [join $rows \n]
     close $report
     if {$fixes == 0} break
-    if {$round > 3} {
+    if {$round > 6} {
         error "eco: the new shift paths still miss the hold margin after $round rounds of delays"
     }
     global_route -start_incremental

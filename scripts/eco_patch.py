@@ -102,11 +102,7 @@ def data_input(netlist, library, register):
 
 
 def tree_nets(netlist, library, loads, net, limit=400):
-    """The nets that carry a net's value through buffers and inverters.
-
-    Returns (net, inverted, driver) for the net itself and for every net
-    that its buffer and inverter tree drives in the netlist.
-    """
+    """The nets, with their polarity, that a net's buffer and inverter tree drives."""
     found = []
     todo = [(net, False)]
     seen = set()
@@ -135,7 +131,7 @@ def tree_nets(netlist, library, loads, net, limit=400):
 
 def is_buffer(netlist, library, inst):
     """Tells whether a cell passes one input through, inverted or not."""
-    cell, pins = netlist.instances[inst]
+    cell = netlist.instances[inst][0]
     inputs = library.inputs(cell)
     outputs = library.outputs(cell)
     if library.kind(cell) != "logic" or len(inputs) != 1 or len(outputs) != 1:
@@ -313,14 +309,10 @@ def cone_command(args):
         return port_memo[net]
 
     def select_inputs(point):
-        """The cone inputs of a register's D that reach it only through its load select.
+        """The inputs of a register's D cone that feed only its load select, or None.
 
-        Ports, the register's own output and every input whose loads in the
-        cone all depend on a port belong to the select of the load mux, or
-        hold the old value. With them quantified away, what the new
-        registers change at D is what they change at the mux's data input.
-        Returns None where a new register feeds the select, or where the
-        inputs are too many to quantify.
+        Ports, the register's own output and the inputs whose every load in
+        the cone depends on a port count as the select's.
         """
         d_net = new.instances[point][1]["D"]
         cells, ends = cone_of(d_net)
@@ -1028,14 +1020,19 @@ def assign_command(args):
     worst = sorted(((net_length(net), net) for net in set(cells_of_net) | set(fixed)), reverse=True)[:5]
     say("longest nets: %s" % ", ".join("%s %.0f um" % (net, length) for length, net in worst))
 
-    # Offer each new shift path the free spare buffers nearest its capture pin
-    # The ECO stage times the routed paths and takes one as a hold delay
-    # only where a path's fast-corner hold slack falls under the margin.
+    # Offer each new shift path the free spares nearest its capture pin as delays
+    # The ECO stage times the routed paths and takes one only where a path's
+    # hold slack falls under the margin. A delay is a spare buffer or a pair
+    # of spare inverters of one cluster, which the chain tracing follows.
+    offers = [(components[spare][1], "%s:A:X" % spare) for spare in free if components[spare][0] == buffer_master]
+    for key, names in clusters.items():
+        inverters = sorted(n for n in names if n in free and components[n][0] == "sg13g2_inv_1")
+        for first, second in zip(inverters[0::2], inverters[1::2]):
+            offers.append((components[first][1], "%s:A:Y,%s:A:Y" % (first, second)))
     for path in scan["paths"]:
         spot = components[path["capture"]][1]
-        options = sorted((distance(components[spare][1], spot), spare) for spare in free
-                         if components[spare][0] == buffer_master)
-        path["delays"] = [spare for reach, spare in options[:args.delay_offers] if reach <= args.delay_reach]
+        options = sorted((distance(place, spot), offer) for place, offer in offers)
+        path["delays"] = [offer for reach, offer in options[:args.delay_offers] if reach <= args.delay_reach]
 
     # Write the edits as database commands
     tcl = ["# ECO edits, written by scripts/eco_patch.py from %s and %s" % (args.mapped, args.base_def), ""]
@@ -1189,7 +1186,8 @@ def assign_command(args):
     report = {"registers": register_flop, "gates": {name: cell_spare[name] for name in cells},
               "clock_gates": cluster_gate,
               "scan": {"buffers": {item["buffer"]: item["cluster"] for item in scan["clusters"]},
-                       "delays": sorted({spare for path in scan["paths"] for spare in path["delays"]})}}
+                       "delays": sorted({cell.split(":")[0] for path in scan["paths"] for offer in path["delays"]
+                                         for cell in offer.split(",")})}}
     with open(os.path.join(args.out, "assignment.json"), "w") as handle:
         json.dump(report, handle, indent=1, sort_keys=True)
     with open(os.path.join(args.out, "scan.json"), "w") as handle:
@@ -1208,15 +1206,7 @@ def assign_command(args):
 
 
 def plan_scan(args, prefix, components, clusters, free, register_flop, cluster_gate, distance, mean):
-    """Plans how the ECO's registers join the scan chains.
-
-    For each cluster whose flops the ECO uses: a free spare buffer of the
-    cluster hangs on a scan_en leaf in place of the leaf's load nearest it,
-    and drives that load, the cluster's clock gate's test enable and the
-    used flops' scan enables; the used flops are cut as one run into the
-    chain whose band holds the cluster, before the chain flop nearest them.
-    A register that can't be put on a chain fails the step.
-    """
+    """Plans how the ECO's registers join the scan chains, a run of flops for each cluster."""
     design = scan_trace.read_def(args.base_def)
     chains = scan_trace.trace_chains(design, lambda line: None)
     broken = [k for k, chain in chains.items() if chain["fault"] or not chain["end"]]
@@ -1396,9 +1386,7 @@ def types_command(args):
     prefix = settings["spare_prefix"][0]
     cone = json.load(open(os.path.join(args.cone, "cone.json")))
     mapped = read_verilog(args.mapped)
-    wanted = {entry.get("instance") for entry in cone["inputs"].values()}
-    wanted |= {entry["instance"] for entry in cone["insertion"].values()}
-    components, pins, _ = read_def(args.base_def, lambda inst: False)
+    components, _, _ = read_def(args.base_def, lambda inst: False)
     places = []
     for entry in cone["inputs"].values():
         if entry["kind"] == "pin" and entry["instance"] in components:
@@ -1540,9 +1528,9 @@ def main():
     assign.add_argument("--settings", default="flow/settings.tcl")
     assign.add_argument("--buffer-reach", type=float, default=300.0,
                         help="buffer a cone input whose loads lie farther than this from its driver (um)")
-    assign.add_argument("--delay-offers", type=int, default=3,
+    assign.add_argument("--delay-offers", type=int, default=8,
                         help="free spare buffers offered to each new shift path as a hold delay")
-    assign.add_argument("--delay-reach", type=float, default=250.0,
+    assign.add_argument("--delay-reach", type=float, default=800.0,
                         help="farthest that a spare buffer for scan_en or a hold delay may stand (um)")
     assign.add_argument("--out", required=True)
     types = commands.add_parser("types", help="name the spare types that the clusters near the change lack")

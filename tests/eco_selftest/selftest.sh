@@ -78,6 +78,13 @@ step layout $make eco-layout DESIGN="$design" ECO=$eco ECO_PATCH_DIR=$patches TH
 step pool $make spare-pool-eco DESIGN="$design" ECO=$eco ECO_PATCH_DIR=$patches
 step route-check $make DESIGN="$design" BUILD=$flow ECO=$eco ECO_PATCH_DIR=$patches route-check
 
+# Shift every chain with the test registers in them, and check the chains
+# against the floorplan and scan targets
+if [ -n "$layout" ]; then
+    step scan-shift $make DESIGN="$design" BUILD=$flow ECO=$eco ECO_PATCH_DIR=$patches scan-shift
+    step floorplan $make DESIGN="$design" BUILD=$flow ECO=$eco ECO_PATCH_DIR=$patches floorplan-check
+fi
+
 # Prove the patched RTL equal to its synthesized netlist, and that netlist
 # equal to the routed layout
 # The layout's logic is the base's synthesis with spares rewired, which the
