@@ -8,7 +8,9 @@
 # most one eight-lane and one four-lane run go on at once. Every step runs
 # even after a failure; a step whose build failed does not run. Logs go to
 # build/signoff_steps/, and the last lines name, for each configuration, the
-# steps that failed and those that did not run.
+# steps that failed and those that did not run. Named configurations alone
+# run again (scripts/signoff_steps.sh ppu_eco2), an ECO on the base that is
+# built.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -149,10 +151,16 @@ eco_steps() {
     local eco_make=(make DESIGN="$block" ECO=$eco BUILD="$layout")
     export FLOW_DESIGN=$block
 
-    # Wait for the base's routed layout
-    while [ ! -s "$out/$block.layout.result" ]; do
-        sleep 20
-    done
+    # Wait for the base's routed layout, or take the one built
+    if [[ " $configs " == *" $block "* ]]; then
+        while [ ! -s "$out/$block.layout.result" ]; do
+            sleep 20
+        done
+    elif [ -s "$base/results/8_final.odb" ] && [ -s "$base/results/$block.gds" ]; then
+        echo passed > "$out/$block.layout.result"
+    else
+        echo failed > "$out/$block.layout.result"
+    fi
     if ! grep -qx passed "$out/$block.layout.result"; then
         echo skipped > "$out/$config.layout.result"
         echo "signoff: $config: layout: not run, since the base's layout did not pass"
@@ -175,11 +183,10 @@ eco_steps() {
     step "$config" check-models-selftest check-models "${eco_make[@]}" MODEL_DIR="$top/models" check-models-selftest
     step "$config" pin-access layout "${eco_make[@]}" ACCESS_DIR="$top/pin_access" pin-access
     step "$config" pin-access-selftest layout "${eco_make[@]}" ACCESS_DIR="$top/pin_access" pin-access-selftest
-    step "$config" floorplan layout python3 scripts/check_floorplan.py --floorplan "$base/results/1_floorplan.def" \
-        --placed "$results/$block.def"
+    step "$config" floorplan layout "${eco_make[@]}" floorplan-check
+    step "$config" floorplan-selftest layout "${make[@]}" floorplan-check-selftest
     step "$config" topmetal2 layout python3 scripts/check_tm2.py "$results/$block.gds"
-    step "$config" scan-shift layout python3 scripts/scan_shift.py "$results/$block.v" --top "$block" \
-        --out "$layout/scan_shift"
+    step "$config" scan-shift layout "${eco_make[@]}" scan-shift
     step "$config" scan-shift-selftest layout "${eco_make[@]}" scan-shift-selftest
     step "$config" spare-pool layout "${make[@]}" spare-pool-eco
     step "$config" clock-check signoff "${eco_make[@]}" SIGNOFF_OUT="build/signoff/$config" clock-check
@@ -199,16 +206,22 @@ common_steps() {
     step common eco2-events-selftest "" make ECO=eco2 eco2-events-selftest
 }
 
-block_steps ppu &
-block_steps ppu_l4 &
-eco_steps ppu &
-eco_steps ppu_l4 &
+# Run every configuration, or those named on the command line
+configs=${*:-ppu ppu_l4 ppu_eco2 ppu_l4_eco2 common}
+for config in $configs; do
+    case $config in
+        ppu|ppu_l4) block_steps "$config" & ;;
+        *_eco2) eco_steps "${config%_eco2}" & ;;
+        common) ;;
+        *) echo "signoff: no configuration $config"; exit 2 ;;
+    esac
+done
 wait
-common_steps
+[[ " $configs " != *" common "* ]] || common_steps
 
 # Say what passed, what failed and what did not run
 status=0
-for block in ppu ppu_l4 ppu_eco2 ppu_l4_eco2 common; do
+for block in $configs; do
     for verdict in passed open failed skipped; do
         names=$(grep -lx "$verdict" "$out/$block".*.result 2>/dev/null | sed "s|^$out/$block\.||; s|\.result$||" | tr '\n' ' ')
         count=$(echo "$names" | wc -w)
