@@ -416,9 +416,10 @@ The layout stages are these.
        they reach, and writes their logic cones back to registers, ports and
        macros. A register that the change reaches keeps its old ``D`` net,
        and only the difference that the new registers bring is added,
-       through an XOR. It refuses a change that adds no register, removes
-       one, gives a new register a reset, or reaches a clock gate or an
-       output port through logic alone.
+       through an XOR. A new clock gate becomes a point of its own, whose
+       enable cone maps with the rest. It refuses a change that adds no
+       register, removes one, gives a new register an asynchronous reset,
+       or reaches an output port through logic alone.
    * - mapping (``tools/eco_map.sh``)
      - maps the cones onto the spare cell types
    * - ``scripts/eco_patch.py assign``
@@ -426,10 +427,14 @@ The layout stages are these.
        for each clock, and the gates on free spares, by wire length, with
        the nets on an already timed path weighted most. A cone input whose
        driver is far from its new loads gets a spare buffer beside the
-       driver. It writes the edits as database commands.
+       driver. It plans the scan edits of each cluster that it uses
+       (section Scan and a metal-only ECO) and writes the edits as database
+       commands.
    * - ``flow/spare_eco.tcl``
      - applies the edits to the routed database, reroutes only the nets
-       that they touched, stops if any cell was added, moved or resized,
+       that they touched, holds every new shift path to the hold margin at
+       the fast corner, with a spare delay where needed, traces the chains
+       against the plan, stops if any cell was added, moved or resized,
        checks antennas and writes the layout
 
 Both steps of ``scripts/eco_patch.py`` read netlists, Liberty and DEF
@@ -715,5 +720,6 @@ What was run and what was not
   project checks as ``ppu`` (run 17). Its extra DRC rules, density rules
   and stricter antenna deck ran on its GDS outside sign-off, as for the
   base (section Fill, density and antennas).
-- The registers that a metal-only ECO adds stay off the scan chains, as
-  described under Scan and a metal-only ECO.
+- The registers that a metal-only ECO adds join the scan chains (section
+  Scan and a metal-only ECO). Their new shift paths are held to the hold
+  margin in the ECO stage's own timing and in sign-off's shift mode.

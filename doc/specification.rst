@@ -915,9 +915,8 @@ long wire on a leaf slowed its edge. The clock gates are sinks of the base's
 tree, so an ECO that uses them leaves the tree as it is. A flop behind a
 closed gate launches nothing that timing can check, so the spare flops
 hold ``D``, ``SCD`` and ``SCE`` low and stay out of the scan chains. A
-register that an ECO builds on a spare flop is therefore not scanned, unless
-the ECO also joins it to a chain (*Integration notes*, section Scan and a
-metal-only ECO). The tree builder refuses a fixed sink, so the clock tree
+register that an ECO builds on a spare flop joins a chain in the same metal
+change (*Integration notes*, section Scan and a metal-only ECO). The tree builder refuses a fixed sink, so the clock tree
 step lifts the spares' ``dont_touch`` while it builds the tree and sets it
 again after.
 
@@ -964,13 +963,16 @@ by one flop, where that is more). The chains shift at 25 MHz with
 While ``scan_en`` is high the SRAM enables are held low, and the contents of
 the SRAMs are not kept.
 
-The spare flops (``spare_*``, section Spare cells) stay out of the chains by
-rule. Their ``D``, ``SCD`` and ``SCE`` are tied low, and their cluster's clock
-gate is closed.
+The unused spare flops (``spare_*``, section Spare cells) stay out of the
+chains by rule. Their ``D``, ``SCD`` and ``SCE`` are tied low, and their
+cluster's clock gate is closed. A spare flop that an ECO uses joins the
+chain whose band holds its cluster, which may then be up to 34 flops longer
+than the others on ``ppu`` and 27 on ``ppu_l4`` within the 2% rule.
 
 Two project scripts hold the layout to these rules. Both count the chained
-flops and the spares, and both fail unless every scan flop outside the
-spare pool is on a chain and every spare flop is off the chains. The scan
+flops, the spares that an ECO uses and the unused spares, and both fail
+unless every scan flop outside the spare pool and every used spare flop is
+on a chain and every unused spare flop is off the chains. The scan
 flush (``scripts/scan_shift.py``) traces all eight chains on the routed
 netlist, shifts a random pattern through each of them and checks that
 ``MEN`` stays low. The floorplan check (``scripts/check_floorplan.py``) also
