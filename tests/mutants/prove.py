@@ -42,18 +42,28 @@ def netlist(proof, rtl, work, role):
     script = os.path.join(work, role + ".ys")
     with open(script, "w") as handle:
         handle.write("read_verilog -sv -lib %s\n" % os.path.join(HERE, "cells.v"))
-        handle.write("read_slang --top %s %s --ignore-assertions --ignore-timing --single-unit %s\n"
-                     % (proof["unit"], parameters, " ".join(files)))
-        handle.write("hierarchy -top %s\nproc\nflatten\nmemory_collect\nmemory_map\n" % proof["unit"])
+        hierarchy = " --best-effort-hierarchy" if proof.get("cut") else ""
+        handle.write("read_slang --top %s %s --ignore-assertions --ignore-timing --single-unit%s %s\n"
+                     % (proof["unit"], parameters, hierarchy, " ".join(files)))
+        handle.write("hierarchy -top %s\nproc\n" % proof["unit"])
+        if proof.get("cut"):
+            cut = " ".join(name + "$*" for name in proof["cut"])
+            handle.write("write_json %s\nblackbox %s\n" % (os.path.join(work, role + "_modules.json"), cut))
+        handle.write("flatten\nmemory_collect\nmemory_map\n")
         handle.write("expose -evert t:RM_IHPSG13_*\n")
+        if proof.get("cut"):
+            handle.write("write_json %s\nexpose -evert %s\n"
+                         % (os.path.join(work, role + "_cut.json"), " ".join("t:" + name + "$*" for name in proof["cut"])))
+        if "lemmas" in proof:
+            handle.write("write_json %s\nexpose -dff\n" % os.path.join(work, role + "_design_ports.json"))
         if proof.get("expose"):
             handle.write("expose %s\n" % " ".join("w:" + name for name in proof["expose"]))
-        if "same" in proof:
-            handle.write("write_json %s\nexpose -dff\n" % os.path.join(work, role + "_design_ports.json"))
         handle.write("opt_clean\n")
         handle.write("write_json %s\n" % raw)
     if run(["yosys", "-q", script], os.path.join(work, role + "_yosys.log")) != 0:
         raise RuntimeError("synthesis of the %s unit failed, see %s_yosys.log" % (role, role))
+    if proof.get("cut"):
+        check_combinational(proof["cut"], os.path.join(work, role + "_modules.json"))
     out = os.path.join(work, role + ".json")
     if run([sys.executable, os.path.join(HERE, "ungate.py"), raw, out, "--rename", role],
            os.path.join(work, role + "_ungate.log")) != 0:
@@ -61,16 +71,50 @@ def netlist(proof, rtl, work, role):
     return json.load(open(out))["modules"][role]["ports"]
 
 
-def pair_module(ports, same=None, registers=()):
-    """Both designs side by side on shared inputs, every SRAM port modelled once."""
+def check_combinational(names, path):
+    """Refuse to cut a module that holds state, since the cut models it as a function."""
+    modules = json.load(open(path))["modules"]
+    cut = [name for name in modules if name.split("$")[0] in names]
+    if not cut:
+        raise RuntimeError("no module to cut matches %s" % " ".join(names))
+    pending = list(cut)
+    while pending:
+        name = pending.pop()
+        for label, cell in modules[name]["cells"].items():
+            kind = cell["type"]
+            if kind in modules:
+                pending.append(kind)
+            elif re.search(r"dff|dlatch|sr$|mem|sg13g2_|RM_IHPSG13", kind):
+                raise RuntimeError("cut module %s holds %s (%s)" % (name, label, kind))
+
+
+def cut_cells(path, names):
+    """Ports of each cut cell, as (port, direction, width) from the cell's side."""
+    module = [module for module in json.load(open(path))["modules"].values() if module["attributes"].get("top")][0]
+    cells = {}
+    for label, cell in module["cells"].items():
+        if cell["type"].split("$")[0] in names:
+            cells[label] = [(pin, cell["port_directions"][pin], len(bits)) for pin, bits in sorted(cell["connections"].items())]
+    return cells
+
+
+def pair_module(ports, lemmas=None, registers=(), cells=None):
+    """Both designs side by side on shared inputs, every SRAM port and cut cell modelled once."""
     macros = {}
     plain = []
+    cut_ports = {}
+    for label, pins in (cells or {}).items():
+        for pin, direction, width in pins:
+            cut_ports[label + "." + pin] = (label, pin, direction, width)
     for name, port in ports.items():
         match = MACRO.match(name)
         if match:
             macros.setdefault((match.group(1), match.group(2)), {})[match.group(3)] = (name, len(port["bits"]))
-        else:
+        elif name not in cut_ports:
             plain.append((name, port["direction"], len(port["bits"])))
+    missing = sorted(set(cut_ports) - set(ports))
+    if missing:
+        raise RuntimeError("cut ports missing from the unit: %s" % " ".join(missing[:4]))
 
     declarations = []
     for name, direction, width in plain:
@@ -80,18 +124,22 @@ def pair_module(ports, same=None, registers=()):
             declarations.append("%s logic %s%s_mutant" % (direction, bits, wire(name)))
         else:
             declarations.append("input logic %s%s" % (bits, wire(name)))
-    if same is not None:
-        declarations.append("input logic check")
+    for condition in lemmas or {}:
+        declarations.append("input logic %s" % condition)
     lines = ["module pair (", "  " + ",\n  ".join(declarations), ");", ""]
 
-    # Registers outside the mutant's reach hold the same value in both designs
-    if same is not None:
-        excluded = [re.compile(pattern) for pattern in same]
-        kept = [(name, width) for name, direction, width in plain
-                if name in registers and not any(pattern.search(name) for pattern in excluded)]
+    # Each group of registers holds the same value in both designs while its condition is high
+    for condition, patterns in (lemmas or {}).items():
+        matched = []
+        for pattern in patterns:
+            found = [(name, width) for name, direction, width in plain
+                     if name in registers and re.search(pattern, name)]
+            if not found:
+                raise RuntimeError("lemma %s: no register matches %s" % (condition, pattern))
+            matched += [item for item in found if item not in matched]
         lines.append("  always @* begin")
-        lines.append("    if (check) begin")
-        for name, width in kept:
+        lines.append("    if (%s) begin" % condition)
+        for name, width in matched:
             lines.append("      assert (%s_gold == %s_mutant);" % (wire(name), wire(name)))
         lines.append("    end")
         lines.append("  end\n")
@@ -104,6 +152,12 @@ def pair_module(ports, same=None, registers=()):
     lines.append("")
 
     for role in ("gold", "mutant"):
+        for name, (label, pin, direction, width) in sorted(cut_ports.items()):
+            bits = "[%d:0] " % (width - 1) if width > 1 else ""
+            lines.append("  logic %s%s_%s;" % (bits, wire(name), role))
+    lines.append("")
+
+    for role in ("gold", "mutant"):
         connections = []
         for name, direction, width in plain:
             local = wire(name) + "_" + role if direction == "output" else wire(name)
@@ -111,6 +165,8 @@ def pair_module(ports, same=None, registers=()):
         for (prefix, side), pins in sorted(macros.items()):
             for pin, (name, width) in sorted(pins.items()):
                 connections.append(".\\%s (%s_%s)" % (name, wire(name), role))
+        for name in sorted(cut_ports):
+            connections.append(".\\%s (%s_%s)" % (name, wire(name), role))
         lines.append("  %s u_%s (\n    %s);\n" % (role, role, ",\n    ".join(connections)))
 
     for (prefix, side), pins in sorted(macros.items()):
@@ -123,6 +179,16 @@ def pair_module(ports, same=None, registers=()):
             connections.append(".%s_dout(%s_%s)" % (role, wire(pins["DOUT"][0]), role))
         lines.append("  logic [%d:0] %s_word;" % (width - 1, label))
         lines.append("  macro_port_pair #(.WIDTH(%d)) u_%s (\n    %s);\n" % (width, label, ",\n    ".join(connections)))
+    # Each cut cell gives both designs one free result, shared while their operands agree
+    for label, pins in sorted((cells or {}).items()):
+        operands = [label + "." + pin for pin, direction, width in pins if direction == "input"]
+        results = [label + "." + pin for pin, direction, width in pins if direction == "output"]
+        operand_width = sum(width for pin, direction, width in pins if direction == "input")
+        result_width = sum(width for pin, direction, width in pins if direction == "output")
+        connections = [".%s_%s({%s})" % (role, side, ", ".join("%s_%s" % (wire(name), role) for name in group))
+                       for side, group in (("operands", operands), ("results", results)) for role in ("gold", "mutant")]
+        lines.append("  function_pair #(.OPERANDS(%d), .RESULTS(%d)) u_%s (\n    %s);\n"
+                     % (operand_width, result_width, wire(label), ",\n    ".join(connections)))
     lines.append("endmodule")
     return "\n".join(lines) + "\n", len(macros)
 
@@ -137,13 +203,18 @@ def miter(proof, work, harness_parameters):
     parameters = " ".join("-set %s %s" % item for item in sorted(harness_parameters.items()))
     with open(script, "w") as handle:
         handle.write("read_json %s\nread_json %s\n" % (os.path.join(work, "gold.json"), os.path.join(work, "mutant.json")))
-        handle.write("read_verilog -formal -sv %s %s %s\n" % (
-            os.path.join(work, "pair.sv"), os.path.join(HERE, "macro_pair.sv"), os.path.join(HERE, proof["harness"])))
+        handle.write("read_verilog -formal -sv %s %s %s %s\n" % (
+            os.path.join(work, "pair.sv"), os.path.join(HERE, "macro_pair.sv"), os.path.join(HERE, "function_pair.sv"),
+            os.path.join(HERE, proof["harness"])))
         top = os.path.splitext(proof["harness"])[0]
         if parameters:
             handle.write("chparam %s %s\n" % (parameters, top))
         handle.write("prep -top %s\nflatten\nmemory_map\nopt -fast\nasync2sync\nsetundef -undriven -anyseq\n" % top)
-        handle.write("techmap\nopt -fast\ndffunmap\naigmap\nsetundef -init -zero\nopt_clean\n")
+        handle.write("techmap\nopt -fast\ndffunmap\naigmap\n")
+        # Leave the units' registers uninitialized where the harness starts them in any state
+        if not proof.get("any_start"):
+            handle.write("setundef -init -zero\n")
+        handle.write("opt_clean\n")
         handle.write("write_aiger -zinit -map %s %s\n" % (os.path.join(work, "miter.aim"), aig))
     if run(["yosys", "-q", script], os.path.join(work, "miter_yosys.log")) != 0:
         raise RuntimeError("miter failed, see miter_yosys.log")
@@ -202,14 +273,18 @@ def prove(proof, work, patch, seconds):
 
     # Pair them, then prove the harness's assertions
     registers = set()
-    if "same" in proof:
+    if "lemmas" in proof:
         design_ports = json.load(open(os.path.join(work, "gold_design_ports.json")))["modules"][proof["unit"]]["ports"]
         registers = {name for name in gold_ports if name not in design_ports and not MACRO.match(name)}
-    text, macros = pair_module(gold_ports, proof.get("same"), registers)
+    cells = cut_cells(os.path.join(work, "gold_cut.json"), proof["cut"]) if proof.get("cut") else None
+    if cells is not None and cells != cut_cells(os.path.join(work, "mutant_cut.json"), proof["cut"]):
+        raise RuntimeError("the mutant's cut cells differ from the unit's")
+    text, macros = pair_module(gold_ports, proof.get("lemmas"), registers, cells)
     with open(os.path.join(work, "pair.sv"), "w") as handle:
         handle.write(text)
     verdict, detail = solve(miter(proof, work, proof.get("harness_parameters", {})), work, seconds)
-    return verdict, "%d SRAM ports modelled, %s" % (macros, detail)
+    cut = ", %d cells cut" % len(cells) if cells else ""
+    return verdict, "%d SRAM ports modelled%s, %s" % (macros, cut, detail)
 
 
 def main():
