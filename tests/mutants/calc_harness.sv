@@ -23,6 +23,7 @@ module calc_harness (
     .stage3(started && valid_gold[3]), .stage4(started && valid_gold[4]),
     .stage5(started && valid_gold[5]), .stage6(started && valid_gold[6]),
     .stage7(started && valid_gold[7]), .stage8(started && valid_gold[8]),
+    .power_up(!started),
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .in_valid(in_valid),
     .a0(a0), .a1(a1), .a2(a2), .a3(a3), .w1(w1), .w2(w2), .w3(w3),
     .k0(k0), .k1(k1), .k2(k2), .k3(k3),

@@ -69,6 +69,16 @@ module macro_port_pair #(
       assert (!mutant_enables_q && !mutant_men && !mutant_bist_men);
   end
 
+  // Start both read registers with the same word
+  logic power_up = 1'b1;
+
+  always @(posedge clk)
+    power_up <= 1'b0;
+
+  always @*
+    if (power_up)
+      assume (gold_dout == mutant_dout);
+
   // Read register of each design, written through on a write with read
   always @(posedge clk) begin
     if (gold_enable && gold_read)

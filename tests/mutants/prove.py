@@ -2,6 +2,7 @@
 """Mutant proofs at a unit's ports"""
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -37,7 +38,10 @@ def rtl_files(design, folder):
 def netlist(proof, rtl, work, role):
     """Flat netlist of the unit, its clock gates turned into enables and its SRAMs cut out."""
     files = rtl_files(proof["design"], rtl) + [os.path.join(HERE, name) for name in proof.get("context", [])]
-    parameters = " ".join("-G %s=%s" % item for item in sorted(proof.get("parameters", {}).items()))
+    values = dict(proof.get("parameters", {}))
+    if role == "mutant":
+        values.update(proof.get("mutant_parameters", {}))
+    parameters = " ".join("-G %s=%s" % item for item in sorted(values.items()))
     raw = os.path.join(work, role + "_raw.json")
     script = os.path.join(work, role + ".ys")
     with open(script, "w") as handle:
@@ -98,7 +102,7 @@ def cut_cells(path, names):
     return cells
 
 
-def pair_module(ports, lemmas=None, registers=(), cells=None):
+def pair_module(ports, lemmas=None, registers=(), cells=None, any_start=False):
     """Both designs side by side on shared inputs, every SRAM port and cut cell modelled once."""
     macros = {}
     plain = []
@@ -126,7 +130,18 @@ def pair_module(ports, lemmas=None, registers=(), cells=None):
             declarations.append("input logic %s%s" % (bits, wire(name)))
     for condition in lemmas or {}:
         declarations.append("input logic %s" % condition)
+    declarations.append("input logic power_up")
     lines = ["module pair (", "  " + ",\n  ".join(declarations), ");", ""]
+
+    # Start both designs in the same state, whatever it is
+    if any_start:
+        lines.append("  always @* begin")
+        lines.append("    if (power_up) begin")
+        for name, direction, width in plain:
+            if name in registers:
+                lines.append("      assume (%s_gold == %s_mutant);" % (wire(name), wire(name)))
+        lines.append("    end")
+        lines.append("  end\n")
 
     # Each group of registers holds the same value in both designs while its condition is high
     for condition, patterns in (lemmas or {}).items():
@@ -279,12 +294,26 @@ def prove(proof, work, patch, seconds):
     cells = cut_cells(os.path.join(work, "gold_cut.json"), proof["cut"]) if proof.get("cut") else None
     if cells is not None and cells != cut_cells(os.path.join(work, "mutant_cut.json"), proof["cut"]):
         raise RuntimeError("the mutant's cut cells differ from the unit's")
-    text, macros = pair_module(gold_ports, proof.get("lemmas"), registers, cells)
+    if proof.get("any_start") and "lemmas" not in proof:
+        raise RuntimeError("a start in any state needs the registers exposed, which lemmas do")
+    text, macros = pair_module(gold_ports, proof.get("lemmas"), registers, cells, proof.get("any_start", False))
     with open(os.path.join(work, "pair.sv"), "w") as handle:
         handle.write(text)
     verdict, detail = solve(miter(proof, work, proof.get("harness_parameters", {})), work, seconds)
     cut = ", %d cells cut" % len(cells) if cells else ""
     return verdict, "%d SRAM ports modelled%s, %s" % (macros, cut, detail)
+
+
+def attempt(proof, options):
+    patch = proof["visible"] if options.selftest else proof["patch"]
+    work = os.path.join(options.out, ("selftest-" if options.selftest else "") + proof["name"])
+    log("%s: %s, %s" % (proof["name"], proof["unit"], patch))
+    began = time.time()
+    try:
+        verdict, detail = prove(proof, work, patch, options.seconds)
+    except RuntimeError as error:
+        verdict, detail = "error", str(error)
+    return verdict, detail, time.time() - began
 
 
 def main():
@@ -293,6 +322,7 @@ def main():
     parser.add_argument("--out", default="build/mutant-proofs", help="work folder")
     parser.add_argument("--selftest", action="store_true", help="run each harness on its visible mutant")
     parser.add_argument("--seconds", type=int, default=300, help="time limit of one proof")
+    parser.add_argument("--jobs", type=int, default=1, help="proofs run at once, each on one core")
     options = parser.parse_args()
 
     proofs = json.load(open(os.path.join(HERE, "proofs.json")))
@@ -304,27 +334,25 @@ def main():
     failures = 0
     opened = 0
     start = time.time()
-    for proof in chosen:
-        patch = proof["visible"] if options.selftest else proof["patch"]
-        work = os.path.join(options.out, ("selftest-" if options.selftest else "") + proof["name"])
-        log("%s: %s, %s" % (proof["name"], proof["unit"], patch))
-        began = time.time()
-        try:
-            verdict, detail = prove(proof, work, patch, options.seconds)
-        except RuntimeError as error:
-            verdict, detail = "error", str(error)
-        # A listed miss stays open while it ends as listed, and fails once it is proved
-        listed = proof.get("open") if not options.selftest else None
-        if listed:
-            passed = verdict == listed["verdict"]
-            outcome = "open, as listed: %s" % listed["reason"] if passed else \
-                "FAIL, listed as %s: %s" % (listed["verdict"], "drop its open entry" if verdict == "proved" else verdict)
-            opened += passed
-        else:
-            passed = verdict.startswith(expected)
-            outcome = "pass" if passed else "FAIL"
-        failures += not passed
-        log("%s: %s (%s), %.1f s: %s" % (proof["name"], verdict, detail, time.time() - began, outcome))
+
+    # Start the proofs in the listed order, which puts the longest first
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+        futures = {pool.submit(attempt, proof, options): proof for proof in chosen}
+        for future in concurrent.futures.as_completed(futures):
+            proof = futures[future]
+            verdict, detail, seconds = future.result()
+            # A listed miss stays open while it ends as listed, and fails once it is proved
+            listed = proof.get("open") if not options.selftest else None
+            if listed:
+                passed = verdict == listed["verdict"]
+                outcome = "open, as listed: %s" % listed["reason"] if passed else \
+                    "FAIL, listed as %s: %s" % (listed["verdict"], "drop its open entry" if verdict == "proved" else verdict)
+                opened += passed
+            else:
+                passed = verdict.startswith(expected)
+                outcome = "pass" if passed else "FAIL"
+            failures += not passed
+            log("%s: %s (%s), %.1f s: %s" % (proof["name"], verdict, detail, seconds, outcome))
     log("%.1f s in all" % (time.time() - start))
     print("%d passed, %d open, %d failed" % (len(chosen) - failures - opened, opened, failures))
     return 1 if failures else 0
