@@ -9,6 +9,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -20,8 +21,12 @@ PINS = {"men": "MEN", "wen": "WEN", "ren": "REN", "bist_en": "BIST_EN", "bist_me
         "din": "DIN", "bm": "BM", "bist_din": "BIST_DIN", "bist_bm": "BIST_BM"}
 
 
+PRINTING = threading.Lock()
+
+
 def log(message):
-    print("mutant-proofs: %s" % message, flush=True)
+    with PRINTING:
+        print("mutant-proofs: %s" % message, flush=True)
 
 
 def run(command, log_path, **options):
