@@ -615,19 +615,19 @@ stay survivors there. A survivor is settled by a proof at its unit's ports
    * - ``ppu``
      - 105
      - ``quad_last`` of slice 1 stuck at 1
-     - proof ``ppu-m105``
-     - proved at the slice's ports, open in the energy unit (see below)
+     - proofs ``ppu-m105`` and ``ppu-m105-energy``
+     - proved at the slice's and at the energy unit's ports
    * - ``ppu``
      - 14
      - test enable of the energy calculation's stage 2 clock gate stuck
        at 1
      - proof ``ppu-m14``
-     - open, the proof is undecided
+     - proved
    * - ``ppu``
      - 28
      - clock gate of the energy unit's data registers always enabled
-     - none
-     - open, no proof yet
+     - proof ``ppu-m28``
+     - proved
    * - ``ppu_l4``
      - 9
      - BIST_EN register of map bank M0 loses its reset
@@ -636,8 +636,8 @@ stay survivors there. A survivor is settled by a proof at its unit's ports
    * - ``ppu_l4``
      - 16
      - reset term of slice 2's coefficient clock gate inverted
-     - proof ``ppu_l4-m16``
-     - proved at the slice's ports for every offered coefficient
+     - proofs ``ppu_l4-m16`` and ``ppu_l4-m16-energy``
+     - proved at the slice's and at the energy unit's ports
    * - ``ppu_l4``
      - 23
      - slice 0's ``pair_valid`` stuck at 1 at every reader
@@ -649,22 +649,20 @@ stay survivors there. A survivor is settled by a proof at its unit's ports
      - proof ``ppu_l4-m92``
      - proved
 
-Two survivors rest partly on an argument about the energy unit, which no
-proof covers yet.
+Two survivors of the slice change what the energy unit sees, so each has
+a second proof on the energy unit.
 
-- Mutant 105 makes slice 1 offer a coefficient after every step. The proof
-  shows that slice 1 still offers at every step where the unchanged slice
-  offers, with the same coefficient. The energy unit takes a coefficient
-  set only when all four slices offer together (``&coef_valid``), which
-  the extra offers never change, but the extra offers also open its data
-  clock (``coef_valid != '0``). That leaves the case of mutant 28, extra
-  edges on the data clock, which is open.
+- Mutant 105 makes slice 1 offer a coefficient after every step. The slice
+  proof shows that slice 1 still offers at every step where the unchanged
+  slice offers, with the same coefficient. The energy proof gives slice 1
+  extra offers at any time, with any coefficient, and shows the energy
+  unit's outputs unchanged. The extra offers open the data clock but never
+  complete a set (``&coef_valid``).
 - Mutant 16 lets slice 2's ``coef`` follow the resolved sum and the shift
-  in every cycle. The proof shows that ``coef`` and ``coef_sat`` are
+  in every cycle. The slice proof shows that ``coef`` and ``coef_sat`` are
   unchanged in every cycle in which ``coef_valid`` is high. The energy
-  unit copies ``coef`` into ``coef_q`` on every data clock edge, but uses
-  ``coef_q[1]`` only with ``coef_q_valid[1]``, two edges after
-  ``&coef_valid``.
+  proof lets slice 2's coefficient take any value while the slices do not
+  offer, and shows the energy unit's outputs unchanged.
 
 Mutant 92 reads the ring during a BIST write, so the capture flops, and
 a few cycles later ``bist_rdata``, show the written word while
@@ -673,19 +671,37 @@ before its own ``bist_rvalid``, and a functional read of port B refills
 the capture flop before the sample path takes it, which its proof
 confirms.
 
-Mutant 28 opens the energy unit's data clock in every cycle. Every
-register on that clock is a pipeline copy read only with its own valid
-bit, is written under its own condition, or is the head entry that is
-refreshed before each calculation, so the extra edges change only values
-that nothing reads. A first harness on the energy unit, with both map
-banks modelled, found a counterexample in cycle 9 that was not
-diagnosed, so it is not among the proofs, and mutant 28 stays open.
+Mutant 28 opens the energy unit's data clock in every cycle, so the
+pipeline copies of the bus, the record start and the coefficients follow
+their inputs while their valid bits are low. At the energy unit's ports
+this shows on ``set_slot`` and ``set_generation`` while ``set_valid`` is
+low. A trace with a header slot of 1 on the bus, no header sent, shows
+both outputs at 1 in the mutant and at 0 in the unchanged unit from the
+fifth cycle after the core reset ends. The energy harness finds the same
+counterexample in cycle 9 when it compares them in every cycle. Ingest
+reads them only through its own two stages and only with
+``set_q_valid[1]``, so no port of the block shows the difference. The energy proof therefore compares those two
+outputs only with ``set_valid``. The mutant also changes what the
+calculation's first stage loads in a reset, which reaches
+``result_energy`` only while ``result_valid`` is low (see mutant 14).
 
 Mutant 14 lets stage 2 of the energy calculation load in every cycle.
-Stage 2 takes its inputs only from stage 1, which loads only with
-``in_valid``, so after the first reset the free-running stage reloads the
-values that it already holds. The proof states this as a lemma, but the
-solver neither proved nor refuted it within its limit.
+Stage 1 loads in every reset cycle, including the last one, and the
+unchanged stage 2 then holds the previous value until the next record, so
+in the first cycle after each reset the register inputs of stage 2 differ
+from its outputs while the gate's enable is low. The free-running stage
+loads that value, and each later reset moves the difference one stage on,
+up to ``energy`` while ``out_valid`` is low. A record refills every stage
+behind it before its own valid bit, so no valid output changes. The
+formatter loads the result into its queue in a reset too, but a queue
+slot is sent only after a result has written it, and while the output
+stage is idle it shows beat 0, which holds no field of the calculation.
+These reads in ingest and the formatter are argued from the RTL, and no
+proof covers them.
+The earlier proof of mutant 14 held stage 2 equal from the first reset
+on, which is false in that cycle, and ended undecided because the
+counterexample lies beyond the depth that the search reached in its
+time.
 
 Mutant proofs
 ~~~~~~~~~~~~~
@@ -702,8 +718,7 @@ on any proof that is not proved, an undecided one included, except a proof
 that ``tests/mutants/proofs.json`` lists as open with its verdict and
 reason. Such a proof is reported as open while it ends as listed, and
 fails the run once it ends otherwise, proved included, so that the list
-never keeps a settled item. The proof of mutant 14 is listed so, as
-undecided.
+never keeps a settled item. No proof is listed so at present.
 
 The unit is synthesized flat by Yosys. Each clock gate becomes an enable
 of the registers behind it, which load at a rising edge of ``clk`` exactly
@@ -716,15 +731,30 @@ on a read and written through on a write with read enable, as the kit's
 model does. It also requires ``BIST_EN`` to change only with both of the
 port's enables low in the cycle before and after. Both designs start from
 the same state, every register at zero, as the sign-off command's own
-equivalence analysis does, and the harness then applies a legal reset. A
-power-up state other than all zeros is not covered.
+equivalence analysis does, and the harness then applies a legal reset.
+The proof of mutant 14 starts both designs in the same arbitrary state
+instead (``any_start``), so it covers every power-up state. The energy
+unit proofs start at zero, because the merging of equal registers below
+does not work from an arbitrary start and PDR then ends undecided.
+
+The energy calculation contains six multipliers, which the solver cannot
+compare across the two designs in the time limit. A proof can cut
+combinational modules (``cut``: the Booth rows, the compressor trees and
+the prefix adders) and replace each cut instance by one free result that
+both designs share while their operands agree. This allows more behaviour
+than the real cells, so a proof holds for the real ones too, and the
+script refuses to cut a module that holds a register, latch or memory.
 
 ABC folds the harness's assumptions into the assertions, merges the
 registers that hold the same value in both designs, searches 30 cycles
 for a counterexample and then runs PDR for at most 60 s
-(``PROOF_SECONDS``). Some harnesses add lemmas about registers inside
-the unit, which the proof must also prove, so that PDR finds the
-invariant.
+(``PROOF_SECONDS``). A proof can add lemmas (``lemmas``), each a group
+of registers that must be equal in both designs while a condition from
+the harness is high, and the proof must prove them too. The calculation
+and energy unit proofs compare each pipeline stage while its valid bit
+is set and the descriptor table, the queue and the held coefficients in
+every cycle, which together are inductive. ``make mutant-proofs`` runs
+three proofs at once (``PROOF_JOBS``), each on one core.
 
 .. list-table::
    :header-rows: 1
@@ -744,6 +774,19 @@ invariant.
      - the same reset, and ``in_valid`` low after any edge with the reset
        low, because the energy unit's ``coef_q_valid`` takes the same
        reset. The data inputs are free.
+   * - ``ppu_energy`` behind the slices' offers (``energy_offers.sv``),
+       ``energy_harness.sv``
+     - the three reset stages. The bus, the record start, the offers, the
+       mode and the BIST enables are low after any edge with the core
+       reset low. All four slices offer together, because they take the
+       same step tags from one register of the sample path. The bus is
+       sent only while the mode has been functional for two cycles, the
+       BIST enables only while it has been BIST for two cycles, and the
+       mode changes only two cycles after the last bus transfer, because a
+       BIST entry waits until ingest is idle. Data are free. For mutant
+       105 the mutant's slice 1 may also offer at any other time, and for
+       mutants 105 and 16 the mutant's slice may show any coefficient
+       while the slices do not offer (``mutant_parameters``).
    * - ``ppu_sram_1p``, ``sram_harness.sv``
      - the three reset stages of ``ppu_reset_sync`` from a legal
        ``rst_n``. The mode and both enables are low after any edge with
@@ -761,7 +804,11 @@ invariant.
 
 The slice and calculation harnesses compare the valid output in every
 cycle and the data outputs whenever the unchanged unit's valid output is
-high. For mutant 105 the slice harness allows extra offers and requires
+high. The energy harness compares ``set_valid``, ``set_select``,
+``result_valid``, ``map_data`` and every result field but the energy in
+every cycle, ``set_slot`` and ``set_generation`` with ``set_valid``, and
+``result_energy`` and ``result_energy_sat`` with ``result_valid``. For
+mutant 105 the slice harness allows extra offers and requires
 only that every offer of the unchanged slice is matched. The SRAM harness
 compares ``dout`` in every cycle and the macro pins through the port
 model. The BIST harness compares ``bist_active``, ``bist_rvalid``, ``hold``
@@ -773,14 +820,17 @@ path's valid bit.
 ``make mutant-proofs-selftest`` runs each harness on a fault that a port
 does show, and each proof must then find a counterexample. The faults
 are the slice's first step no longer restarting the sum, the energy
-calculation losing the amplitude's saturation, an SRAM wrapper whose
+calculation losing the amplitude's saturation, the energy unit starting
+its calculation one cycle before its coefficients, an SRAM wrapper whose
 ``BIST_EN`` never rises, and BIST writes that never reach the ring.
 
 The last run of both targets gave these results, on the RTL of release
-1.4 with ``SIM_OUT`` under ``build/``, one proof after another on one
-core. ``make mutant-proofs`` took 5.4 minutes and failed on the open
-proof of mutant 14, and ``make mutant-proofs-selftest`` passed 8 of 8 in
-1.7 minutes.
+1.4 with ``SIM_OUT`` under ``build/``, three proofs at once. ``make
+mutant-proofs`` passed 11 of 11 in 6.1 minutes (17.7 minutes of CPU), and
+``make mutant-proofs-selftest`` passed 11 of 11 in 2.6 minutes. The
+energy unit proofs spend most of their time merging equal registers
+before PDR, which then takes about 30 s. Each time below is one proof's
+own, from synthesis to verdict.
 
 .. list-table::
    :header-rows: 1
@@ -791,6 +841,26 @@ proof of mutant 14, and ``make mutant-proofs-selftest`` passed 8 of 8 in
      - result
      - time
      - self-test
+   * - ``ppu-m28``
+     - ``ppu_energy``, wrapper
+     - proved, energy with ``result_valid``
+     - 314 s
+     - refuted
+   * - ``ppu-m105-energy``
+     - ``ppu_energy``, wrapper
+     - proved, slice 1 offers at any time
+     - 339 s
+     - refuted
+   * - ``ppu_l4-m16-energy``
+     - ``ppu_energy``, wrapper
+     - proved
+     - 162 s
+     - refuted
+   * - ``ppu-m14``
+     - ``ppu_energy_calc``
+     - proved from any start
+     - 79 s
+     - refuted
    * - ``ppu-m2``
      - ``ppu_vector_slice``, 8 lanes
      - proved
@@ -804,12 +874,7 @@ proof of mutant 14, and ``make mutant-proofs-selftest`` passed 8 of 8 in
    * - ``ppu-m105``
      - ``ppu_vector_slice``, 8 lanes
      - proved, extra offers allowed
-     - 20 s
-     - refuted
-   * - ``ppu-m14``
-     - ``ppu_energy_calc``
-     - undecided, fails
-     - 145 s
+     - 19 s
      - refuted
    * - ``ppu_l4-m16``
      - ``ppu_vector_slice``, 4 lanes
@@ -824,12 +889,12 @@ proof of mutant 14, and ``make mutant-proofs-selftest`` passed 8 of 8 in
    * - ``ppu_l4-m9``
      - ``ppu_sram_1p``
      - proved
-     - 3 s
+     - 4 s
      - refuted
    * - ``ppu_l4-m92``
      - ``ppu_bist`` with ``ppu_ring``
      - proved
-     - 20 s
+     - 21 s
      - refuted
 
 Basis set field
