@@ -52,9 +52,9 @@ module energy_offers #(
   logic [127:0] slice_coef;
   logic [3:0]   slice_sat;
 
-  // Offer all four slices together, as their shared step tags do, and let the slices
-  // that OFFERS names offer at any other step and those that CHANGED names change their
-  // coefficient while the others do not offer
+  // Offer all four slices together, as their shared step tags do. The mutant's slices in
+  // OFFERS may also offer at other times, and those in CHANGED may show any coefficient
+  // while no slice offers.
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     assign slice_valid[slice] = offer | (OFFERS[slice] & extra_offer[slice]);
     assign slice_coef[slice*32 +: 32] = CHANGED[slice] && !offer ? extra_coef[slice*32 +: 32] : coef[slice*32 +: 32];
