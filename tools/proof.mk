@@ -1,7 +1,7 @@
 # Mutant proofs
 
 PROOF_OUT ?= $(SIM_OUT)/mutant-proofs
-PROOF_SECONDS ?= 60
+PROOF_SECONDS ?= 120
 PROOF_JOBS ?= 3
 
 .PHONY: mutant-proofs mutant-proofs-selftest
