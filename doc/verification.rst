@@ -747,7 +747,7 @@ script refuses to cut a module that holds a register, latch or memory.
 
 ABC folds the harness's assumptions into the assertions, merges the
 registers that hold the same value in both designs, searches 30 cycles
-for a counterexample and then runs PDR for at most 60 s
+for a counterexample and then runs PDR for at most 120 s
 (``PROOF_SECONDS``). A proof can add lemmas (``lemmas``), each a group
 of registers that must be equal in both designs while a condition from
 the harness is high, and the proof must prove them too. The calculation
@@ -826,10 +826,10 @@ its calculation one cycle before its coefficients, an SRAM wrapper whose
 
 The last run of both targets gave these results, on the RTL of release
 1.4 with ``SIM_OUT`` under ``build/``, three proofs at once. ``make
-mutant-proofs`` passed 11 of 11 in 6.1 minutes (17.7 minutes of CPU), and
-``make mutant-proofs-selftest`` passed 11 of 11 in 2.6 minutes. The
+mutant-proofs`` passed 11 of 11 in 5.2 minutes (14.9 minutes of CPU), and
+``make mutant-proofs-selftest`` passed 11 of 11 in 2.3 minutes. The
 energy unit proofs spend most of their time merging equal registers
-before PDR, which then takes about 30 s. Each time below is one proof's
+before PDR, which then takes 5 to 38 s. Each time below is one proof's
 own, from synthesis to verdict.
 
 .. list-table::
@@ -844,37 +844,37 @@ own, from synthesis to verdict.
    * - ``ppu-m28``
      - ``ppu_energy``, wrapper
      - proved, energy with ``result_valid``
-     - 314 s
+     - 257 s
      - refuted
    * - ``ppu-m105-energy``
      - ``ppu_energy``, wrapper
      - proved, slice 1 offers at any time
-     - 339 s
+     - 275 s
      - refuted
    * - ``ppu_l4-m16-energy``
      - ``ppu_energy``, wrapper
      - proved
-     - 162 s
+     - 131 s
      - refuted
    * - ``ppu-m14``
      - ``ppu_energy_calc``
      - proved from any start
-     - 79 s
+     - 62 s
      - refuted
    * - ``ppu-m2``
      - ``ppu_vector_slice``, 8 lanes
      - proved
-     - 45 s
+     - 38 s
      - refuted
    * - ``ppu-m24``
      - ``ppu_vector_slice``, 8 lanes
      - proved
-     - 46 s
+     - 47 s
      - refuted
    * - ``ppu-m105``
      - ``ppu_vector_slice``, 8 lanes
      - proved, extra offers allowed
-     - 19 s
+     - 21 s
      - refuted
    * - ``ppu_l4-m16``
      - ``ppu_vector_slice``, 4 lanes
@@ -884,17 +884,17 @@ own, from synthesis to verdict.
    * - ``ppu_l4-m23``
      - ``ppu_vector_slice``, 4 lanes
      - proved
-     - 35 s
+     - 36 s
      - refuted
    * - ``ppu_l4-m9``
      - ``ppu_sram_1p``
      - proved
-     - 4 s
+     - 3 s
      - refuted
    * - ``ppu_l4-m92``
      - ``ppu_bist`` with ``ppu_ring``
      - proved
-     - 21 s
+     - 22 s
      - refuted
 
 Basis set field
