@@ -645,9 +645,31 @@ def cone_command(args):
     with open(os.path.join(args.out, "cone.v"), "w") as handle:
         handle.write("// ECO cone, written by scripts/eco_patch.py from %s\n" % args.new_synth)
         handle.write("\n".join(lines) + "\n")
+    # Note the loads of each input's net in the routed base, for the fanout limit
+    base_loads = {}
+    if routed is not None:
+        all_loads = routed.loads(library)
+        for net in inputs:
+            entry = taps.get(net, boundary[net])
+            target = None
+            if entry["kind"] == "net":
+                target = entry["net"]
+            elif entry["kind"] == "pin" and entry["instance"] in routed.instances:
+                target = routed.instances[entry["instance"]][1].get(entry["pin"])
+            elif entry["kind"] == "port":
+                target = entry["name"]
+                readers = all_loads.get(target, [])
+                if len(readers) == 1 and readers[0][0] != "port" \
+                        and "_buf_" in routed.instances[readers[0][0]][0]:
+                    cell, pins = routed.instances[readers[0][0]]
+                    target = pins.get(library.outputs(cell)[0])
+            if target:
+                base_loads[net] = [list(load) for load in all_loads.get(target, [])]
     described = {}
     for net in inputs:
-        described[port_name(net)] = taps.get(net, boundary[net])
+        described[port_name(net)] = dict(taps.get(net, boundary[net]))
+        if net in base_loads:
+            described[port_name(net)]["base_loads"] = base_loads[net]
     description = {
         "insertion": insertion,
         "new_synth": args.new_synth,
@@ -742,6 +764,7 @@ def assign_command(args):
     gated = {clock["gate"] for clock in cone["clocks"].values() if clock["kind"] == "gated"}
     wanted = set([prefix]) | {entry.get("instance") for entry in inputs.values()} | set(cone["changed"]) | gated
     wanted |= {entry["instance"] for entry in cone["insertion"].values()}
+    wanted |= {inst for entry in inputs.values() for inst, _ in entry.get("base_loads", []) if inst != "port"}
     components, pins, nets = read_def(
         args.base_def, lambda inst: inst in wanted or inst.startswith(prefix + "_") or inst == "PIN")
     say("base layout %s: %d components" % (args.base_def, len(components)))
@@ -1017,6 +1040,54 @@ def assign_command(args):
         cell_spare[name] = spare
         free.discard(spare)
         say("input %s drives %.0f um to its loads: buffered by %s beside its driver" % (variable, reach, spare))
+    # Keep every base net that the cone reads within the fanout limit
+    # A net that the new loads would take over the limit feeds them through
+    # a free spare buffer on the way to them. Where the net has no room for
+    # even that one load, the buffer takes over the base load nearest it.
+    limit = scan_trace_fanout()
+    moved_loads = []
+    inserted = {(entry["instance"], entry["pin"]) for entry in cone["insertion"].values()}
+    for variable in sorted(inputs):
+        entry = inputs[variable]
+        if "base_loads" not in entry or variable not in fixed:
+            continue
+        base = [tuple(load) for load in entry["base_loads"]]
+        leaving = [load for load in base if load in inserted]
+        readers = [(name, pin) for name in cells for pin, net in mapped.instances[name][1].items() if net == variable]
+        if len(base) - len(leaving) + len(readers) <= limit:
+            continue
+        if len(readers) > limit:
+            fail(TAG, "input %s has %d new loads, over the fanout limit of %d" % (variable, len(readers), limit))
+        spots = [place[name] for name, _ in readers]
+        target = mean([fixed[variable][0], mean(spots)])
+        options = [(distance(components[spare][1], target), spare) for spare in free
+                   if components[spare][0] == buffer_master]
+        if not options:
+            fail(TAG, "input %s would drive %d loads, and no spare buffer is free"
+                 % (variable, len(base) - len(leaving) + len(readers)))
+        _, spare = min(options)
+        name = "eco_fanout_%s" % variable
+        buffered = "%s_fanout" % variable
+        for cell, pin in readers:
+            mapped.instances[cell][1][pin] = buffered
+        mapped.instances[name] = (buffer_master, {"A": variable, "X": buffered})
+        cells.append(name)
+        cell_spare[name] = spare
+        free.discard(spare)
+        place[name] = components[spare][1]
+        moved = None
+        if len(base) - len(leaving) + 1 > limit:
+            candidates = [(distance(components[inst][1], components[spare][1]), inst, pin) for inst, pin in base
+                          if inst != "port" and (inst, pin) not in inserted and inst in components
+                          and components[inst][1] and pin not in ("CLK", "GATE")]
+            if not candidates:
+                fail(TAG, "input %s has %d base loads and no load that a buffer can take over" % (variable, len(base)))
+            _, inst, pin = min(candidates)
+            moved = (inst, pin)
+            moved_loads.append((inst, pin, buffered))
+        say("input %s: %d base loads and %d new ones, so %s buffers the new ones%s"
+            % (variable, len(base) - len(leaving), len(readers), spare,
+               " and takes over %s/%s" % moved if moved else ""))
     worst = sorted(((net_length(net), net) for net in set(cells_of_net) | set(fixed)), reverse=True)[:5]
     say("longest nets: %s" % ", ".join("%s %.0f um" % (net, length) for length, net in worst))
 
@@ -1128,6 +1199,11 @@ def assign_command(args):
                 tcl.append("eco_connect {%s} %s [$block findNet {%s}]" % (spare, pin, high[0]))
                 continue
             tcl.append("eco_connect {%s} %s $net(%s)" % (spare, pin, net))
+    if moved_loads:
+        tcl.append("")
+        tcl.append("# Move a base load behind each buffer that keeps a net within the fanout limit")
+        for inst, pin, net in moved_loads:
+            tcl.append("eco_connect {%s} %s $net(%s)" % (odb(inst), pin, net))
     tcl.append("")
     tcl.append("# Move the changed registers and the new ones onto the cone's outputs")
     for port, point in sorted(cone["outputs"].items()):
