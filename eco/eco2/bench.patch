@@ -53,7 +53,19 @@
      real half_period;
  
      errors = 0;
-@@ -1197,6 +1205,7 @@
+@@ -1159,7 +1167,10 @@
+     first_reset_start = -1;
+     checks_on = 0;
+     control_checks_on = 0;
+-    driver_state = D_RUN;
++    // Hold the stream until the first reset ends, since a source must keep
++    // TVALID low in reset and a beat that transfers at its second edge is
++    // discarded
++    driver_state = D_WAIT_RESET;
+     stimulus_index = 1;
+     repeat_start = 0;
+     repeat_end = 0;
+@@ -1197,6 +1208,7 @@
      event_beat = 0;
      event_beats = 0;
      latency_seen = -1;
@@ -61,7 +73,7 @@
      measure_on = 0;
      measure_apart = 0;
      measure_first_event = EXPECT_DEPTH;
-@@ -1244,7 +1253,16 @@
+@@ -1244,7 +1256,16 @@
      event_rule = new("m_axis");
  
      // case files
