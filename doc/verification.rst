@@ -1031,6 +1031,22 @@ that the patched bench takes the copy's cases from the folder that its
 lane count names, and falls back to ``tests/cases`` when that folder is
 missing, where it then fails on the counts rather than stopping at once.
 
+The patched bench also holds the stream until the first reset ends. The
+base testbench presents its first stimulus beat while the first reset goes
+on, and where ingest's ready register powers up high, the block takes that
+beat at the reset's second edge and discards it, as *Interface*, section
+Reset, allows. The beat is the header of basis row 0 of set 0, so that row
+is never written and its power-up contents reach every set-0 event. The
+gate-level runs of sign-off start from random values, and on release 1.4's
+synthesized netlist 8 of 100 seeds fail in this way (seeds 7, 15, 22, 44,
+48, 86, 88 and 96 of the workload run), and on ECO 2's synthesized netlist
+of ``ppu`` the first seed. Sign-off runs seeds 1 to 3, which pass on the
+base. A source that keeps TVALID low in reset, as AXI4-Stream requires,
+never meets it, so the design is not at fault. The base testbench is locked
+and keeps this weakness. With the copy's driver waiting for the first
+reset, 1,100 runs of the RTL from random starts (seeds 1 to 100, every run)
+and 100 of a rebuilt synthesized netlist passed.
+
 CI runs ``eco-model``, ``eco-bench`` and ``eco2-events`` on both copies,
 and the comparison's self-test.
 
