@@ -1043,9 +1043,11 @@ synthesized netlist 8 of 100 seeds fail in this way (seeds 7, 15, 22, 44,
 of ``ppu`` the first seed. Sign-off runs seeds 1 to 3, which pass on the
 base. A source that keeps TVALID low in reset, as AXI4-Stream requires,
 never meets it, so the design is not at fault. The base testbench is locked
-and keeps this weakness. With the copy's driver waiting for the first
-reset, 1,100 runs of the RTL from random starts (seeds 1 to 100, every run)
-and 100 of a rebuilt synthesized netlist passed.
+and keeps this weakness. With the same wait in a scratch copy of the base
+testbench, 1,100 runs of the RTL from random starts (seeds 1 to 100, every
+run) and 100 workload runs of a rebuilt synthesized netlist passed, where
+66 and 8 had failed. ECO 2's synthesized netlist of ``ppu`` with the
+patched bench passed seeds 1, 2, 3, 7, 15 and 22 of the workload run.
 
 CI runs ``eco-model``, ``eco-bench`` and ``eco2-events`` on both copies,
 and the comparison's self-test.
