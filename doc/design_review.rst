@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it step by step and recomputing its budgets. Each finding below comes with
 the case that fails, and the plan was changed to remove every one of them. Rows
-13 and 14 come from a second review of the revised plan, and rows 15 to 19
-from the review of the four-lane block's layout (release 1.4). The last column
+13 and 14 come from a second review of the revised plan, rows 15 to 19
+from the review of the four-lane block's layout (release 1.4), and rows 20
+to 24 from the review of the plan for metal-only ECO 2 (release 1.5). The last column
 holds the result of the test or run that covers the row, from the sign-off
 run and project checks recorded in ``runs/``.
 
@@ -217,6 +218,57 @@ run and project checks recorded in ``runs/``.
        case generator, with the records and their order unchanged.
      - ``+test=workload`` on both blocks (run 17)
      - passed: 507,833 records/s at four lanes, 1,007,792 at eight
+   * - 20
+     - Six events go out, then a reset comes in mid-traffic. Registers
+       clear synchronously because every clock gate opens in reset, so a
+       spare clock gate whose enable is only "event sent" stays closed
+       through the reset, and the first event after it carries 6.
+     - high
+     - The spare gate's enable is "step or reset", and the ECO stage maps
+       the gate's enable with the rest of the change.
+     - the reset run of the patched bench on the copy's RTL and on each ECO
+       layout's netlist; the fault ``eco2_count_reset`` (run 18)
+     - passed: the reset run on both copies, in both simulators and on both ECO netlists; the fault fails the reset, backpressure and BIST runs
+   * - 21
+     - The consumer holds ``m_axis_tready`` low during event 0 while event
+       1 fills the formatter's second slot. A count that steps at that write
+       gives events 0 and 1 the same number, and one that steps at the load
+       puts spare logic on the ``m_axis_tready`` port path.
+     - high
+     - The count is read where beat 3 loads, as the drop counts are, and
+       steps on the registered pop one cycle later.
+     - both backpressure runs of the patched bench; the fault
+       ``eco2_count_on_entry``; setup on both ECO layouts (run 18)
+     - passed: both backpressure runs; the fault fails them; setup +0.280 and +0.291 ns, as the bases'
+   * - 22
+     - The cluster's four flop scan enables and its gate's test enable join
+       the nearest ``scan_en`` net, which already drives eight loads, so
+       the net drives 13 and breaks the kit's fanout limit.
+     - high
+     - A spare buffer of the cluster drives the five scan enables, hung on a
+       ``scan_en`` leaf in place of one of its loads.
+     - sign-off's electrical check and the floorplan check on both ECO
+       layouts (run 18)
+     - passed: 19 of 19 electrical items on both; widest ``scan_en`` net 8 loads
+   * - 23
+     - The count's flops sit in one cluster, and the chains are
+       north-to-south bands about 550 um wide, so spreading them over the
+       eight chains needs scan nets of 1.4 mm and more from single-drive
+       spare flops.
+     - medium
+     - The flops join the chain whose band holds their cluster, which the
+       2% balance allows.
+     - the ECO stage's chain report and the scan flush on both ECO layouts
+       (run 18)
+     - passed: chain 4 of ``ppu`` at 1,717 flops and chain 3 of ``ppu_l4`` at 1,377, each within 0.4% of the others; all eight chains flushed
+   * - 24
+     - New cases for the wrap, the reset and BIST take the bench from
+       eleven runs to fourteen, past the twelve that sign-off allows.
+     - medium
+     - The scenarios go into existing runs, whose expected events the
+       patched model rewrites.
+     - the function checks of both ECO configurations (run 18)
+     - passed: eleven runs, 14 of 14 bench items on both ECO configurations
 
 The review also checked these parts of the plan and found them to hold: the
 baseline, difference, product and accumulator widths, the 129-cycle record

@@ -459,8 +459,10 @@ Throughput and latency
 With the consumer holding ``m_axis_tready`` high, the block accepts records
 back to back, one beat every cycle, so a record takes 129 cycles. That is
 1.008 million records per second at 130 MHz with eight lanes. With four
-lanes a record takes 256 read cycles and at most one idle cycle, so the
-block accepts about 506,000 records per second.
+lanes a record takes its 256 read cycles with no idle cycle between
+records in steady state (run 17), so the block accepts 130 MHz / 256 =
+507,812 records per second. The workload run reports 507,833 at its clock
+period of 7.692 ns.
 
 Latency is counted from the rising edge at which a record's last beat
 transfers to the rising edge after which its event's beat 0 is first
