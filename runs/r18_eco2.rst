@@ -432,9 +432,12 @@ What failed or was not checked
 - The release run (``--release`` from a clean checkout of the commit that
   holds this run's CSV) has not been made, so release 1.5 is signed off
   only by this record run.
-- The kit's extra DRC rules, its density rules and the stricter antenna
-  deck did not run on the ECO layouts' GDS. Sign-off's DRC and antenna
-  checks passed on both.
+- The kit's extra DRC rules and its density rules did not run on the ECO
+  layouts' GDS. Sign-off's DRC and antenna checks passed on both, and the
+  stricter antenna deck (``make DESIGN=... ECO=eco2
+  BUILD=<ECO build> antenna-strict``, on run 18's build after the run)
+  found no marker on either: 40 min for ``ppu_eco2`` and 31 min for
+  ``ppu_l4_eco2``, at 7 threads each, side by side.
 - The base testbench, which is locked, still presents its first beat in
   reset (section The first random start). Sign-off's seeds pass on the
   bases.
