@@ -137,7 +137,8 @@ figures come from extracted parasitics.
      - 1.688 (``ppu``), 1.301 (``ppu_l4``)
      - ``r17_four_lane.rst``
    * - 18
-     - sign-off of both blocks and of ECO 2 on each, record of release 1.5
+     - sign-off of both blocks and of ECO 2 on each, record and release run
+       of release 1.5
      - +0.280 (``ppu``, ECO 2), +0.291 (``ppu_l4``, ECO 2), sign-off
      - 0
      - +0.068 (``ppu``, ECO 2), +0.100 (``ppu_l4``, ECO 2)

@@ -9,8 +9,11 @@ metal change. The base layouts are release 1.4's (run 17), rebuilt from
 their own files, and are signed off beside the ECO layouts from the same
 commit. The figures come from ``make signoff SIGNOFF_FLAGS=--record``
 started at commit ``5c3953d`` in a clean checkout with a clean build
-folder, with no file that it reads changed while it ran. Trial figures
-name their trial.
+folder, with no file that it reads changed while it ran. The release run,
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
+``d139b9a`` with a clean build folder, repeated the build and passed on
+all four configurations (section The release run). Trial figures name
+their trial.
 
 The change
 ----------
@@ -257,6 +260,52 @@ base on the ECO's layout and views.
 outline, base layers and clock tree of release 1.4's routed DEF, with no
 exception, and the goals hold the cells added, moved and resized to 0.
 
+The release run
+---------------
+
+The release run repeats the build from a clean checkout of ``d139b9a``,
+which holds the record's CSV (commit ``56f1974``) and differs from it in
+documents alone, with a clean build folder, beside the locked files:
+``make signoff SIGNOFF_FLAGS=--release``. Each configuration's sign-off in
+it is the ``--release`` run on that build, and its record check compares
+this build's figures with the record run's.
+
+.. code-block:: text
+
+   SIGNOFF PASS ppu_l4_eco2: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS ppu_eco2: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS ppu_l4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ppu: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: ppu: 23 steps passed
+   signoff: ppu_l4: 23 steps passed
+   signoff: ppu_eco2: 27 steps passed
+   signoff: ppu_l4_eco2: 27 steps passed
+   signoff: common: 7 steps passed
+   signoff: ppu: 0 steps failed: none
+   signoff: ppu_l4: 0 steps failed: none
+   signoff: ppu_eco2: 0 steps failed: none
+   signoff: ppu_l4_eco2: 0 steps failed: none
+   signoff: common: 0 steps failed: none
+
+and for each configuration:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed     (bases; 2 of 2 for each ECO configuration)
+   PASS  record       17 of 17 items passed   (all four)
+   PASS  frozen       6 of 6 items passed     (ppu_eco2 602 s, ppu_l4_eco2 445 s)
+   PASS  goals        9 of 9 items passed     (10 of 10 for ppu_l4_eco2)
+   PASS  faults       3 of 3 items passed     (ppu_eco2 39 s, ppu_l4_eco2 43 s; 12 of 12 on ppu)
+
+All 107 steps passed, none was open, skipped or failed, and the run took
+1 h 23 min 52 s on the machine with nothing else running (13:40 to 15:04
+UTC). Every recorded figure of the four configurations came out as the
+record run wrote it, and the filled GDS of each of the four is the record
+run's, byte for byte (SHA-256 ``5dddb0b7`` ``ppu``, ``a9f12546``
+``ppu_l4``, ``eaafbe40`` ``ppu_eco2``, ``8b18241b`` ``ppu_l4_eco2``), so
+the stricter antenna deck's result on the record's ECO GDS holds for the
+release's.
+
 Timing and power
 ----------------
 
@@ -429,9 +478,6 @@ kills.
 What failed or was not checked
 ------------------------------
 
-- The release run (``--release`` from a clean checkout of the commit that
-  holds this run's CSV) has not been made, so release 1.5 is signed off
-  only by this record run.
 - The kit's extra DRC rules and its density rules did not run on the ECO
   layouts' GDS. Sign-off's DRC and antenna checks passed on both, and the
   stricter antenna deck (``make DESIGN=... ECO=eco2
