@@ -720,6 +720,10 @@ What was run and what was not
   project checks as ``ppu`` (run 17). Its extra DRC rules, density rules
   and stricter antenna deck ran on its GDS outside sign-off, as for the
   base (section Fill, density and antennas).
+- ECO 2's layouts of both blocks (run 18) went through the same sign-off
+  and project checks as their bases. On their GDS, outside sign-off, the
+  extra DRC rules and the stricter antenna deck found no marker, and the
+  density rules failed only on TopMetal2, as on the bases.
 - The registers that a metal-only ECO adds join the scan chains (section
   Scan and a metal-only ECO). Their new shift paths are held to the hold
   margin in the ECO stage's own timing and in sign-off's shift mode.

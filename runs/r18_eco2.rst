@@ -475,15 +475,61 @@ None of this changes the mutant scores, 26 of 30 for ``ppu`` and 27 of 30
 for ``ppu_l4``, since the mutant check counts a survivor that no case
 kills.
 
+The kit's extra decks on the ECO GDS
+------------------------------------
+
+After the release run, the kit's extra DRC rules, its density rules and
+the stricter antenna deck ran on the filled GDS of both ECO layouts,
+outside sign-off, each configuration's ECO build named as the build
+folder: ``make DESIGN=ppu ECO=eco2 BUILD=build/eco2/flow extra-drc`` (and
+``density``, ``antenna-strict``), and ``make DESIGN=ppu_l4 ECO=eco2
+BUILD=build/ppu_l4/eco2/flow`` with the same targets. The extra rules and
+the density rules ran on the release run's build; the stricter antenna
+deck ran on the record run's build, whose ECO GDS are the release's, byte
+for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - deck
+     - result
+     - time
+   * - extra rules, ``ppu_eco2``
+     - PASS: 862 rules, 0 markers; the GDS holds every shape and cell of
+       the database
+     - 1 h 20 min
+   * - extra rules, ``ppu_l4_eco2``
+     - PASS: 862 rules, 0 markers
+     - 1 h 6 min
+   * - density, ``ppu_eco2``
+     - 590 rules; fails only TM2.c, TopMetal2's global minimum of 25%,
+       which the chip's straps and fill provide, as on every base
+     - 19 min
+   * - density, ``ppu_l4_eco2``
+     - the same: fails only TM2.c
+     - 21 min
+   * - stricter antenna deck, ``ppu_eco2``
+     - no marker
+     - 40 min
+   * - stricter antenna deck, ``ppu_l4_eco2``
+     - no marker
+     - 31 min
+
+The first extra-rule and density runs of ``ppu_eco2`` went beside those of
+``ppu_l4_eco2``, four runs of several decks each, and the machine ran out
+of memory: the kernel ended one deck of the extra rules and the density
+run of ``ppu_eco2``. Both ran again, the extra rules beside the last deck
+of ``ppu_l4_eco2`` and the density rules beside them, with at least 14 GB
+left free, and their results are those above.
+
 What failed or was not checked
 ------------------------------
 
-- The kit's extra DRC rules and its density rules did not run on the ECO
-  layouts' GDS. Sign-off's DRC and antenna checks passed on both, and the
-  stricter antenna deck (``make DESIGN=... ECO=eco2
-  BUILD=<ECO build> antenna-strict``, on run 18's build after the run)
-  found no marker on either: 40 min for ``ppu_eco2`` and 31 min for
-  ``ppu_l4_eco2``, at 7 threads each, side by side.
+- The first tries of the extra DRC rules and the density rules on
+  ``ppu_eco2``'s GDS ran out of memory, four deck runs side by side, and
+  the kernel ended them; they ran again afterwards and passed (section
+  The kit's extra decks on the ECO GDS).
 - The base testbench, which is locked, still presents its first beat in
   reset (section The first random start). Sign-off's seeds pass on the
   bases.
