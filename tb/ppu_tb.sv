@@ -385,6 +385,14 @@ module ppu_tb;
     end
   endtask
 
+  // No port accepts a transfer while the logic behind it is in reset, so the ingest
+  // stream and the BIST port are closed in cycle n+1, the first reset one included
+  task automatic check_reset_edge();
+    if (reset_busy && now == reset_start + 1 && (sample_s_ready !== 1'b0 || sample_bist_active !== 1'b0))
+      fail($sformatf("port open in cycle n+1 of a reset (n = %0d): s_axis_tready %b bist_active %b",
+                     reset_start, sample_s_ready, sample_bist_active));
+  endtask
+
   // handshake and unknown checks on every cycle
   task automatic check_outputs();
     if (first_reset_start >= 0 && now >= first_reset_start + 2)
@@ -1110,6 +1118,7 @@ module ppu_tb;
       agent_step();
       previous_rst_low = !rst_n;
       reset_step();
+      check_reset_edge();
       check_bist_mode();
       check_sustained();
       check_protocol();
