@@ -522,9 +522,17 @@ read after a write to the same word returns the written data.
 BIST entry starts whenever ``bist_en`` is high and the block is out of
 reset, also right after a reset. If ``bist_en`` is first sampled high at
 edge *n*, no header transfers at edge *n* + 3 or later while it stays high,
-and the packet in progress is completed. If ``bist_en`` falls before ``bist_active``
+and the packet in progress is completed as long as its beats keep coming. A
+packet whose header has transferred and whose ``tlast`` has not is cut at
+the first edge from *n* + 2 on at which ``s_axis_tready`` is high and
+``s_axis_tvalid`` is low. It is dropped as malformed, and ``s_axis_tready``
+is low after that edge, so no further beat transfers while ``bist_en`` stays
+high. A packet that never gets its ``tlast``, because the record builder was
+reset in mid-packet for example, therefore never holds BIST entry up.
+If ``bist_en`` falls before ``bist_active``
 rises, the entry is abandoned and the block accepts packets again with its
-configuration kept. The run flag is cleared when ``bist_active`` rises. The
+configuration kept. A packet cut by then stays dropped, and one can still be
+cut up to edge *k* + 2 when ``bist_en`` is first sampled low at edge *k*. The run flag is cleared when ``bist_active`` rises. The
 malformed and discard counts are kept through BIST mode, and so is the
 sequence count of ECO 2's layouts.
 
@@ -542,8 +550,9 @@ Reset
 edge at which ``rst_n`` is sampled low.
 
 - ``s_axis_tready``, ``m_axis_tvalid``, ``bist_active`` and ``bist_rvalid``
-  are low from edge *n* + 1 on. A beat that transfers at edge *n* + 1 is
-  discarded.
+  are low after edge *n*, so no beat and no BIST request transfers at edge
+  *n* + 1 or later while the reset lasts. An event that was being offered is
+  withdrawn there.
 - Every other register is cleared by edge *n* + 3: valid bits, pointers,
   counters, the run flag and the coefficient shift. SRAM contents are kept.
 - ``rst_n`` must stay low for at least 4 consecutive rising edges. That

@@ -160,6 +160,7 @@ module ppu #(
 
   ppu_ingest u_ingest (
     .clk             (clk),
+    .rst_n           (rst_n),
     .port_rst_n      (port_rst_n),
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
@@ -370,6 +371,7 @@ module ppu #(
     .RESULT_SLOTS (RESULT_SLOTS)
   ) u_formatter (
     .clk               (clk),
+    .rst_n             (rst_n),
     .port_rst_n        (port_rst_n),
     .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
@@ -393,6 +395,7 @@ module ppu #(
 
   ppu_bist u_bist (
     .clk              (clk),
+    .rst_n            (rst_n),
     .port_rst_n       (port_rst_n),
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),

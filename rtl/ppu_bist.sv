@@ -2,6 +2,7 @@
 
 module ppu_bist (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         core_rst_n,
   input  logic         scan_en,
@@ -184,11 +185,12 @@ module ppu_bist (
   assign hold = enable_q || state != MODE_FUNCTIONAL;
 
   // Open the port after the guard, and close it in the cycle after bist_en falls
+  // or the pin's reset is sampled low
   always_ff @(posedge clk) begin
     if (!port_rst_n)
       bist_active <= 1'b0;
     else
-      bist_active <= core_rst_n && bist_en && (bist_active || open_port);
+      bist_active <= rst_n && core_rst_n && bist_en && (bist_active || open_port);
   end
 
   // Tell ingest to clear the run flag as the port opens
@@ -342,7 +344,7 @@ module ppu_bist (
     if (!port_rst_n)
       bist_rvalid <= 1'b0;
     else
-      bist_rvalid <= core_rst_n && read_valid[3];
+      bist_rvalid <= rst_n && core_rst_n && read_valid[3];
   end
 
   always_ff @(posedge data_clk)

@@ -4,6 +4,7 @@ module ppu_formatter #(
   parameter int RESULT_SLOTS = 2
 ) (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         core_rst_n,
   input  logic         scan_en,
@@ -101,8 +102,9 @@ module ppu_formatter #(
   assign offer = fifo_count != '0;
   assign fifo_pop = load && offer && beat == 2'd3;
 
+  // The pin's own reset withdraws the offer in the cycle after it is sampled low
   always_ff @(posedge clk) begin
-    if (!port_rst_n)
+    if (!port_rst_n || !rst_n)
       m_axis_tvalid <= 1'b0;
     else if (load)
       m_axis_tvalid <= offer && core_rst_n;

@@ -2,6 +2,7 @@
 
 module ppu_ingest (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         core_rst_n,
   input  logic         scan_en,
@@ -93,6 +94,10 @@ module ppu_ingest (
   logic         pop;
   logic         in_packet;
   logic         in_packet_next;
+  logic         quiet;
+  logic         cut_pending;
+  logic         cut_pending_next;
+  logic         cut_applied;
   logic         incoming_config;
   logic         config_waiting;
   logic         config_waiting_next;
@@ -174,24 +179,34 @@ module ppu_ingest (
   assign fill_level = slice_count - {1'b0, pop};
 
   // Track packet boundaries at the pin, to stop at the next one for BIST
-  assign in_packet_next = push ? !s_axis_tlast && (s_axis_tuser || in_packet) : in_packet;
+  // Under the BIST hold a packet in progress ends at the first edge at which
+  // s_axis_tready is high and s_axis_tvalid low: the builder has gone quiet,
+  // so the packet is cut there, and its beats already in the slice are
+  // dropped with it once the parser reaches the cut.
+  assign quiet = hold_q && in_packet && s_axis_tready && !s_axis_tvalid;
+  assign in_packet_next = push ? !s_axis_tlast && (s_axis_tuser || in_packet) : in_packet && !quiet;
+  assign cut_pending_next = quiet || (cut_pending && !cut_applied);
 
   // Drop ready right after a configuration header, and keep it low until the header is taken
   assign incoming_config = s_axis_tuser && (s_axis_tdata[3:0] == TYPE_BASIS || s_axis_tdata[3:0] == TYPE_MAP || s_axis_tdata[3:0] == TYPE_CONTROL);
   assign config_waiting_next = (push && incoming_config) || (config_waiting && !(pop && head_user && head_is_config));
 
-  assign ready_next = core_rst_n && slice_count_next != 2'd2 && !config_waiting_next && !(hold_q && !in_packet_next);
+  // The pin's own reset closes the port in the cycle after it is sampled low
+  assign ready_next = rst_n && core_rst_n && slice_count_next != 2'd2 && !config_waiting_next && !(hold_q && !in_packet_next)
+                      && !cut_pending_next;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       s_axis_tready <= 1'b0;
       slice_count <= '0;
       in_packet <= 1'b0;
+      cut_pending <= 1'b0;
       config_waiting <= 1'b0;
     end else begin
       s_axis_tready <= ready_next;
       slice_count <= slice_count_next;
       in_packet <= in_packet_next;
+      cut_pending <= cut_pending_next;
       config_waiting <= config_waiting_next;
     end
   end
@@ -244,7 +259,7 @@ module ppu_ingest (
       entered_q <= entered;
   end
 
-  assign stopped = hold_q && !in_packet && slice_count == 2'd0 && parse_state == PARSE_HEADER;
+  assign stopped = hold_q && !in_packet && !cut_pending && slice_count == 2'd0 && parse_state == PARSE_HEADER;
 
   // Parse one beat a cycle
   always_comb begin
@@ -264,6 +279,17 @@ module ppu_ingest (
     emit_map = 1'b0;
     emit_basis = 1'b0;
     apply_control = 1'b0;
+    cut_applied = 1'b0;
+
+    // Drop a packet cut under the BIST hold once its last beat has left the slice
+    if (cut_pending && !head_present) begin
+      cut_applied = 1'b1;
+      if (parse_state == PARSE_PACKET) begin
+        cut = 1'b1;
+        abandon = packet_kept;
+      end
+      parse_next = PARSE_HEADER;
+    end
 
     // Close the packet in progress
     if (head_present) begin
