@@ -10,7 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Hold scan_en low, because the functional mode never shifts. A flow that
 # sets ::scan_en_free leaves it unset, so that repair also sees the shift
-# paths, which the shift mode times by its own case analysis.
+# paths.
 if {![info exists ::scan_en_free] || !$::scan_en_free} {
     set_case_analysis 0 [get_ports scan_en]
 }

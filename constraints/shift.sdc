@@ -8,10 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en high for the whole mode. Every flop then takes its scan
-# input, the clock gates are held open and the SRAM enables are held low,
-# so only the chains and their clock are timed.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case analysis here, so that its own paths to the scan
+# enables, the clock gates' test enables and the SRAM enable gates are
+# timed at the shift period. The functional paths are timed at 40 ns too.
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]

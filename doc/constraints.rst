@@ -21,12 +21,15 @@ constraint file in ``constraints/``, arranged by clock and then by interface.
    * - ``shift``
      - ``constraints/shift.sdc``
      - 40 ns
-     - 1
+     - free
      - scan shift at 25 MHz
 
 Synthesis and the layout stages read ``func.sdc``, and sign-off reads both.
 The layout reads ``func.sdc`` with the Tcl variable ``::scan_en_free`` set to
 1, which leaves ``scan_en`` free, so that repair also sees the shift paths.
+It drops the setup check of the paths that start at ``scan_en``, because
+``scan_en`` switches only at the shift period, where the shift mode times
+them.
 After the clock tree is built, the flow sets ``::clock_tree_built`` to 1 and
 reads the file again. The clock then becomes propagated and the port delays
 are taken against a register that is clocked at the mean arrival of the
@@ -137,23 +140,27 @@ built tree at every corner and mode, and fails on a negative one.
 Scan shift
 ----------
 
-In shift mode ``scan_en`` is held at 1. Every flop takes its scan input, the
-clock gates are held open by their test enable, and the SRAM enables are
-held low, so only the chains, their ports and the clock tree are timed. A
-chain path runs from one flop's ``Q`` through buffers to the next flop's
+The shift mode leaves ``scan_en`` free, so that its own paths are timed at
+the 40 ns period with the 16 ns input delay of every port: from the pin
+through its buffer tree to the scan enable of every flop, the test enable
+of every clock gate and the gates that hold the SRAM enables low. The
+functional paths are timed at 40 ns in this mode as well, with far more
+margin than in the functional mode.
+
+A chain path runs from one flop's ``Q`` through buffers to the next flop's
 ``SCD``, and sets up easily in 40 ns. Hold is the concern, at the fast corner
 and with 0.05 ns of uncertainty, because neighbouring flops of a chain may
 sit on a gated and an ungated leaf of the tree. Hold repair in the flow
-covers that skew, so no lockup latch is inserted. A chain input has about
-23.5 ns (40 ns less 16 ns of input delay and 0.23 ns of uncertainty) less
-the flop's setup to reach its first flop.
+covers that skew, so no lockup latch is inserted. A chain input, like
+``scan_en``, has about 23.5 ns (40 ns less 16 ns of input delay and 0.23 ns
+of uncertainty, less the endpoint's setup) to reach its first flop.
 
 Exceptions
 ----------
 
 The constraints hold no false path, multicycle path, maximum delay or clock
-group. The only exceptions are the case analyses, each with its reason above
-it in the file.
+group. The only exception is the functional mode's case analysis, with its
+reason above it in the file.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +172,3 @@ it in the file.
    * - ``func``
      - ``set_case_analysis 0`` on ``scan_en``
      - normal operation never shifts
-   * - ``shift``
-     - ``set_case_analysis 1`` on ``scan_en``
-     - only the chains and the clock are in use while shifting

@@ -43,9 +43,9 @@ proc read_kit {} {
 
 # Read the functional constraints and the wire values
 # scan_en stays free in the layout, so that repair also sees the shift
-# paths. Both sign-off modes hold it by case analysis, so its own paths to
-# the SRAM enables and the clock gates never carry data there: they keep
-# their hold check and lose only the setup check, in the layout alone.
+# paths. Its own paths keep their hold check, and their setup check is left
+# to sign-off's shift mode, since scan_en switches only at the 40 ns shift
+# period and the layout times the functional period alone.
 proc read_constraints {} {
     global sdc_func platform dont_use
     set ::scan_en_free 1
