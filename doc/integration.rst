@@ -314,7 +314,7 @@ behaviour.
 
 Each side can be reset alone. If the record builder is reset in the middle
 of a record, the block drops the cut record and counts it as malformed once
-the builder starts a new packet. If the block is reset alone, the builder
+the builder starts a new packet, or once BIST entry cuts it. If the block is reset alone, the builder
 may go on sending. The block discards beats until one with ``s_axis_tuser``
 high, and it discards and counts records until a control packet sets the
 run flag. If the consumer is reset alone, the block keeps offering its
@@ -326,8 +326,10 @@ BIST
 ----
 
 The SRAM BIST port reaches every word of the twelve macros. Raise
-``bist_en`` to enter BIST mode. The block completes the packet in progress,
-accepts no further header, and raises ``bist_active`` once the SRAMs are
+``bist_en`` to enter BIST mode. The block completes the packet in progress
+as long as its beats keep coming, drops it as malformed at the first cycle
+in which ``s_axis_tready`` is high and ``s_axis_tvalid`` low, accepts no
+further header, and raises ``bist_active`` once the SRAMs are
 switched over. A request made while ``bist_active`` and ``bist_en`` are both
 high is taken, and a read returns its data with ``bist_rvalid`` in exactly
 the 8th cycle after the request. Drop ``bist_en`` to leave BIST mode. The

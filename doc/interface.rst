@@ -234,7 +234,7 @@ Vector 0 is the mean pulse shape, vector 1 its derivative, and vectors 2 and
 Map write
 ~~~~~~~~~
 
-Beat 1 is the pixel's 128-bit map entry, written when the beat is accepted.
+Beat 1 is the pixel's 128-bit map entry.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +294,9 @@ entry and produces no event. The beats of a malformed record may remain in
 its ring slot, where BIST can read them. It is counted once, as malformed, even while the block is
 unconfigured. After a missing ``tlast``, the following beats
 are discarded up to and including the next beat with ``tlast``, unless a
-header comes first. A header that cuts a packet short starts a new packet.
+header comes first. An unknown type's packet runs to its next ``tlast``: the
+beats after its header are discarded up to and including the next beat with
+``tlast``, unless a header comes first. A header that cuts a packet short starts a new packet.
 
 Beats with ``tuser`` low that arrive where a header is expected are
 discarded without being counted. In particular, after a reset every beat is
@@ -307,8 +309,9 @@ A configuration packet (types 2, 3 and 4) is held at the input until every
 record accepted before it has left as a complete event, and takes effect
 before the next packet is accepted. Configuration therefore applies to
 every later record and to no earlier one. After a configuration header
-at most one more beat is taken into the input slice, and ``s_axis_tready``
-then stays low while the drain lasts. Records are processed and their events sent in the
+``s_axis_tready`` falls for at least one cycle and stays low until every
+earlier record has left as an event, so the rest of the packet transfers only
+after the drain. Records are processed and their events sent in the
 order of their headers.
 
 Events
@@ -384,9 +387,16 @@ entry and exit keep the count.
 ``m_axis_tuser`` is high on beat 0 and ``m_axis_tlast`` on beat 3. The
 malformed and discard counts are taken into an event, and restarted, at the
 rising edge at which its beat 2 transfers, when beat 3 loads into the output
-register. A packet is counted 3 cycles after its last beat transfers. A
-packet whose last beat transfers 8 or more cycles before the event's beat 0
-is first offered is therefore counted in that event, and one whose last beat
+register. A malformed packet is counted 3 cycles after the beat that makes it
+malformed transfers: its header for an unknown type, a pixel number of 512 or
+more or a header with ``tlast``, an early ``tlast``, the type's last beat when
+it lacks ``tlast``, or the header that cuts it. A discarded record is counted
+3 cycles after its last beat. A configuration packet that waits for earlier
+records is counted after their events. A packet that BIST entry cuts is
+counted within 5 cycles of the edge that cuts it, or of the edge at which its
+header is taken when the header waits for a free ring slot. A packet for
+which that beat transfers 8 or more cycles before the event's beat 0 is first
+offered is therefore counted in that event, and one for which that beat
 transfers at or after the edge at which the event's beat 3 transfers is
 counted in a later event. A packet that ends between the two can be
 counted in that event or in the next one, and that order is free. Every
@@ -467,7 +477,11 @@ period of 7.692 ns.
 Latency is counted from the rising edge at which a record's last beat
 transfers to the rising edge after which its event's beat 0 is first
 offered (``m_axis_tvalid`` high). Without contention it is at most 160
-cycles with eight lanes and at most 288 with four. The testbench prints it as
+cycles with eight lanes and at most 288 with four. A record is without
+contention when ``m_axis_tready`` has stayed high since the previous record's
+last beat transferred, and the previous record's event was first offered
+before this record's last beat transferred or, at eight lanes, the previous
+record was itself without contention. The testbench prints it as
 ``FIGURE latency_cycles`` and the throughput as ``FIGURE records_per_s``.
 
 Backpressure on the event stream stops new records from starting, then
@@ -508,7 +522,9 @@ every cycle.
      - ``[63:0]``, entry bits ``[127:64]``
 
 Ring slot *s* (0 to 3) holds beat *j* of its record (1 to 128) at address
-``128 s + j - 1``. Basis row *r* is at address *r* of each basis bank, and
+``128 s + j - 1``. The records that go into the ring take its slots in turn,
+from slot 0 after a reset, and the slot of a dropped record goes to the next
+one. Basis row *r* is at address *r* of each basis bank, and
 the map entry of pixel *p* at address *p* of both map banks.
 
 A request is made in a cycle in which ``bist_req`` is high and is taken at
@@ -520,7 +536,8 @@ whose mask bit is 1 and returns nothing. Requests take effect in order, so a
 read after a write to the same word returns the written data.
 
 BIST entry starts whenever ``bist_en`` is high and the block is out of
-reset, also right after a reset. If ``bist_en`` is first sampled high at
+reset, also right after a reset. If ``bist_en`` is high when a reset ends, no
+header transfers after the reset while it stays high. If ``bist_en`` is first sampled high at
 edge *n*, no header transfers at edge *n* + 3 or later while it stays high,
 and the packet in progress is completed as long as its beats keep coming. A
 packet whose header has transferred and whose ``tlast`` has not is cut at
@@ -563,8 +580,8 @@ again. ``s_axis_tready`` rises after edge *m* + 3, so the first beat can be
 accepted at edge *m* + 4. The block is then unconfigured and discards beats
 until one with ``s_axis_tuser`` high.
 
-A configuration packet whose last beat transfers at one of the three
-edges before edge *n* may or may not take effect. From four edges before
+A configuration packet whose last beat transfers at edge *n* or at one of
+the three edges before it may or may not take effect. From four edges before
 edge *n* it has taken effect, and both map banks always agree.
 
 A record cut by a reset is lost, and the record builder may go on sending
@@ -603,7 +620,9 @@ Requests on one resource
    * - record while the event stream is stalled
      - accepted while a ring slot is free; with the ring full, the header
        and at most one more beat are taken into the input slice before
-       ``s_axis_tready`` falls, and wait there
+       ``s_axis_tready`` falls, and wait there. Beyond those two beats a
+       record is never stalled.
    * - reset during a BIST access
-     - the access may or may not complete; the SRAM enables are low from
-       edge *n* + 1 and the BIST switch changes only after that
+     - a write taken at edge *n* - 2 or later may or may not complete, and an
+       earlier one has completed. The SRAM enables are low from edge *n* + 1
+       and the BIST switch changes only after that

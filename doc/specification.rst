@@ -564,10 +564,15 @@ and passes it through three stages.
    * - stage
      - takes effect at
      - clears
+   * - pin
+     - edge *n*
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``bist_active`` and
+       ``bist_rvalid``, which take ``rst_n`` itself into the value that they
+       load
    * - 1
      - edge *n* + 1
-     - ``s_axis_tready``, ``m_axis_tvalid``, ``bist_active`` and
-       ``bist_rvalid``, and holds ``MEN`` and ``BIST_MEN`` of every macro low
+     - the same four, the packet tracking at the ingest pins, and holds
+       ``MEN`` and ``BIST_MEN`` of every macro low
    * - 2
      - edge *n* + 2
      - ``BIST_EN`` of every macro
@@ -576,9 +581,9 @@ and passes it through three stages.
      - every other register (valid bits, pointers, counters, the run flag
        and the coefficient shift), with every clock gate forced open
 
-No port offers or accepts a transfer while the logic behind it is in reset.
-A beat that still transfers at edge *n* + 1 is discarded. SRAM contents are
-kept.
+No port offers or accepts a transfer while the logic behind it is in reset,
+so the four handshake outputs are low from the cycle after edge *n*. SRAM
+contents are kept.
 
 The minimum length comes from the SRAM enable guard. Every register that
 reset clears has a synchronous reset, and every gate is open in stage 3, so
@@ -597,7 +602,10 @@ BIST and mode changes
 
 When ``bist_en`` rises, the block finishes any configuration packet that it
 holds, stops accepting packets at the next packet boundary and drains every
-record and event. It then switches the macros to their BIST ports with the
+record and event. Ingest tracks packet boundaries at its pins, and a packet
+whose beats stop coming before its ``tlast`` is cut at the first cycle in
+which ``s_axis_tready`` is high and ``s_axis_tvalid`` low, so a packet that
+never ends cannot hold the entry up. It then switches the macros to their BIST ports with the
 guard cycles described under Memories, clears the run flag and raises
 ``bist_active``. Requests are accepted only while ``bist_active`` is high,
 and read data return after the fixed latency that *Interface* states. The

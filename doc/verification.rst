@@ -79,15 +79,16 @@ the first reset on.
    * - counts
      - each malformed or discarded packet is counted in exactly one event; it
        must be in the first event whose beat 0 is first offered 8 or more
-       cycles after the packet's last beat, and may instead be in the event
-       before that one
+       cycles after the beat that makes the packet countable (*Interface*,
+       section Events), and may instead be in the event before that one
    * - sustained rate
      - at eight lanes, once the consumer has held ``m_axis_tready`` high for
        1,200 cycles, no beat inside a record is stalled, except in the record
        that cuts a packet short
    * - reset
      - ``s_axis_tready``, ``m_axis_tvalid``, ``bist_active`` and
-       ``bist_rvalid`` are low in cycles *n* + 2 to *m* + 3, and
+       ``bist_rvalid`` are low in cycles *n* + 2 to *m* + 3,
+       ``s_axis_tready`` and ``bist_active`` in cycle *n* + 1 too, and
        ``s_axis_tready`` is high in cycle *m* + 4; events cut by the reset
        are dropped, and the next beat must be a beat 0; counts are cleared
    * - unknown values
@@ -1064,17 +1065,15 @@ effect on the expected events.
   the next. The generator marks the beat that makes each packet countable,
   and the testbench checks the counts against that window instead of the
   model's event fields.
-- The specification does not say which ring slot a record uses. The BIST run
-  only requires that some slot holds the last record.
+- The BIST run requires only that some ring slot holds the last record,
+  although the interface gives the slot that each record takes.
 - Headers at edges *n* + 1 and *n* + 2 after ``bist_en`` is first sampled
   high at edge *n* may or may not be accepted. The BIST run offers a header
   there only as a one-beat malformed packet, whose count does not depend on
   it.
-- A map write whose ``tlast`` transfers 1 to 3 edges before the first edge
-  that samples ``rst_n`` low is lost in the design, although the
-  specification says that the entry is written when its beat is accepted.
-  The BIST run accepts the old or the new entry, as long as both map banks
-  show the same one.
+- A map write whose ``tlast`` transfers at edge *n* of a reset or up to three
+  edges before it may or may not take effect. The BIST run accepts the old
+  or the new entry, as long as both map banks show the same one.
 - A record whose header cuts the previous packet short may be stalled for a
   cycle, so the sustained-rate rule starts with the next record. Beats that
   ingest discards after a reset are not held to that rule either.
