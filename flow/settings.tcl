@@ -131,7 +131,9 @@ set route_seed 0
 set route_slack_floor -0.40
 
 # Routed fixes
-set eco_setup_margin 0.20
+# The setup margin is the fill-timing bar of 0.15 ns plus the largest loss
+# that the fill estimate has shown on a worst path, 0.14 ns.
+set eco_setup_margin 0.30
 set eco_hold_margin 0.05
 set eco_electrical_margin 20
 
