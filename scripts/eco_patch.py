@@ -944,11 +944,14 @@ def assign_command(args):
         return max(xs) - min(xs) + max(ys) - min(ys)
 
     # Weigh long nets most, since a spare gate drives its wire weakly
-    # The old D net and the D pin of a changed register lie on a path that
-    # the base has already timed, so the gate between them stands beside
-    # the register. A new clock gate's enable is timed to the early edge at
-    # the gate, so its cone stands beside the gate.
-    critical = {net for net, entry in inputs.items() if entry["kind"] == "pin" and entry["pin"] == "D"}
+    # The old net at a changed register's insertion point, its D pin or an
+    # input of its load mux, and that point lie on a path that the base has
+    # already timed, so the gate between them stands beside the point. A new
+    # clock gate's enable is timed to the early edge at the gate, so its cone
+    # stands beside the gate.
+    points = {(entry["instance"], entry["pin"]) for entry in cone["insertion"].values()}
+    critical = {net for net, entry in inputs.items()
+                if entry["kind"] == "pin" and (entry["instance"], entry["pin"]) in points}
     critical |= {joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["changed"]}
     critical |= {joined.get(gate["output"], gate["output"]) for gate in cone["gates"].values()}
     critical |= {joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["added"]}
