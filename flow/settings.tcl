@@ -88,13 +88,13 @@ set hold_margin 0.10
 # One cluster stands at the centre of each cell of the block's grid over the
 # core (flow/blocks), about 350 um by 330 to 440 um, which puts every logic
 # cell within about 450 um of one. Its gates follow the design's own mix, with extra
-# multiplexers for new enables, an XOR for each of two changed registers
+# multiplexers for new enables, an XOR for each of four changed registers
 # and buffers for long nets. Its flops sit behind a spare clock gate, held
 # closed, so that they cost no clock power until an ECO opens it.
 set spare_prefix spare
 set spare_cluster {
     sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
-    sg13g2_xor2_1 2 sg13g2_mux2_1 3 sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_a22oi_1 2 sg13g2_nand3_1 1
+    sg13g2_xor2_1 4 sg13g2_mux2_1 3 sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_a22oi_1 2 sg13g2_nand3_1 1
     sg13g2_slgcp_1 1 sg13g2_sdfrbpq_1 4 sg13g2_antennanp 1
 }
 set spare_tie_loads 7
