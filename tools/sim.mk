@@ -16,6 +16,15 @@ bench-l4:
 	tools/sim_bench.sh poppy $(SIM_OUT)/l4-poppy sign-off "" designs/ppu_l4.json
 	tools/sim_bench.sh verilator $(SIM_OUT)/l4-verilator sign-off "" designs/ppu_l4.json
 
+# Run the quiet-point and reset-closure bench in both simulators
+# Both simulators run even when the first fails, and the target fails after them.
+QUIET_SIMULATORS := $(FOUR_STATE_SIM) verilator
+.PHONY: bench-quiet
+bench-quiet:
+	status=0; for simulator in $(QUIET_SIMULATORS); do \
+	  tools/sim_quiet.sh $$simulator $(SIM_OUT)/quiet-$$simulator $(DESIGN_FILE) || status=1; \
+	done; exit $$status
+
 # Regenerate the cases and compare them with tests/cases
 model:
 	python3 model/gen_cases.py --check
