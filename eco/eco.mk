@@ -74,6 +74,13 @@ eco-bench: $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && $(CURDIR)/tools/sim_bench.sh $(FOUR_STATE_SIM) $(CURDIR)/$(ECO_DIR)/bench-four-state
 	cd $(ECO_SRC) && $(CURDIR)/tools/sim_bench.sh verilator $(CURDIR)/$(ECO_DIR)/bench-verilator
 
+# Run the quiet-point and reset-closure bench of the copy in both simulators
+.PHONY: eco-bench-quiet
+eco-bench-quiet: $(ECO_SRC)/design.json
+	status=0; for simulator in $(QUIET_SIMULATORS); do \
+	  (cd $(ECO_SRC) && $(CURDIR)/tools/sim_quiet.sh $$simulator $(CURDIR)/$(ECO_DIR)/quiet-$$simulator) || status=1; \
+	done; exit $$status
+
 # Check in four states that no control output is unknown after reset, on the
 # copy's RTL and on the ECO's routed netlist
 .PHONY: eco-xcheck eco-xcheck-netlist

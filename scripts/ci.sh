@@ -54,6 +54,7 @@ eco2_steps() {
     [ "$block" = ppu ] || prefix=l4-
     step "${prefix}eco2-model" make DESIGN="$block" ECO=eco2 eco-model
     step "${prefix}eco2-bench" make DESIGN="$block" ECO=eco2 eco-bench
+    step "${prefix}eco2-bench-quiet" make DESIGN="$block" ECO=eco2 eco-bench-quiet
     step "${prefix}eco2-events" make DESIGN="$block" ECO=eco2 eco2-events
 }
 
@@ -83,6 +84,10 @@ step mutant-proofs make mutant-proofs SIM_OUT="$out/sim"
 
 # Run the four-lane bench in both simulators, and the four-state run after reset
 step l4-bench make bench-l4 SIM_OUT="$out/sim"
+
+# Run the BIST entry and reset edge bench on both blocks
+step bench-quiet make bench-quiet SIM_OUT="$out/sim"
+step l4-bench-quiet make DESIGN=ppu_l4 bench-quiet SIM_OUT="$out/sim-l4"
 step xcheck make xcheck SIM_OUT="$out/sim"
 wait
 

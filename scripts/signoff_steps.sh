@@ -132,6 +132,7 @@ block_steps() {
     step "$block" power-groups signoff "${make[@]}" power-groups
     step "$block" xcheck "" "${make[@]}" xcheck SIM_OUT="$sim"
     step "$block" xcheck-netlist layout "${make[@]}" xcheck-netlist SIM_OUT="$sim"
+    step "$block" bench-quiet "" "${make[@]}" bench-quiet SIM_OUT="$sim"
 }
 
 # Layout, sign-off and project checks of a block's ECO 2
@@ -172,6 +173,7 @@ eco_steps() {
     signoff_step "$config" "$block"
     step "$config" rtl-equivalence layout "${make[@]}" eco-equiv
     step "$config" bench layout "${make[@]}" eco-bench
+    step "$config" bench-quiet layout "${make[@]}" eco-bench-quiet
     step "$config" events layout "${make[@]}" eco2-events
     step "$config" xcheck layout "${make[@]}" eco-xcheck
     step "$config" xcheck-netlist layout "${make[@]}" eco-xcheck-netlist

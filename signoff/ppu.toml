@@ -103,3 +103,37 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/set_bits.patch"
 fails = "bench"
+
+# The pin's reset left out of s_axis_tready must fail the bench's check of
+# cycle n + 1 of a reset
+[[fault]]
+patch = "tests/faults/reset_edge_ready.patch"
+fails = "bench"
+
+# The pin's reset left out of bist_active, m_axis_tvalid and bist_rvalid,
+# the cut of an open packet under the BIST hold taken out, and survivor 105
+# of the mutant check must each fail the quiet bench
+[[fault]]
+patch = "tests/faults/reset_edge_bist_active.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet"
+says = "port open at edge n+1 of a reset"
+
+[[fault]]
+patch = "tests/faults/reset_edge_event_valid.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet"
+says = "port open at edge n+1 of a reset"
+
+[[fault]]
+patch = "tests/faults/reset_edge_read_valid.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet"
+says = "port open at edge n+1 of a reset"
+
+[[fault]]
+patch = "tests/faults/bist_quiet_cut.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet"
+says = "after the open packet was cut"
+
+[[fault]]
+patch = "tests/faults/mutant105_cut_applied.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet"
+says = "bist_active did not rise"

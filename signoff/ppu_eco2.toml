@@ -50,7 +50,7 @@ max = 2
 figure = "power_mw"
 max = 114
 
-# Metal-only ECO 2 on release 1.4's (run 17, the layout of run 16) routed layout
+# Metal-only ECO 2 on the base's routed layout, built in the same run
 # Only metal and via layers may change. The cells, their places and the
 # clock tree stay as the base has them, since each spare flop that the ECO
 # uses is clocked by its cluster's spare clock gate, which the base's tree

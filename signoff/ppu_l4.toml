@@ -50,3 +50,32 @@ max = 5590769
 [[goal]]
 figure = "power_mw"
 max = 67.5
+
+# The pin's reset left out of s_axis_tready must fail the bench's check of
+# cycle n + 1 of a reset
+[[fault]]
+patch = "tests/faults/reset_edge_ready.patch"
+fails = "bench"
+
+# The pin's reset left out of bist_active, m_axis_tvalid and bist_rvalid,
+# and the cut of an open packet under the BIST hold taken out, must each
+# fail the quiet bench
+[[fault]]
+patch = "tests/faults/reset_edge_bist_active.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet designs/ppu_l4.json"
+says = "port open at edge n+1 of a reset"
+
+[[fault]]
+patch = "tests/faults/reset_edge_event_valid.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet designs/ppu_l4.json"
+says = "port open at edge n+1 of a reset"
+
+[[fault]]
+patch = "tests/faults/reset_edge_read_valid.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet designs/ppu_l4.json"
+says = "port open at edge n+1 of a reset"
+
+[[fault]]
+patch = "tests/faults/bist_quiet_cut.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet designs/ppu_l4.json"
+says = "after the open packet was cut"

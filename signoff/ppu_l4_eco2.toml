@@ -51,7 +51,7 @@ max = 5590769
 figure = "power_mw"
 max = 67.5
 
-# Metal-only ECO 2 on release 1.4's (run 17) routed layout
+# Metal-only ECO 2 on the base's routed layout, built in the same run
 # Only metal and via layers may change. The cells, their places and the
 # clock tree stay as the base has them, since each spare flop that the ECO
 # uses is clocked by its cluster's spare clock gate, which the base's tree
