@@ -950,9 +950,34 @@ def assign_command(args):
     # clock gate's enable is timed to the early edge at the gate, so its cone
     # stands beside the gate.
     points = {(entry["instance"], entry["pin"]) for entry in cone["insertion"].values()}
-    critical = {net for net, entry in inputs.items()
+    anchored = {net for net, entry in inputs.items()
                 if entry["kind"] == "pin" and (entry["instance"], entry["pin"]) in points}
+    critical = set(anchored)
     critical |= {joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["changed"]}
+
+    # Weigh the whole difference logic of a changed register too
+    # Its path runs from the base's registers through the spares to a point
+    # that the base timed for its own logic alone, where the logic of a new
+    # register feeds only new flops and keeps more slack. The gates of the
+    # difference then take the nearest spares first.
+    driver_of = {}
+    for name in cells:
+        master, connections = mapped.instances[name]
+        for pin, net in connections.items():
+            if net and library.direction(master, pin) == "output":
+                driver_of[net] = name
+    waiting = [joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["changed"]]
+    difference = set()
+    while waiting:
+        net = waiting.pop()
+        if net in difference:
+            continue
+        difference.add(net)
+        if net in driver_of:
+            master, connections = mapped.instances[driver_of[net]]
+            waiting.extend(other for pin, other in connections.items()
+                           if other and library.direction(master, pin) == "input")
+    critical |= difference
     critical |= {joined.get(gate["output"], gate["output"]) for gate in cone["gates"].values()}
     critical |= {joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["added"]}
     weight = {net: (10.0 if net in critical else 1.0) for net in set(cells_of_net) | set(fixed)}
@@ -1019,7 +1044,7 @@ def assign_command(args):
     # driver's own pin would else see added to its load.
     buffer_master = "sg13g2_buf_2"
     for variable in sorted(inputs):
-        if variable not in fixed or variable not in cells_of_net or variable in critical:
+        if variable not in fixed or variable not in cells_of_net or variable in anchored:
             continue
         loads = [place[name] for name in cells_of_net[variable]]
         reach = distance(fixed[variable][0], mean(loads))
