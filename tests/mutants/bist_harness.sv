@@ -35,7 +35,7 @@ module bist_harness (
     stage <= {stage[1:0], rst_n};
 
   pair u_pair (
-    .clk(clk), .port_rst_n(stage[0]), .mode_rst_n(stage[1]), .core_rst_n(stage[2]), .scan_en(1'b0),
+    .clk(clk), .rst_n(rst_n), .port_rst_n(stage[0]), .mode_rst_n(stage[1]), .core_rst_n(stage[2]), .scan_en(1'b0),
     .bist_en(bist_en), .bist_req(bist_req), .bist_target(bist_target), .bist_addr(bist_addr),
     .bist_write(bist_write), .bist_wdata(bist_wdata), .bist_wmask(bist_wmask),
     .stopped(stopped), .drained(drained),

@@ -2,6 +2,7 @@
 
 module bist_ring (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         mode_rst_n,
   input  logic         core_rst_n,
@@ -46,7 +47,7 @@ module bist_ring (
     .bist_addr(ring_addr), .bist_din(ring_din), .bist_mask(ring_mask), .bist_port_a_data(port_a_data));
 
   ppu_bist u_bist (
-    .clk(clk), .port_rst_n(port_rst_n), .core_rst_n(core_rst_n), .scan_en(scan_en),
+    .clk(clk), .rst_n(rst_n), .port_rst_n(port_rst_n), .core_rst_n(core_rst_n), .scan_en(scan_en),
     .bist_en(bist_en), .bist_active(bist_active), .bist_req(bist_req), .bist_target(bist_target),
     .bist_addr(bist_addr), .bist_write(bist_write), .bist_wdata(bist_wdata), .bist_wmask(bist_wmask),
     .bist_rdata(bist_rdata), .bist_rvalid(bist_rvalid), .hold(hold), .entered(entered),
