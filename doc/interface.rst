@@ -359,7 +359,7 @@ gives one event of four 64-bit beats.
      - basis set of the record's coefficients
    * - 3
      - ``[31:28]``
-     - sequence count in ECO 2's layouts, zero in release 1.4's
+     - sequence count in ECO 2's layouts, zero in the base layouts
    * - 3
      - ``[47:32]``
      - baseline ``b``
@@ -376,8 +376,7 @@ when the record's header was accepted. A map write for that pixel waits
 until the record has left as an event, so it changes the set of later
 records only.
 
-Bits ``[31:28]`` depend on the layout. Release 1.4's layouts send zero
-there. ECO 2's layouts send the event's sequence count, with which a merger
+Bits ``[31:28]`` depend on the layout. The base layouts send zero there. ECO 2's layouts send the event's sequence count, with which a merger
 of several chips' event streams can see a lost event. The *k*-th event that
 the block sends after a reset ends (*k* = 0, 1, 2, ...) carries *k* mod 16,
 unsigned, whatever the backpressure. Reset clears the count, so the first

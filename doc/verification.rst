@@ -145,7 +145,7 @@ the port checks catch a wrong load condition.
      - ``coef_valid`` is high only seven cycles after a step with
        ``step_last``, so a slice offers at most one coefficient set for each
        record, and only after its last step
-     - 105
+     - 107
    * - ``offer_for_every_record``
      - ``ppu_vector_slice``
      - every last step that no reset cuts in the next seven cycles is
@@ -160,7 +160,7 @@ the port checks catch a wrong load condition.
      - ``ppu_vector_slice``
      - ``record_done`` and ``resolve_valid`` are set only five and six cycles
        after a last step
-     - 105
+     - 107
    * - ``multiply_clock_idle`` and the six other ``*_clock_idle``
      - ``ppu_vector_slice``
      - a stage clock gives an edge only while the stage that feeds it holds a
@@ -222,7 +222,7 @@ the port checks catch a wrong load condition.
 
 Each assertion was seen to fail on a copy of the RTL with one fault made by
 hand. The four faults that match survivors of the mutant check (mutants 14,
-24, 28 and 105) and one fault for each clock gate of release 1.1, which
+24, 28 and 107) and one fault for each clock gate of release 1.1, which
 opens the gate in every cycle, are patches under ``tests/faults/``, listed
 as ``[[fault]]`` in ``signoff/ppu.toml``. The sign-off command's faults check plants each in a
 copy of the project and requires its bench check to fail, so every sign-off
@@ -245,7 +245,7 @@ project's simulator.
    * - slice 1: ``pair_valid <= 1'b1`` outside reset (mutant 24)
      - ``pair_``, ``quad_`` and ``tree_stage_holds_step``
      - pass
-   * - slice 1: ``tree_last <= 1'b1`` (mutant 105)
+   * - slice 1: ``tree_last <= 1'b1`` (mutant 107)
      - ``done_stage_holds_last_step``, ``resolve_stage_holds_last_step``,
        ``offer_after_last_step``
      - pass
@@ -449,6 +449,84 @@ xcheck-netlist-selftest`` ties off the reset input in the data logic of the
 with an unknown ``m_axis_tuser``. On the routed netlist of about 97,000 cells
 the check passes in about 3 s.
 
+Quiet bench
+-----------
+
+The cases of the main testbench never leave a packet open when ``bist_en``
+rises, and a reset there never meets a BIST read in flight. A second,
+directed testbench, ``tb/ppu_quiet_tb.sv``, drives the block at its ports
+for those two rules of the interface: BIST entry with a packet that lacks
+its ``tlast`` (section BIST), and the four handshake outputs after edge
+*n* of a reset (section Reset). It checks the ports alone and builds its
+stimulus from the interface, with no model. ``make bench-quiet`` runs its
+twelve runs in both simulators (``DESIGN=ppu_l4`` for the four-lane block),
+and ``make eco-bench-quiet ECO=eco2`` runs them on ECO 2's copy.
+
+Every run loads the 128 basis rows of set 0, one map entry and the run
+flag. In every cycle it checks that no header transfers from edge *n* + 3
+on while ``bist_en`` is high, that ``bist_rvalid`` comes exactly 8 cycles
+after each read with the expected data, that ``bist_active`` falls after
+``bist_en`` is sampled low and is never high with ``s_axis_tready``, the
+event framing and stalls, and that no handshake output is unknown. Beat 3
+bits ``[31:28]`` and the arithmetic are not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - scenario and checks
+   * - ``cut_record``, ``cut_basis``, ``cut_map_header``, ``cut_map_beat``
+     - a record after beat 40, a basis row write after beat 1, a map write
+       after its header, or a map write whose beat 1 lacks ``tlast``, left
+       open with the record builder quiet, then ``bist_en`` raised. The cut
+       must fall at edge *n* + 2, ``s_axis_tready`` must stay low after it,
+       and ``bist_active`` must rise within 300 cycles with nothing offered.
+       A map write then offered must wait through BIST mode, BIST reads must
+       show the old map entry (and the old basis row), and after the exit
+       the next event must count exactly one malformed packet.
+   * - ``cut_unknown``
+     - the same for types 0 and 7 with 0, 1 and 2 beats after the header,
+       six rounds with a reset between them
+   * - ``cut_waiting``
+     - the ring filled with ``m_axis_tready`` low, then a lone record
+       header taken into the input slice and the builder quiet, then
+       ``bist_en``. After ``m_axis_tready`` rises, every record's event must
+       leave before ``bist_active`` rises, and the cut header must be counted
+       once over the events up to the first one after BIST mode
+   * - ``record_continues``
+     - ``bist_en`` raised with beat 40 of a record whose beats keep coming.
+       The record must complete without a stall and its event leave before
+       ``bist_active`` rises
+   * - ``record_gap``
+     - the same with a one-cycle gap at beat 60. The record must be cut at
+       the gap's edge, give no event, and the rest of its beats must be
+       discarded uncounted after BIST mode
+   * - ``reset_event``, ``reset_bist_read``, ``reset_bist_mode``,
+       ``reset_header``
+     - a reset with an event beat offered and ``m_axis_tready`` low, with
+       eight BIST reads in flight, in BIST mode with ``bist_en`` held, and
+       with a header offered and ``s_axis_tready`` high. The four handshake
+       outputs must be low at edge *n* + 1 through *m* + 3, and only the read
+       due at edge *n* may return
+
+The power-up reset is held to the closure rule from edge *n* + 4 on, and
+every later reset from edge *n* + 1. All twelve runs pass on both blocks and
+on both ECO 2 copies, in both simulators, in under 2 s in the project's
+simulator. On the RTL before the cut and the reset edge were mended, every
+run but ``record_continues`` failed (``cut_waiting`` was written later): the
+four cut runs and ``cut_unknown`` found ``bist_active`` still low 300
+cycles after ``bist_en``, ``record_gap`` found no cut, and each reset run
+found a handshake output high at edge *n* + 1.
+
+Six faults plant one half of the mend back out, or survivor 105 of the
+mutant check, and are listed as ``[[fault]]`` in ``signoff/ppu.toml`` (the
+first five in ``signoff/ppu_l4.toml`` too). The pin's reset left out of
+``s_axis_tready`` must fail the main bench's check of cycle *n* + 1. The
+pin's reset left out of ``bist_active``, ``m_axis_tvalid`` or
+``bist_rvalid``, the cut taken out, and mutant 105 must each fail the quiet
+bench, with the message that names the rule.
+
 Results
 -------
 
@@ -551,12 +629,20 @@ run's own draw.
      - 27 of 30
      - 19 of 20
      - 9, 16, 23, 92
+   * - release 1.6 RTL, mutant check alone
+     - 26 of 30
+     - 18 of 20
+     - 2, 14, 24, 28, 105, 107
+   * - release 1.6 RTL, ``ppu_l4``, mutant check alone
+     - 27 of 30
+     - 19 of 20
+     - 9, 16, 24, 93
 
 The assertions do not change the score. The mutant check simulates each
 mutant on a netlist that the sign-off command writes from the RTL with the
 assertions removed, and the testbench cannot reach inside the design, so
 only a port can catch a mutant there. The assertions catch mutants 14, 24, 28
-and 105 in the bench on the RTL, as the faults made by hand show, but that
+and 107 in the bench on the RTL, as the faults made by hand show, but that
 does not count in the mutant check.
 
 Up to release 1.0 the bar of 26 rested on the proof of one mutant that
@@ -572,8 +658,8 @@ shows) is the one proved equivalent, in 0.02 s, and the mutant that the
 release 1.0 draw numbered 29 is now 28. The gates were added for power, and
 the move of the draw follows from them.
 
-In the faults check, the bench on the RTL fails on mutants 14, 24, 28 and 105
-through the assertions. That shows the tests that catch them, but the mutant
+In the faults check, the bench on the RTL fails on mutants 14, 24, 28 and 107
+through the assertions, and the quiet bench on mutant 105. That shows the tests that catch them, but the mutant
 score stays 26 of 30.
 
 The BIST run catches the two mutants that survived before it covered entry
@@ -584,12 +670,18 @@ held high (a map write cut by a reset reaches M0 and not M1).
 Known survivors
 ~~~~~~~~~~~~~~~
 
-The current draws leave five survivors on ``ppu`` and four on ``ppu_l4``.
-None of them has a case that kills it, because the analysis below finds
-no port that shows them under legal use. Each one either changes no
+The current draws leave six survivors on ``ppu`` and four on ``ppu_l4``.
+Mutant 105 of ``ppu`` takes the cut of a packet left open under the BIST
+hold while its record header still waits in the input slice for a free
+ring slot (``!head_present`` stuck at 1 in ``cut_applied``). The header then
+opens a packet that never ends, and BIST entry hangs. The quiet bench's
+``cut_waiting`` run catches it (fault ``mutant105_cut_applied``), but the
+mutant check runs the main bench alone, whose cases never leave a packet
+open at BIST entry. For every other survivor no case kills it, because the
+analysis below finds no port that shows them under legal use. Each one either changes no
 output at all once the legal reset has acted, or changes an output only
 in cycles in which the interface leaves it undefined (a coefficient or
-read data while its valid bit is low). The assertions in the RTL fail on mutants 14, 24, 28 and 105 in the
+read data while its valid bit is low). The assertions in the RTL fail on mutants 14, 24, 28 and 107 in the
 bench on the RTL, but the mutant check runs without assertions, so they
 stay survivors there. A survivor is settled by a proof at its unit's ports
 (section Mutant proofs) or stays open with its cause.
@@ -615,6 +707,12 @@ stay survivors there. A survivor is settled by a proof at its unit's ports
      - proved
    * - ``ppu``
      - 105
+     - ``cut_applied`` taken while a cut record's header waits in the input
+       slice
+     - the quiet bench, fault ``mutant105_cut_applied``
+     - caught outside the mutant check
+   * - ``ppu``
+     - 107
      - ``quad_last`` of slice 1 stuck at 1
      - proofs ``ppu-m105`` and ``ppu-m105-energy``
      - proved at the slice's and at the energy unit's ports
@@ -640,12 +738,12 @@ stay survivors there. A survivor is settled by a proof at its unit's ports
      - proofs ``ppu_l4-m16`` and ``ppu_l4-m16-energy``
      - proved at the slice's and at the energy unit's ports
    * - ``ppu_l4``
-     - 23
+     - 24
      - slice 0's ``pair_valid`` stuck at 1 at every reader
      - proof ``ppu_l4-m23``
      - proved
    * - ``ppu_l4``
-     - 92
+     - 93
      - the ring's BIST read enable is high on writes too
      - proof ``ppu_l4-m92``
      - proved
@@ -653,7 +751,7 @@ stay survivors there. A survivor is settled by a proof at its unit's ports
 Two survivors of the slice change what the energy unit sees, so each has
 a second proof on the energy unit.
 
-- Mutant 105 makes slice 1 offer a coefficient after every step. The slice
+- Mutant 107 makes slice 1 offer a coefficient after every step. The slice
   proof shows that slice 1 still offers at every step where the unchanged
   slice offers, with the same coefficient. The energy proof gives slice 1
   extra offers at any time, with any coefficient, and shows the energy
@@ -665,7 +763,7 @@ a second proof on the energy unit.
   proof lets slice 2's coefficient take any value while the slices do not
   offer, and shows the energy unit's outputs unchanged.
 
-Mutant 92 reads the ring during a BIST write, so the capture flops, and
+Mutant 93 of ``ppu_l4`` reads the ring during a BIST write, so the capture flops, and
 a few cycles later ``bist_rdata``, show the written word while
 ``bist_rvalid`` is low. A read refills every stage of the return path
 before its own ``bist_rvalid``, and a functional read of port B refills
@@ -1034,21 +1132,14 @@ missing, where it then fails on the counts rather than stopping at once.
 
 The patched bench also holds the stream until the first reset ends. The
 base testbench presents its first stimulus beat while the first reset goes
-on, and where ingest's ready register powers up high, the block takes that
-beat at the reset's second edge and discards it, as *Interface*, section
-Reset, allows. The beat is the header of basis row 0 of set 0, so that row
-is never written and its power-up contents reach every set-0 event. The
-gate-level runs of sign-off start from random values, and on release 1.4's
-synthesized netlist 8 of 100 seeds fail in this way (seeds 7, 15, 22, 44,
-48, 86, 88 and 96 of the workload run), and on ECO 2's synthesized netlist
-of ``ppu`` the first seed. Sign-off runs seeds 1 to 3, which pass on the
-base. A source that keeps TVALID low in reset, as AXI4-Stream requires,
-never meets it, so the design is not at fault. The base testbench is locked
-and keeps this weakness. With the same wait in a scratch copy of the base
-testbench, 1,100 runs of the RTL from random starts (seeds 1 to 100, every
-run) and 100 workload runs of a rebuilt synthesized netlist passed, where
-66 and 8 had failed. ECO 2's synthesized netlist of ``ppu`` with the
-patched bench passed seeds 1, 2, 3, 7, 15 and 22 of the workload run.
+on. Since ``s_axis_tready`` takes the pin's reset into the value that it
+loads, it is low in cycle *n* + 1 of the first reset too, and the locked
+base testbench checks that in every reset. From random two-state starts of
+the design in the project's simulator, seeds 1 to 100 of the workload,
+configuration, BIST and reset runs all passed on the RTL (400 runs), and
+seeds 1 to 20 of the workload run on the synthesized netlist of ``ppu``
+(run 19). The RTL before the mend failed the new check on 5 of the 100
+workload seeds, each in cycle 2.
 
 CI runs ``eco-model``, ``eco-bench`` and ``eco2-events`` on both copies,
 and the comparison's self-test.
