@@ -428,7 +428,9 @@ The layout stages are these.
    * - ``scripts/eco_patch.py assign``
      - puts the new registers on free spare flops, one cluster's clock gate
        for each clock, and the gates on free spares, by wire length, with
-       the nets on an already timed path weighted most. A cone input whose
+       the nets on an already timed path weighted most: every net of a
+       changed register's difference, from the base's registers to the
+       insertion point at its ``D`` pin or load mux input. A cone input whose
        driver is far from its new loads gets a spare buffer beside the
        driver. It plans the scan edits of each cluster that it uses
        (section Scan and a metal-only ECO) and writes the edits as database

@@ -102,7 +102,9 @@ set spare_reach 450.0
 # The legalizer lays a cluster into the rows beside its point, up to about
 # 90 um wide, and the pool check holds it to this box.
 set spare_box 100.0
-set spare_share {0.8 1.5}
+# Four XORs a cluster bring the pool to about 1.6% of the logic cells as
+# placed, before repair adds its buffers.
+set spare_share {0.8 1.6}
 
 # Clock tree
 # The leaves aim at a slew of four fifths of cts_sink_slew at the slow
