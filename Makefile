@@ -104,7 +104,7 @@ $(STAMPS)/route.sum: $(RESULTS)/5_cts.odb flow/route.tcl FORCE
 $(STAMPS)/eco.sum: $(RESULTS)/6_route.odb flow/eco.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Placement Routing Routed_fixes)
 $(STAMPS)/final.sum: $(RESULTS)/7_eco.odb flow/final.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Routing)
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),Routing Final_layout)
 $(STAMPS)/gds.sum: $(RESULTS)/$(DESIGN).def flow/gds.py flow/fill.py FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SCRIPTS),)
 $(STAMPS)/views.sum: $(RESULTS)/8_final.odb flow/views.tcl FORCE

@@ -139,5 +139,10 @@ set eco_setup_margin 0.30
 set eco_hold_margin 0.05
 set eco_electrical_margin 20
 
+# Final layout
+# Nets that sign-off's extraction reads as open, though the router and the
+# flow's own extraction find them whole, are routed again alone (run 19).
+set reroute_nets {ppu {spare_11_0_low_1}}
+
 # Block
 source [file join [file dirname [info script]] blocks $design.tcl]
