@@ -146,3 +146,12 @@ figures come from extracted parasitics.
      - 0
      - 1.688 (``ppu``), 1.301 (``ppu_l4``)
      - ``r18_eco2.rst``
+   * - 19
+     - sign-off of both blocks and of ECO 2 on each, release 1.6
+     - +0.315 (``ppu``), +0.224 (ECO 2), +0.379 (``ppu_l4``), +0.269 (ECO 2), sign-off
+     - 0
+     - +0.093 (``ppu``, ECO 2), +0.090 (``ppu_l4``), +0.089 (ECO 2)
+     - 0
+     - 0
+     - 1.698 (``ppu``), 1.299 (``ppu_l4``)
+     - ``r19_reset_edge.rst``
