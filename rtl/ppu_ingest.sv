@@ -68,6 +68,7 @@ module ppu_ingest (
   localparam logic [1:0] OP_BASIS = 2'd3;
 
   localparam int SLOTS = 4;
+  localparam int IDLE_CUT = 16;
   localparam int BASELINE_BEATS = 32;
 
   typedef enum logic [1:0] {
@@ -87,6 +88,7 @@ module ppu_ingest (
   logic [127:0] entry_data [2];
   logic         entry_user [2];
   logic         entry_last [2];
+  logic         entry_drop [2];
   logic [1:0]   slice_count;
   logic [1:0]   slice_count_next;
   logic [1:0]   fill_level;
@@ -94,7 +96,10 @@ module ppu_ingest (
   logic         pop;
   logic         in_packet;
   logic         in_packet_next;
+  logic         idle;
+  logic [3:0]   idle_count;
   logic         quiet;
+  logic         cut_header;
   logic         cut_pending;
   logic         cut_pending_next;
   logic         cut_applied;
@@ -108,6 +113,7 @@ module ppu_ingest (
   logic [127:0] head_data;
   logic         head_user;
   logic         head_last;
+  logic         head_drop;
   logic [3:0]   head_type;
   logic         head_is_config;
   logic         pixel_ok;
@@ -179,12 +185,18 @@ module ppu_ingest (
   assign fill_level = slice_count - {1'b0, pop};
 
   // Track packet boundaries at the pin, to stop at the next one for BIST
-  // Under the BIST hold a packet in progress ends at the first edge at which
-  // s_axis_tready is high and s_axis_tvalid low: the builder has gone quiet,
-  // so the packet is cut there, and its beats already in the slice are
-  // dropped with it once the parser reaches the cut.
-  assign quiet = hold_q && in_packet && s_axis_tready && !s_axis_tvalid;
-  assign in_packet_next = push ? !s_axis_tlast && (s_axis_tuser || in_packet) : in_packet && !quiet;
+  // Under the BIST hold a packet in progress ends at the 16th edge in a row
+  // at which s_axis_tready is high and s_axis_tvalid low: the builder has
+  // stopped, so the packet is cut there, and its beats already in the slice
+  // are dropped with it once the parser reaches the cut. A shorter pause is
+  // a pause of the stream, and the packet goes on.
+  // A header that transfers inside the packet in progress under the hold
+  // ends that packet and opens none: it is marked in the slice, and the
+  // parser drops it.
+  assign idle = hold_q && in_packet && s_axis_tready && !s_axis_tvalid;
+  assign quiet = idle && idle_count == 4'(IDLE_CUT - 1);
+  assign cut_header = push && s_axis_tuser && hold_q && in_packet;
+  assign in_packet_next = push ? !s_axis_tlast && !cut_header && (s_axis_tuser || in_packet) : in_packet && !quiet;
   assign cut_pending_next = quiet || (cut_pending && !cut_applied);
 
   // Drop ready right after a configuration header, and keep it low until the header is taken
@@ -200,12 +212,14 @@ module ppu_ingest (
       s_axis_tready <= 1'b0;
       slice_count <= '0;
       in_packet <= 1'b0;
+      idle_count <= '0;
       cut_pending <= 1'b0;
       config_waiting <= 1'b0;
     end else begin
       s_axis_tready <= ready_next;
       slice_count <= slice_count_next;
       in_packet <= in_packet_next;
+      idle_count <= idle ? idle_count + 1'b1 : '0;
       cut_pending <= cut_pending_next;
       config_waiting <= config_waiting_next;
     end
@@ -216,15 +230,18 @@ module ppu_ingest (
       entry_data[0] <= entry_data[1];
       entry_user[0] <= entry_user[1];
       entry_last[0] <= entry_last[1];
+      entry_drop[0] <= entry_drop[1];
     end else if (push && fill_level == 2'd0) begin
       entry_data[0] <= s_axis_tdata;
       entry_user[0] <= s_axis_tuser;
       entry_last[0] <= s_axis_tlast;
+      entry_drop[0] <= cut_header;
     end
     if (push && fill_level == 2'd1) begin
       entry_data[1] <= s_axis_tdata;
       entry_user[1] <= s_axis_tuser;
       entry_last[1] <= s_axis_tlast;
+      entry_drop[1] <= cut_header;
     end
   end
 
@@ -233,6 +250,7 @@ module ppu_ingest (
   assign head_data = entry_data[0];
   assign head_user = entry_user[0];
   assign head_last = entry_last[0];
+  assign head_drop = entry_drop[0];
   assign head_type = head_data[3:0];
   assign head_is_config = head_type == TYPE_BASIS || head_type == TYPE_MAP || head_type == TYPE_CONTROL;
   assign pixel_ok = head_data[31:25] == '0;
@@ -291,8 +309,19 @@ module ppu_ingest (
       parse_next = PARSE_HEADER;
     end
 
+    // Drop a header that cut the packet in progress under the BIST hold, and that packet with it
+    if (head_present && head_drop) begin
+      pop = 1'b1;
+      malformed = 1'b1;
+      if (parse_state == PARSE_PACKET) begin
+        cut = 1'b1;
+        abandon = packet_kept;
+      end
+      parse_next = PARSE_HEADER;
+    end
+
     // Close the packet in progress
-    if (head_present) begin
+    if (head_present && !head_drop) begin
       case (parse_state)
         PARSE_HEADER: begin
           take_header = head_user;
