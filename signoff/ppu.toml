@@ -131,7 +131,19 @@ says = "port open at edge n+1 of a reset"
 [[fault]]
 patch = "tests/faults/bist_quiet_cut.patch"
 command = "tools/sim_quiet.sh verilator build/faults/quiet"
-says = "after the open packet was cut"
+says = "after the packet in progress was cut"
+
+# The cut at the first idle edge, and a header under the hold that opens a
+# packet of its own, must each fail the quiet bench
+[[fault]]
+patch = "tests/faults/bist_first_idle_cut.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet"
+says = "record with pauses not completed"
+
+[[fault]]
+patch = "tests/faults/bist_cut_header_opens.patch"
+command = "tools/sim_quiet.sh verilator build/faults/quiet"
+says = "after the cut at edge"
 
 [[fault]]
 patch = "tests/faults/mutant105_cut_applied.patch"

@@ -15,6 +15,9 @@ module ppu_quiet_tb;
   localparam int RESET_EDGES = 4;
   localparam int BIST_LATENCY = 8;
   localparam int HOLD_CYCLES = 8;
+  // Under the BIST hold a packet in progress is cut at the 16th edge in a row with s_axis_tready high and
+  // s_axis_tvalid low (Interface, section BIST).
+  localparam int IDLE_CUT = 16;
   localparam int CYCLE_LIMIT = 100000;
   localparam int ERROR_LIMIT = 20;
   localparam real PERIOD_NS = 7.692;
@@ -152,7 +155,10 @@ module ppu_quiet_tb;
   int gap_edge;
   bit hold_all;
   bit watch_cut;
+  bit pin_open;
+  int idle_edges;
   int cut_edge;
+  int cut_header_edge;
   bit ready_after_cut;
   bit late_reported;
 
@@ -322,6 +328,8 @@ module ppu_quiet_tb;
       event_beat = 0;
       events.delete();
       held_offer = 0;
+      pin_open = 0;
+      idle_edges = 0;
       for (int i = reads.size() - 1; i >= 0; i--) begin
         if (int'(reads[i].due) > now)
           reads.delete(i);
@@ -350,43 +358,69 @@ module ppu_quiet_tb;
   endfunction
 
   // ingest transfers and the BIST entry rules
+  // pin_open follows the packet in progress at the pins: a header without tlast opens it, and tlast, the cut
+  // at the 16th idle edge or a header under the hold closes it.
   function automatic void check_ingest();
     beat_t head;
+    bit hold_edge;
     if (bist_en === 1'b1) begin
       if (bist_since < 0)
         bist_since = now;
     end else
       bist_since = -1;
+    hold_edge = bist_since >= 0 && now >= bist_since + 2;
     if (s_axis_tvalid && sample_ready === 1'b1) begin
       head = ingest.pop_front();
       beats_in++;
+      idle_edges = 0;
       if (head.last)
         last_tlast = now;
-      if (bist_since >= 0 && now >= bist_since + 3 && head.user)
-        fail($sformatf("header transfers at edge %0d, bist_en high since edge %0d", now, bist_since));
-      else if (bist_since >= 0 && now >= bist_since + 3 && hold_all && !late_reported) begin
-        late_reported = 1;
-        fail($sformatf("beat %0d transfers at edge %0d, bist_en high since edge %0d", head.index, now, bist_since));
-      end else if (bist_since >= 0 && cut_edge >= 0 && !late_reported) begin
-        late_reported = 1;
-        fail($sformatf("beat %0d transfers at edge %0d, after the cut at edge %0d", head.index, now, cut_edge));
+      if (hold_edge && head.user && pin_open && cut_edge < 0) begin
+        // the one header that may transfer under the hold: it closes the packet in progress and opens none
+        cut_edge = now;
+        cut_header_edge = now;
+        pin_open = 0;
+        note($sformatf("header cuts the packet in progress at edge %0d (bist_en high since edge %0d)", now,
+                       bist_since));
+      end else begin
+        if (bist_since >= 0 && now >= bist_since + 3 && head.user)
+          fail($sformatf("header transfers at edge %0d, bist_en high since edge %0d", now, bist_since));
+        else if (bist_since >= 0 && now >= bist_since + 3 && hold_all && !late_reported) begin
+          late_reported = 1;
+          fail($sformatf("beat %0d transfers at edge %0d, bist_en high since edge %0d", head.index, now, bist_since));
+        end else if (bist_since >= 0 && cut_edge >= 0 && !late_reported) begin
+          late_reported = 1;
+          fail($sformatf("beat %0d transfers at edge %0d, after the cut at edge %0d", head.index, now, cut_edge));
+        end
+        if (head.last)
+          pin_open = 0;
+        else if (head.user)
+          pin_open = 1;
       end
-    end else if (!s_axis_tvalid && ingest.size() > 0 && ingest[0].gap && sample_ready === 1'b1) begin
-      void'(ingest.pop_front());
-      gap_edge = now;
-      note($sformatf("gap in the record at edge %0d, s_axis_tready high", now));
+    end else begin
+      if (!s_axis_tvalid && ingest.size() > 0 && ingest[0].gap && sample_ready === 1'b1) begin
+        void'(ingest.pop_front());
+        gap_edge = now;
+        note($sformatf("gap in the packet at edge %0d, s_axis_tready high", now));
+      end
+      if (hold_edge && pin_open && sample_ready === 1'b1 && !s_axis_tvalid)
+        idle_edges++;
+      else
+        idle_edges = 0;
     end
     if (!watch_cut || bist_since < 0)
       return;
     if (cut_edge < 0) begin
-      if (now >= bist_since + 2 && sample_ready === 1'b1 && !s_axis_tvalid) begin
+      if (idle_edges == IDLE_CUT) begin
         cut_edge = now;
-        note($sformatf("open packet cut at edge %0d (bist_en high since edge %0d)", now, bist_since));
+        pin_open = 0;
+        note($sformatf("open packet cut at edge %0d, the %0dth idle edge (bist_en high since edge %0d)", now,
+                       IDLE_CUT, bist_since));
       end
-    end else if (sample_ready !== 1'b0 && !ready_after_cut) begin
+    end else if (now > cut_edge && sample_ready !== 1'b0 && !ready_after_cut) begin
       ready_after_cut = 1;
-      fail($sformatf("s_axis_tready %b at edge %0d, after the open packet was cut at edge %0d", sample_ready, now,
-                     cut_edge));
+      fail($sformatf("s_axis_tready %b at edge %0d, after the packet in progress was cut at edge %0d", sample_ready,
+                     now, cut_edge));
     end
   endfunction
 
@@ -701,7 +735,7 @@ module ppu_quiet_tb;
     end
     note($sformatf("bist_active high at edge %0d, %0d cycles after bist_en", now, now - entry_edge));
     if (cut_edge < 0)
-      note($sformatf("s_axis_tready was low from edge %0d on", entry_edge + 2));
+      fail($sformatf("open packet not cut by edge %0d, bist_en high since edge %0d", now, entry_edge));
 
     // offer a map write that must wait, and read the old contents
     push_map(NEW_ENTRY);
@@ -780,7 +814,7 @@ module ppu_quiet_tb;
     timestamp = next_timestamp();
     push_record_header(timestamp);
     push_record_beats(1, 59, timestamp);
-    push_gap();
+    repeat (IDLE_CUT) push_gap();
     push_record_beats(60, 128, timestamp);
     wait_beat(40);
     bist_en = 1;
@@ -792,14 +826,19 @@ module ppu_quiet_tb;
     gap_edge = -1;
     note("bist_en raised with beat 40");
 
-    // cut the record with a gap
-    while (gap_edge < 0) begin
+    // cut the record at the 16th idle edge of the gap
+    while (!(ingest.size() > 0 && ingest[0].gap)) begin
       if (now - entry_edge > ENTRY_BOUND)
-        abort("gap after beat 59 never met s_axis_tready high");
+        abort("gap after beat 59 never offered");
+      cycle();
+    end
+    while (ingest.size() > 0 && ingest[0].gap) begin
+      if (now - entry_edge > ENTRY_BOUND)
+        abort($sformatf("gap after beat 59 never met s_axis_tready high %0d times", IDLE_CUT));
       cycle();
     end
     if (cut_edge != gap_edge)
-      fail($sformatf("cut seen at edge %0d, the gap was at edge %0d", cut_edge, gap_edge));
+      fail($sformatf("cut seen at edge %0d, the gap's %0dth idle edge was edge %0d", cut_edge, IDLE_CUT, gap_edge));
     wait_active(gap_edge, "record cut by a gap");
     if (events.size() != 0)
       fail($sformatf("%0d events from the cut record", events.size()));
@@ -808,6 +847,158 @@ module ppu_quiet_tb;
 
     // leave BIST and discard the rest of the record
     leave_and_check(0, 1);
+  endtask
+
+  // A record in progress at BIST entry whose builder pauses between beats, for 1 and for 15 cycles, from edge
+  // n + 2 on: the pauses are no end of the packet, so the record is taken whole and gives its event first.
+  task automatic run_record_pause();
+    logic [47:0] timestamp;
+    int entry_edge;
+    power_up();
+    configure();
+    timestamp = next_timestamp();
+    push_record_header(timestamp);
+    push_record_beats(1, 41, timestamp);
+    push_gap();
+    push_record_beats(42, 60, timestamp);
+    repeat (IDLE_CUT - 1) push_gap();
+    push_record_beats(61, 100, timestamp);
+    push_gap();
+    push_record_beats(101, 128, timestamp);
+    push_map(NEW_ENTRY);
+    wait_beat(40);
+    bist_en = 1;
+    entry_edge = now;
+    watch_cut = 1;
+    cut_edge = -1;
+    ready_after_cut = 0;
+    late_reported = 0;
+    note("bist_en raised with beat 40; pauses of 1, 15 and 1 cycles follow beats 41, 60 and 100");
+
+    // let the record complete with bist_en high
+    while (ingest.size() > 2) begin
+      if (now - entry_edge > ENTRY_BOUND)
+        abort($sformatf("record with pauses not completed within %0d cycles of bist_en, %0d beats left",
+                        ENTRY_BOUND, ingest.size() - 2));
+      cycle();
+    end
+    note($sformatf("record completed at edge %0d", last_tlast));
+    if (last_tlast != entry_edge + 88 + IDLE_CUT + 1)
+      fail($sformatf("record's last beat at edge %0d, expected edge %0d with the pauses alone", last_tlast,
+                     entry_edge + 88 + IDLE_CUT + 1));
+    if (cut_edge >= 0)
+      fail($sformatf("record with pauses cut at edge %0d", cut_edge));
+
+    // wait for its event, then for bist_active
+    while (sample_active !== 1'b1) begin
+      if (now - last_tlast > EVENT_BOUND)
+        abort($sformatf("bist_active did not rise within %0d cycles of the record's last beat", EVENT_BOUND));
+      cycle();
+    end
+    note($sformatf("bist_active high at edge %0d", now));
+    if (events.size() != 1)
+      fail($sformatf("%0d events when bist_active rose at edge %0d, expected the record's", events.size(), now));
+    expect_event(0, timestamp, 0, 0);
+    check_map_entry(OLD_ENTRY);
+    idle(16);
+    leave_and_check(1, 0);
+  endtask
+
+  // The builder cuts the packet in progress short with the next packet's header after bist_en rises. That
+  // header may transfer where a beat is due, but it closes the packet and opens none: s_axis_tready is low
+  // after it, and the interface drops and counts both (Interface, section BIST).
+  typedef enum int {NEXT_MAP, NEXT_RECORD} next_t;
+
+  task automatic push_next_packet(next_t kind);
+    if (kind == NEXT_MAP)
+      push_map(NEW_ENTRY);
+    else
+      push_record(next_timestamp());
+  endtask
+
+  task automatic check_cut_by_header(int entry_edge, int expected_edge);
+    while (sample_active !== 1'b1) begin
+      if (now - entry_edge > CONFIG_BOUND)
+        abort($sformatf("bist_active did not rise within %0d cycles of bist_en at edge %0d", CONFIG_BOUND,
+                        entry_edge));
+      cycle();
+    end
+    note($sformatf("bist_active high at edge %0d, %0d cycles after bist_en", now, now - entry_edge));
+    if (cut_header_edge < 0)
+      fail("no header cut the packet in progress");
+    else if (expected_edge >= 0 && cut_header_edge != expected_edge)
+      fail($sformatf("cutting header transferred at edge %0d, expected edge %0d", cut_header_edge, expected_edge));
+    idle(HOLD_CYCLES);
+    check_map_entry(OLD_ENTRY);
+    idle(16);
+  endtask
+
+  // leave BIST, then enter it again to read the map entry, which the dropped packets must not have written
+  task automatic leave_and_recheck(int count, int malformed);
+    leave_and_check(count, malformed);
+    bist_en = 1;
+    wait_active(now, "idle block after the cut");
+    check_map_entry(OLD_ENTRY);
+    bist_en = 0;
+    idle(8);
+  endtask
+
+  task automatic run_record_cut(next_t kind, int entry_beat);
+    logic [47:0] timestamp;
+    int entry_edge;
+    power_up();
+    configure();
+    timestamp = next_timestamp();
+    push_record_header(timestamp);
+    push_record_beats(1, 40, timestamp);
+    push_next_packet(kind);
+    wait_beat(entry_beat);
+    bist_en = 1;
+    entry_edge = now;
+    watch_cut = 1;
+    cut_edge = -1;
+    cut_header_edge = -1;
+    ready_after_cut = 0;
+    late_reported = 0;
+    note($sformatf("bist_en raised with beat %0d; the record builder cuts the record after beat 40 with a %s",
+                   entry_beat, kind == NEXT_MAP ? "map write" : "record"));
+    // Beat 40 transfers 40 - entry_beat edges after bist_en is first sampled high, and the header just after.
+    check_cut_by_header(entry_edge, entry_edge + 1 + 40 - entry_beat);
+    if (events.size() != 0)
+      fail($sformatf("%0d events from the cut record or the packet after it", events.size()));
+    leave_and_recheck(0, 2);
+  endtask
+
+  // A map write header waits at the input behind a record when bist_en rises, and once taken is cut short
+  // by the next record's header.
+  task automatic run_map_cut();
+    logic [47:0] first;
+    int entry_edge;
+    power_up();
+    configure();
+    first = next_timestamp();
+    push_record(first);
+    push_beat(1, 0, 0, header(3, PIXEL));
+    push_record(next_timestamp());
+    // wait until only the second record is left at the builder, so that the map write header has transferred
+    while (ingest.size() > 129) begin
+      if (now > CYCLE_LIMIT / 2)
+        abort("map write header never taken");
+      cycle();
+    end
+    bist_en = 1;
+    entry_edge = now;
+    watch_cut = 1;
+    cut_edge = -1;
+    cut_header_edge = -1;
+    ready_after_cut = 0;
+    late_reported = 0;
+    note("bist_en raised with a map write header held at the input; the next record's header cuts it");
+    check_cut_by_header(entry_edge, -1);
+    if (events.size() != 1)
+      fail($sformatf("%0d events when bist_active rose, expected the first record's", events.size()));
+    expect_event(0, first, 0, 0);
+    leave_and_recheck(1, 2);
   endtask
 
   // A record header waits in the input slice for a free ring slot when the builder goes quiet, so the cut
@@ -1059,7 +1250,10 @@ module ppu_quiet_tb;
     gap_edge = -1;
     hold_all = 0;
     watch_cut = 0;
+    pin_open = 0;
+    idle_edges = 0;
     cut_edge = -1;
+    cut_header_edge = -1;
     ready_after_cut = 0;
     late_reported = 0;
     bist_since = -1;
@@ -1087,6 +1281,10 @@ module ppu_quiet_tb;
       "cut_unknown": run_unknown();
       "record_continues": run_record_continues();
       "record_gap": run_record_gap();
+      "record_pause": run_record_pause();
+      "cut_by_map": run_record_cut(NEXT_MAP, 20);
+      "cut_by_record": run_record_cut(NEXT_RECORD, 39);
+      "map_cut": run_map_cut();
       "cut_waiting": run_cut_waiting();
       "reset_event": run_reset_event();
       "reset_bist_read": run_reset_bist_read();
