@@ -11,7 +11,8 @@ out=$2
 design_json=${3:-design.json}
 bench=tb/ppu_quiet_tb.sv
 top=ppu_quiet_tb
-runs=(cut_record cut_basis cut_map_header cut_map_beat cut_unknown record_continues record_gap cut_waiting
+runs=(cut_record cut_basis cut_map_header cut_map_beat cut_unknown record_continues record_gap record_pause
+      cut_by_map cut_by_record map_cut cut_waiting
       reset_event reset_bist_read reset_bist_mode reset_header)
 case "$simulator" in
   poppy|verilator) ;;
