@@ -16,6 +16,26 @@ gds = "$layout/ppu_l4.gds"
 [decks]
 extra_rules = false
 
+
+# The quiet bench, for the mutant and coverage checks: BIST entry with a
+# packet in progress that pauses, stops or is cut short by the next header,
+# and the ports at a reset, which the main bench's cases do not reach
+# (Verification, section Quiet bench). A bench takes twelve runs at most, so
+# its sixteen stand in two entries.
+[[extra_bench]]
+top = "ppu_quiet_tb"
+files = ["tb/ppu_quiet_tb.sv"]
+timescale = "1ns/1ps"
+defines = { PPU_TOP = "ppu_l4", PPU_LANES = "4" }
+plusargs = ["+test=cut_record", "+test=cut_basis", "+test=cut_map_header", "+test=cut_map_beat", "+test=cut_unknown", "+test=record_continues", "+test=record_gap", "+test=record_pause", "+test=cut_by_map", "+test=cut_by_record", "+test=map_cut", "+test=cut_waiting"]
+
+[[extra_bench]]
+top = "ppu_quiet_tb"
+files = ["tb/ppu_quiet_tb.sv"]
+timescale = "1ns/1ps"
+defines = { PPU_TOP = "ppu_l4", PPU_LANES = "4" }
+plusargs = ["+test=reset_event", "+test=reset_bist_read", "+test=reset_bist_mode", "+test=reset_header"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
