@@ -327,11 +327,15 @@ BIST
 ----
 
 The SRAM BIST port reaches every word of the twelve macros. Raise
-``bist_en`` to enter BIST mode. The block completes the packet in progress
-as long as its beats keep coming, drops it as malformed at the first cycle
-in which ``s_axis_tready`` is high and ``s_axis_tvalid`` low, accepts no
-further header, and raises ``bist_active`` once the SRAMs are
-switched over. A request made while ``bist_active`` and ``bist_en`` are both
+``bist_en`` to enter BIST mode. The block completes the packet in progress,
+whose beats may pause for up to 15 cycles in a row. It drops the packet as
+malformed once 16 cycles in a row have ``s_axis_tready`` high and
+``s_axis_tvalid`` low, so the record builder must not pause longer inside a
+packet while ``bist_en`` is high; a builder that stops in mid-packet
+therefore never holds BIST entry up. The block accepts no further header: one
+that the builder offers in place of a beat of the packet in progress
+transfers, and is dropped and counted as malformed with that packet. It
+raises ``bist_active`` once the SRAMs are switched over. A request made while ``bist_active`` and ``bist_en`` are both
 high is taken, and a read returns its data with ``bist_rvalid`` in exactly
 the 8th cycle after the request. Drop ``bist_en`` to leave BIST mode. The
 block then switches the SRAMs back and accepts packets again, unconfigured,

@@ -389,7 +389,8 @@ rising edge at which its beat 2 transfers, when beat 3 loads into the output
 register. A malformed packet is counted 3 cycles after the beat that makes it
 malformed transfers: its header for an unknown type, a pixel number of 512 or
 more or a header with ``tlast``, an early ``tlast``, the type's last beat when
-it lacks ``tlast``, or the header that cuts it. A discarded record is counted
+it lacks ``tlast``, or the header that cuts it. A header that BIST entry
+drops is counted with the packet that it cuts. A discarded record is counted
 3 cycles after its last beat. A configuration packet that waits for earlier
 records is counted after their events. A packet that BIST entry cuts is
 counted within 5 cycles of the edge that cuts it, or of the edge at which its
@@ -538,17 +539,34 @@ BIST entry starts whenever ``bist_en`` is high and the block is out of
 reset, also right after a reset. If ``bist_en`` is high when a reset ends, no
 header transfers after the reset while it stays high. If ``bist_en`` is first sampled high at
 edge *n*, no header transfers at edge *n* + 3 or later while it stays high,
-and the packet in progress is completed as long as its beats keep coming. A
-packet whose header has transferred and whose ``tlast`` has not is cut at
-the first edge from *n* + 2 on at which ``s_axis_tready`` is high and
-``s_axis_tvalid`` is low. It is dropped as malformed, and ``s_axis_tready``
-is low after that edge, so no further beat transfers while ``bist_en`` stays
-high. A packet that never gets its ``tlast``, because the record builder was
-reset in mid-packet for example, therefore never holds BIST entry up.
+with the one exception below, and the packet in progress is completed. Its
+beats may come with pauses, as AXI4-Stream allows. A packet whose header has
+transferred and whose ``tlast`` has not is cut when, from edge *n* + 2 on,
+16 edges in a row have ``s_axis_tready`` high and ``s_axis_tvalid`` low: it is
+cut at the 16th. An edge with a transfer, or with ``s_axis_tready`` low,
+starts the count again, so a pause of 15 cycles or less never cuts a packet.
+The record builder must therefore pause for no more than 15 cycles in a row
+inside a packet while ``bist_en`` is high. A cut packet is dropped as
+malformed, and ``s_axis_tready`` is low after the edge that cuts it, so no
+further beat transfers while ``bist_en`` stays high. A packet that never
+gets its ``tlast``, because the record builder was reset in mid-packet for
+example, therefore never holds BIST entry up.
+
+Because ``s_axis_tready`` is set a cycle ahead, a header that the record
+builder offers where a beat of the packet in progress is due transfers. This
+is the exception: a header that transfers at edge *n* + 2 or later while a
+packet is in progress ends that packet and starts none. The packet in
+progress is dropped and counted as malformed, as a packet cut short by a
+header is, and the header is dropped and counted as malformed too.
+``s_axis_tready`` is low after that edge, so nothing more of the header's
+packet transfers while ``bist_en`` stays high. Its other beats, sent after
+``bist_en`` falls, arrive where a header is expected and are discarded
+without being counted (section Malformed packets).
 If ``bist_en`` falls before ``bist_active``
 rises, the entry is abandoned and the block accepts packets again with its
 configuration kept. A packet cut by then stays dropped, and one can still be
-cut up to edge *k* + 2 when ``bist_en`` is first sampled low at edge *k*. The run flag is cleared when ``bist_active`` rises. The
+cut, or a header dropped, up to edge *k* + 2 when ``bist_en`` is first
+sampled low at edge *k*. The run flag is cleared when ``bist_active`` rises. The
 malformed and discard counts are kept through BIST mode, and so is the
 sequence count of ECO 2's layouts.
 
@@ -607,7 +625,11 @@ Requests on one resource
    * - ``bist_en`` while a configuration packet is held
      - the packet takes effect first, then BIST entry proceeds
    * - ``bist_en`` in mid-record
-     - the record completes and gives its event before ``bist_active`` rises
+     - the record completes and gives its event before ``bist_active`` rises,
+       also when its beats pause for up to 15 cycles in a row
+   * - ``bist_en`` in mid-record, and the next header cuts the record
+     - the record and the header are dropped and counted as malformed, and
+       ``s_axis_tready`` is low after the header (section BIST)
    * - ``bist_en`` falls while a BIST read is in flight
      - the read still returns at its fixed latency
    * - port A and port B of one ring bank on one address

@@ -602,10 +602,13 @@ BIST and mode changes
 
 When ``bist_en`` rises, the block finishes any configuration packet that it
 holds, stops accepting packets at the next packet boundary and drains every
-record and event. Ingest tracks packet boundaries at its pins, and a packet
-whose beats stop coming before its ``tlast`` is cut at the first cycle in
-which ``s_axis_tready`` is high and ``s_axis_tvalid`` low, so a packet that
-never ends cannot hold the entry up. It then switches the macros to their BIST ports with the
+record and event. Ingest tracks packet boundaries at its pins. A packet in
+progress may pause, and a 4-bit count of the edges in a row with
+``s_axis_tready`` high and ``s_axis_tvalid`` low cuts it at the 16th, so a
+packet whose beats have stopped before its ``tlast`` cannot hold the entry
+up. A header that transfers inside the packet in progress under the hold
+closes that packet and opens none: a bit beside it in the input slice marks
+it, and the parser drops it with the packet that it cuts. It then switches the macros to their BIST ports with the
 guard cycles described under Memories, clears the run flag and raises
 ``bist_active``. Requests are accepted only while ``bist_active`` is high,
 and read data return after the fixed latency that *Interface* states. The

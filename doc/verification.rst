@@ -145,7 +145,7 @@ the port checks catch a wrong load condition.
      - ``coef_valid`` is high only seven cycles after a step with
        ``step_last``, so a slice offers at most one coefficient set for each
        record, and only after its last step
-     - 107
+     - 106
    * - ``offer_for_every_record``
      - ``ppu_vector_slice``
      - every last step that no reset cuts in the next seven cycles is
@@ -155,12 +155,12 @@ the port checks catch a wrong load condition.
      - ``ppu_vector_slice``
      - each of the four step valid bits is set only one to four cycles after
        a step entered the slice
-     - 24
+     - 25
    * - ``done_stage_holds_last_step``, ``resolve_``
      - ``ppu_vector_slice``
      - ``record_done`` and ``resolve_valid`` are set only five and six cycles
        after a last step
-     - 107
+     - 106
    * - ``multiply_clock_idle`` and the six other ``*_clock_idle``
      - ``ppu_vector_slice``
      - a stage clock gives an edge only while the stage that feeds it holds a
@@ -176,7 +176,7 @@ the port checks catch a wrong load condition.
      - the data clock gives an edge only while a header or map write is on
        the bus, a record start or a coefficient set is offered, or a valid bit
        of the bus, lookup, start or coefficient stages is set
-     - 28
+     - 29
    * - ``data_clock_idle``
      - ``ppu_sample_path``
      - the data clock gives an edge only while a step is in the capture,
@@ -222,7 +222,7 @@ the port checks catch a wrong load condition.
 
 Each assertion was seen to fail on a copy of the RTL with one fault made by
 hand. The four faults that match survivors of the mutant check (mutants 14,
-24, 28 and 107) and one fault for each clock gate of release 1.1, which
+25, 29 and 106) and one fault for each clock gate of release 1.1, which
 opens the gate in every cycle, are patches under ``tests/faults/``, listed
 as ``[[fault]]`` in ``signoff/ppu.toml``. The sign-off command's faults check plants each in a
 copy of the project and requires its bench check to fail, so every sign-off
@@ -242,10 +242,10 @@ project's simulator.
    * - fault in the copy
      - failing assertions
      - port checks in the workload run
-   * - slice 1: ``pair_valid <= 1'b1`` outside reset (mutant 24)
+   * - slice 1: ``pair_valid <= 1'b1`` outside reset (mutant 25)
      - ``pair_``, ``quad_`` and ``tree_stage_holds_step``
      - pass
-   * - slice 1: ``tree_last <= 1'b1`` (mutant 107)
+   * - slice 1: ``tree_last <= 1'b1`` (mutant 106)
      - ``done_stage_holds_last_step``, ``resolve_stage_holds_last_step``,
        ``offer_after_last_step``
      - pass
@@ -253,7 +253,7 @@ project's simulator.
      - ``g_idle_check[2].stage_clock_idle``
      - pass
    * - ``lookup_valid != '0`` in the energy unit's ``data_enable`` replaced
-       by 1 (mutant 28)
+       by 1 (mutant 29)
      - ``data_clock_idle`` of ``ppu_energy``
      - pass
    * - slice 1: ``multiply_valid`` set by reset
@@ -274,12 +274,12 @@ project's simulator.
    * - ``data_enable`` of the BIST unit tied to 1
      - ``data_clock_idle`` of ``ppu_bist``
      - pass
-   * - slice 1: ``quad_valid <= pair_valid`` in reset (mutant 2)
+   * - slice 1: ``quad_valid <= pair_valid`` in reset (mutant 3)
      - none
      - pass
 
 Every run on every faulty copy failed in Verilator, except on the copy of
-mutant 2, whose ten runs passed.
+mutant 3, whose ten runs passed.
 
 Runs
 ----
@@ -453,21 +453,29 @@ Quiet bench
 -----------
 
 The cases of the main testbench never leave a packet open when ``bist_en``
-rises, and a reset there never meets a BIST read in flight. A second,
-directed testbench, ``tb/ppu_quiet_tb.sv``, drives the block at its ports
-for those two rules of the interface: BIST entry with a packet that lacks
-its ``tlast`` (section BIST), and the four handshake outputs after edge
-*n* of a reset (section Reset). It checks the ports alone and builds its
-stimulus from the interface, with no model. ``make bench-quiet`` runs its
-twelve runs in both simulators (``DESIGN=ppu_l4`` for the four-lane block),
-and ``make eco-bench-quiet ECO=eco2`` runs them on ECO 2's copy.
+rises, never pause inside a packet then, and a reset there never meets a
+BIST read in flight. A second, directed testbench, ``tb/ppu_quiet_tb.sv``,
+drives the block at its ports for those rules of the interface: BIST entry
+with a packet in progress that pauses, stops or is cut short by the next
+header (section BIST), and the four handshake outputs after edge *n* of a
+reset (section Reset). It checks the ports alone and builds its stimulus
+from the interface, with no model. ``make bench-quiet`` runs its sixteen
+runs in both simulators (``DESIGN=ppu_l4`` for the four-lane block), and
+``make eco-bench-quiet ECO=eco2`` runs them on ECO 2's copy.
 
 Every run loads the 128 basis rows of set 0, one map entry and the run
 flag. In every cycle it checks that no header transfers from edge *n* + 3
-on while ``bist_en`` is high, that ``bist_rvalid`` comes exactly 8 cycles
-after each read with the expected data, that ``bist_active`` falls after
-``bist_en`` is sampled low and is never high with ``s_axis_tready``, the
-event framing and stalls, and that no handshake output is unknown. Beat 3
+on while ``bist_en`` is high, but for one that cuts the packet in progress,
+that ``bist_rvalid`` comes exactly 8 cycles after each read with the
+expected data, that ``bist_active`` falls after ``bist_en`` is sampled low
+and is never high with ``s_axis_tready``, the event framing and stalls, and
+that no handshake output is unknown. The bench follows the packet in
+progress at the pins: a header without ``tlast`` opens it, and ``tlast``,
+the cut or a header under the hold closes it. While ``bist_en`` is high it
+counts the edges in a row, from *n* + 2 on, with the packet open,
+``s_axis_tready`` high and ``s_axis_tvalid`` low, takes the 16th for the
+cut, and from the edge after a cut, or after a header that cuts the packet
+in progress, requires ``s_axis_tready`` low and no beat transferred. Beat 3
 bits ``[31:28]`` and the arithmetic are not checked.
 
 .. list-table::
@@ -480,28 +488,49 @@ bits ``[31:28]`` and the arithmetic are not checked.
      - a record after beat 40, a basis row write after beat 1, a map write
        after its header, or a map write whose beat 1 lacks ``tlast``, left
        open with the record builder quiet, then ``bist_en`` raised. The cut
-       must fall at edge *n* + 2, ``s_axis_tready`` must stay low after it,
-       and ``bist_active`` must rise within 300 cycles with nothing offered.
-       A map write then offered must wait through BIST mode, BIST reads must
-       show the old map entry (and the old basis row), and after the exit
-       the next event must count exactly one malformed packet.
+       must come, at the 16th idle edge, ``s_axis_tready`` must stay low
+       after it, and ``bist_active`` must rise within 300 cycles with nothing
+       offered. A map write then offered must wait through BIST mode, BIST
+       reads must show the old map entry (and the old basis row), and after
+       the exit the next event must count exactly one malformed packet.
    * - ``cut_unknown``
      - the same for types 0 and 7 with 0, 1 and 2 beats after the header,
        six rounds with a reset between them
    * - ``cut_waiting``
      - the ring filled with ``m_axis_tready`` low, then a lone record
        header taken into the input slice and the builder quiet, then
-       ``bist_en``. After ``m_axis_tready`` rises, every record's event must
-       leave before ``bist_active`` rises, and the cut header must be counted
-       once over the events up to the first one after BIST mode
+       ``bist_en``. The cut must come within 40 cycles. After
+       ``m_axis_tready`` rises, every record's event must leave before
+       ``bist_active`` rises, and the cut header must be counted once over
+       the events up to the first one after BIST mode
    * - ``record_continues``
      - ``bist_en`` raised with beat 40 of a record whose beats keep coming.
        The record must complete without a stall and its event leave before
        ``bist_active`` rises
+   * - ``record_pause``
+     - the same with pauses of 1, 15 and 1 cycles after beats 41, 60 and
+       100, the first at edge *n* + 2. The record must not be cut, must
+       complete with no stall beyond the pauses, and must give its event
+       before ``bist_active`` rises
    * - ``record_gap``
-     - the same with a one-cycle gap at beat 60. The record must be cut at
-       the gap's edge, give no event, and the rest of its beats must be
-       discarded uncounted after BIST mode
+     - the same with a pause of 16 cycles after beat 59. The record must be
+       cut at the pause's 16th edge, give no event, and the rest of its
+       beats must be discarded uncounted after BIST mode
+   * - ``cut_by_map``, ``cut_by_record``
+     - ``bist_en`` raised with beat 20 (beat 39) of a record, and a map
+       write (a record) offered after beat 40, so that its header transfers
+       at edge *n* + 21 (*n* + 2). That header must transfer there, and
+       nothing after it while ``bist_en`` is high; ``bist_active`` must rise
+       with no event, BIST reads must show the old map entry, and after the
+       exit the next event must count two malformed packets. A second BIST
+       entry must still read the old map entry.
+   * - ``map_cut``
+     - a record, then a map write header that waits at the input behind it,
+       then ``bist_en``, then the next record's header in place of the map
+       write's beat. The first record's event must leave, the header must
+       transfer once the map write is taken and nothing after it, BIST reads
+       and a second entry must show the old map entry, and the event after
+       the exit must count two malformed packets
    * - ``reset_event``, ``reset_bist_read``, ``reset_bist_mode``,
        ``reset_header``
      - a reset with an event beat offered and ``m_axis_tready`` low, with
@@ -511,21 +540,17 @@ bits ``[31:28]`` and the arithmetic are not checked.
        due at edge *n* may return
 
 The power-up reset is held to the closure rule from edge *n* + 4 on, and
-every later reset from edge *n* + 1. All twelve runs pass on both blocks and
-on both ECO 2 copies, in both simulators, in under 2 s in the project's
-simulator. On the RTL before the cut and the reset edge were mended, every
-run but ``record_continues`` failed (``cut_waiting`` was written later): the
-four cut runs and ``cut_unknown`` found ``bist_active`` still low 300
-cycles after ``bist_en``, ``record_gap`` found no cut, and each reset run
-found a handshake output high at edge *n* + 1.
+every later reset from edge *n* + 1. Run 20 (``runs/r20_bist_entry.rst``, section The bench) gives the
+results on the mended RTL and on the RTL before it.
 
-Six faults plant one half of the mend back out, or survivor 105 of the
-mutant check, and are listed as ``[[fault]]`` in ``signoff/ppu.toml`` (the
-first five in ``signoff/ppu_l4.toml`` too). The pin's reset left out of
-``s_axis_tready`` must fail the main bench's check of cycle *n* + 1. The
+Eight faults plant one half of a mend back out, or mutant 104 of the
+mutant check's draw, and are listed as ``[[fault]]`` in ``signoff/ppu.toml`` (all
+but the survivor in ``signoff/ppu_l4.toml`` too). The pin's reset left out
+of ``s_axis_tready`` must fail the main bench's check of cycle *n* + 1. The
 pin's reset left out of ``bist_active``, ``m_axis_tvalid`` or
-``bist_rvalid``, the cut taken out, and mutant 105 must each fail the quiet
-bench, with the message that names the rule.
+``bist_rvalid``, the cut taken out, the cut at the first idle edge, a header
+under the hold that opens a packet of its own, and mutant 104 must each fail
+the quiet bench, with the message that names the rule.
 
 Results
 -------
@@ -637,12 +662,25 @@ run's own draw.
      - 27 of 30
      - 19 of 20
      - 9, 16, 24, 93
+   * - release 1.7 RTL, mutant check with the main bench alone
+     - 25 of 30 (fails)
+     - 18 of 20
+     - 0, 3, 14, 25, 29, 104, 106
+   * - release 1.7 RTL, mutant check with the quiet bench
+     - 26 of 30
+     - 19 of 20
+     - 3, 14, 25, 29, 106
+   * - release 1.7 RTL, ``ppu_l4``, mutant check with the quiet bench, and
+       with the main bench alone
+     - 27 of 30
+     - 19 of 20
+     - 9, 16, 24, 93
 
 The assertions do not change the score. The mutant check simulates each
 mutant on a netlist that the sign-off command writes from the RTL with the
 assertions removed, and the testbench cannot reach inside the design, so
-only a port can catch a mutant there. The assertions catch mutants 14, 24, 28
-and 107 in the bench on the RTL, as the faults made by hand show, but that
+only a port can catch a mutant there. The assertions catch mutants 14, 25, 29
+and 106 in the bench on the RTL, as the faults made by hand show, but that
 does not count in the mutant check.
 
 Up to release 1.0 the bar of 26 rested on the proof of one mutant that
@@ -658,9 +696,15 @@ shows) is the one proved equivalent, in 0.02 s, and the mutant that the
 release 1.0 draw numbered 29 is now 28. The gates were added for power, and
 the move of the draw follows from them.
 
-In the faults check, the bench on the RTL fails on mutants 14, 24, 28 and 107
-through the assertions, and the quiet bench on mutant 105. That shows the tests that catch them, but the mutant
-score stays 26 of 30.
+In the faults check, the bench on the RTL fails on mutants 14, 25, 29 and 106
+through the assertions, and the quiet bench on mutant 104. That shows the
+tests that catch them, but the mutant score stays 26 of 30.
+
+The mutant check runs the quiet bench as two extra benches
+(``[[extra_bench]]`` in each configuration), since the main bench's cases
+never leave a packet in progress at BIST entry and its check fails any
+header that transfers from edge *n* + 3 on. A release counts the main
+bench alone, and there ``ppu`` scores 25 of 30, under the bar.
 
 The BIST run catches the two mutants that survived before it covered entry
 timing and a map write cut by a reset: the BIST hold that waits for the mode
@@ -670,20 +714,29 @@ held high (a map write cut by a reset reaches M0 and not M1).
 Known survivors
 ~~~~~~~~~~~~~~~
 
-The current draws leave six survivors on ``ppu`` and four on ``ppu_l4``.
-Mutant 105 of ``ppu`` takes the cut of a packet left open under the BIST
-hold while its record header still waits in the input slice for a free
-ring slot (``!head_present`` stuck at 1 in ``cut_applied``). The header then
-opens a packet that never ends, and BIST entry hangs. The quiet bench's
-``cut_waiting`` run catches it (fault ``mutant105_cut_applied``), but the
-mutant check runs the main bench alone, whose cases never leave a packet
-open at BIST entry. For every other survivor no case kills it, because the
+The current draws leave five survivors on ``ppu`` and four on ``ppu_l4``
+with the quiet bench, and seven on ``ppu`` with the main bench alone, as a
+release counts them. Two of those seven lie in ingest's cut at BIST entry.
+Mutant 0 inverts the state test in the drop of a header that cuts the
+packet in progress under the BIST hold, so the cut packet's ring slot is
+never freed and BIST entry hangs. Mutant 104 takes the cut of a packet
+left open under the hold while its record header still waits in the input
+slice for a free ring slot (``!head_present`` stuck at 1 in
+``cut_applied``); the header then opens a packet that never ends, and BIST
+entry hangs. No case of the main bench reaches either, and the quiet
+bench's ``cut_by_map``, ``cut_by_record`` and ``map_cut`` runs catch mutant 0
+and its ``cut_waiting`` run mutant 104 (fault ``mutant105_cut_applied``).
+For every other survivor no case kills it, because the
 analysis below finds no port that shows them under legal use. Each one either changes no
 output at all once the legal reset has acted, or changes an output only
 in cycles in which the interface leaves it undefined (a coefficient or
-read data while its valid bit is low). The assertions in the RTL fail on mutants 14, 24, 28 and 107 in the
+read data while its valid bit is low). The assertions in the RTL fail on mutants 14, 25, 29 and 106 in the
 bench on the RTL, but the mutant check runs without assertions, so they
-stay survivors there. A survivor is settled by a proof at its unit's ports
+stay survivors there. Proofs and faults keep in their names the number that
+their mutant had in the draw that first held it: ``ppu-m2``, ``ppu-m24``
+and ``ppu-m28`` are mutants 3, 25 and 29 of this draw, ``ppu-m105`` and
+``mutant105_quad_last`` are mutant 106, and ``mutant105_cut_applied`` is
+mutant 104. A survivor is settled by a proof at its unit's ports
 (section Mutant proofs) or stays open with its cause.
 
 .. list-table::
@@ -696,23 +749,29 @@ stay survivors there. A survivor is settled by a proof at its unit's ports
      - settled by
      - status
    * - ``ppu``
-     - 2
+     - 3
      - ``quad_valid`` of slice 1 loses its reset
      - proof ``ppu-m2``
      - proved
    * - ``ppu``
-     - 24
+     - 25
      - slice 1's ``pair_valid`` is high in every cycle outside reset
      - proof ``ppu-m24``
      - proved
    * - ``ppu``
-     - 105
+     - 0
+     - the drop of a header that cuts the packet in progress under the BIST
+       hold frees no ring slot
+     - the quiet bench
+     - caught in the mutant check by the quiet bench; survives at a release
+   * - ``ppu``
+     - 104
      - ``cut_applied`` taken while a cut record's header waits in the input
        slice
      - the quiet bench, fault ``mutant105_cut_applied``
-     - caught outside the mutant check
+     - caught in the mutant check by the quiet bench; survives at a release
    * - ``ppu``
-     - 107
+     - 106
      - ``quad_last`` of slice 1 stuck at 1
      - proofs ``ppu-m105`` and ``ppu-m105-energy``
      - proved at the slice's and at the energy unit's ports
@@ -723,7 +782,7 @@ stay survivors there. A survivor is settled by a proof at its unit's ports
      - proof ``ppu-m14``
      - proved
    * - ``ppu``
-     - 28
+     - 29
      - clock gate of the energy unit's data registers always enabled
      - proof ``ppu-m28``
      - proved
@@ -751,7 +810,7 @@ stay survivors there. A survivor is settled by a proof at its unit's ports
 Two survivors of the slice change what the energy unit sees, so each has
 a second proof on the energy unit.
 
-- Mutant 107 makes slice 1 offer a coefficient after every step. The slice
+- Mutant 106 makes slice 1 offer a coefficient after every step. The slice
   proof shows that slice 1 still offers at every step where the unchanged
   slice offers, with the same coefficient. The energy proof gives slice 1
   extra offers at any time, with any coefficient, and shows the energy
@@ -770,7 +829,7 @@ before its own ``bist_rvalid``, and a functional read of port B refills
 the capture flop before the sample path takes it, which its proof
 confirms.
 
-Mutant 28 opens the energy unit's data clock in every cycle, so the
+Mutant 29 opens the energy unit's data clock in every cycle, so the
 pipeline copies of the bus, the record start and the coefficients follow
 their inputs while their valid bits are low. At the energy unit's ports
 this shows on ``set_slot`` and ``set_generation`` while ``set_valid`` is
@@ -883,8 +942,8 @@ three proofs at once (``PROOF_JOBS``), each on one core.
        BIST enables only while it has been BIST for two cycles, and the
        mode changes only two cycles after the last bus transfer, because a
        BIST entry waits until ingest is idle. Data are free. For mutant
-       105 the mutant's slice 1 may also offer at any other time, and for
-       mutants 105 and 16 the mutant's slice may show any coefficient
+       106 the mutant's slice 1 may also offer at any other time, and for
+       mutants 106 and 16 the mutant's slice may show any coefficient
        while the slices do not offer (``mutant_parameters``).
    * - ``ppu_sram_1p``, ``sram_harness.sv``
      - the three reset stages of ``ppu_reset_sync`` from a legal
@@ -907,7 +966,7 @@ high. The energy harness compares ``set_valid``, ``set_select``,
 ``result_valid``, ``map_data`` and every result field but the energy in
 every cycle, ``set_slot`` and ``set_generation`` with ``set_valid``, and
 ``result_energy`` and ``result_energy_sat`` with ``result_valid``. For
-mutant 105 the slice harness allows extra offers and requires
+mutant 106 the slice harness allows extra offers and requires
 only that every offer of the unchanged slice is matched. The SRAM harness
 compares ``dout`` in every cycle and the macro pins through the port
 model. The BIST harness compares ``bist_active``, ``bist_rvalid``, ``hold``
