@@ -147,11 +147,12 @@ endif
 # ECO edits: the changed logic of the patched netlist, mapped onto spares
 # The base's synthesized netlist and routed layout are compared with the
 # ECO's netlist, and the edits rewire spare cells alone.
-# The mapping runs again without every spare type that the mapped cone
-# needs more of than the clusters nearest the change hold, so that its gates
-# stay near it, up to five times; the inverter and the two-input NAND and
-# NOR, which map anything, stay.
-ECO_MAP_KEEP := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1
+# The mapping runs again without every spare type that the mapped cone,
+# with the last gates that the assignment adds after it, needs more of than
+# the clusters nearest the change hold, so that its gates stay near it, up
+# to five times; the inverter and the two-input NAND, which map anything,
+# stay.
+ECO_MAP_KEEP := sg13g2_inv_1 sg13g2_nand2_1
 ECO_MAP_ROUNDS := 5
 $(STAMPS)/spare_eco_patch.sum: $(SYNTH_DIR)/$(DESIGN).v $(BASE_BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/results/$(DESIGN).def \
     $(BASE_BUILD)/results/$(DESIGN).v \

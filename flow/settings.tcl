@@ -83,6 +83,9 @@ set slice_overhang 200.0
 set port_buffer_cell sg13g2_buf_1
 set setup_margin 0.15
 set hold_margin 0.10
+# A block may hold every signal net to a slew at the slow corner tighter
+# than the kit's 2.5 ns (signal_max_slew in flow/blocks, 0 for none).
+set signal_max_slew 0
 
 # Spare cells
 # One cluster stands at the centre of each cell of the block's grid over the
@@ -141,8 +144,9 @@ set eco_electrical_margin 20
 
 # Final layout
 # Nets that sign-off's extraction reads as open, though the router and the
-# flow's own extraction find them whole, are routed again alone (run 19).
-set reroute_nets {ppu {spare_11_0_low_1}}
+# flow's own extraction find them whole, are routed again alone, as a block
+# name and its nets. The current layouts list none.
+set reroute_nets {}
 
 # Block
 source [file join [file dirname [info script]] blocks $design.tcl]

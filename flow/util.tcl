@@ -51,6 +51,9 @@ proc read_constraints {} {
     set ::scan_en_free 1
     read_sdc $sdc_func
     set_false_path -setup -from [get_ports scan_en]
+    if {$::signal_max_slew > 0} {
+        set_max_transition $::signal_max_slew [current_design]
+    }
 
     # Read the wire values and the barred cells
     source $platform/setRC.tcl

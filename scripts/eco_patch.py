@@ -617,7 +617,7 @@ def cone_command(args):
         emit(cells, suffix, False, {entry["net"]: 1 - entry["kill"]})
         tap_value = entry["kill"] ^ int(taps[entry["net"]]["inverted"])
         cell, invert = last_gates[(tap_value, entry["value"])]
-        gated_outputs[name] = {"cell": cell, "input": port_name(entry["net"])}
+        gated_outputs[name] = {"cell": cell, "input": port_name(entry["net"]), "kind": "reset"}
         return ("~" if invert else "") + value + suffix
 
     for index, point in enumerate(point_names):
@@ -634,7 +634,11 @@ def cone_command(args):
                 terms.append("(%s%s ^ %s%s_z)" % (value, suffix, value, suffix))
             body.append("  assign p_%d = %s ^ (%s);" % (index, variable(old_d[point]), " | ".join(terms)))
         elif point in old_d:
-            body.append("  assign p_%d = %s ^ (%s ^ %s_z);" % (index, variable(old_d[point]), value, value))
+            # The old net joins the difference at a last XOR that the
+            # assignment adds, so that the mapping puts no gate of its own,
+            # an inverter for a polarity, on the path that the base timed.
+            body.append("  assign p_%d = %s ^ %s_z;" % (index, value, value))
+            gated_outputs["p_%d" % index] = {"cell": "sg13g2_xor2_1", "input": port_name(old_d[point]), "kind": "old"}
         else:
             body.append("  assign p_%d = %s;" % (index, output_of(point, "p_%d" % index)))
     for index, gate in enumerate(gate_names):
@@ -742,7 +746,8 @@ def assign_command(args):
             fail(TAG, "the mapped cone joins output %s to %s, which is no input" % (left, right))
         joined[left] = right
 
-    # Add the last gates that take a reset after the mapped logic
+    # Add the last gates after the mapped logic: those that take a reset, and
+    # the XOR that joins a changed register's old net to its difference
     for output, entry in sorted(cone.get("last_gates", {}).items()):
         before = joined.pop(output, None) or "%s_before_reset" % output
         for name, (cell, connections) in mapped.instances.items():
@@ -978,6 +983,27 @@ def assign_command(args):
             waiting.extend(other for pin, other in connections.items()
                            if other and library.direction(master, pin) == "input")
     critical |= difference
+
+    # Weigh the logic of a new register too
+    # A new register's logic runs from spare flops through spare gates back
+    # to spare flops, so every wire on it is a spare's weak drive: a count
+    # whose gates stood in four clusters missed setup by 0.33 ns. The whole
+    # cone behind its D, up to the flops and the base's nets, stands beside
+    # its flops. The reset taps of the last gates stay out: the reset comes
+    # from across the die through its own buffer, and has time to spare.
+    resets = {entry["input"] for entry in cone.get("last_gates", {}).values() if entry.get("kind", "reset") == "reset"}
+    waiting = [joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["added"]]
+    grown = set()
+    while waiting:
+        net = waiting.pop()
+        if net in grown or net in resets:
+            continue
+        grown.add(net)
+        if net in driver_of:
+            master, connections = mapped.instances[driver_of[net]]
+            waiting.extend(other for pin, other in connections.items()
+                           if other and library.direction(master, pin) == "input")
+    critical |= grown
     critical |= {joined.get(gate["output"], gate["output"]) for gate in cone["gates"].values()}
     critical |= {joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["added"]}
     weight = {net: (10.0 if net in critical else 1.0) for net in set(cells_of_net) | set(fixed)}
@@ -1513,9 +1539,14 @@ def types_command(args):
     for key in near:
         for master, _ in clusters[key]:
             supply[master] = supply.get(master, 0) + 1
+    # The assignment adds a last gate after the mapped logic for each output
+    # that takes a reset and each changed register's XOR, so those count
+    # with the mapped cells.
     demand = {}
     for cell, _ in mapped.instances.values():
         demand[cell] = demand.get(cell, 0) + 1
+    for entry in cone.get("last_gates", {}).values():
+        demand[entry["cell"]] = demand.get(entry["cell"], 0) + 1
     kept = set(args.keep or [])
     short = sorted(cell for cell, count in demand.items() if count > supply.get(cell, 0) and cell not in kept)
     say("the mapped cone needs %s; the %d clusters nearest %.0f %.0f um (%s) hold %s"

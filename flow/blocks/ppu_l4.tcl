@@ -20,3 +20,13 @@ set south_units {u_ppu.u_ingest. u_ppu.u_sample_path. u_ppu.u_sequencer. u_ppu.u
 # Spare pool grid: 36 clusters, the base's share of the placed logic cells
 set spare_columns 9
 set spare_rows 4
+
+# Signal slews, held to a tenth of the clock period at the slow corner
+# Weak drivers on long wires left 1.0 to 1.3 ns slews on the beat select of
+# the event formatter, where ECO 2 joins the count to the output registers'
+# D logic through spares about 300 um away, and its fill estimate fell under
+# the bar. Held to 0.75 ns, the base's setup rises from +0.30 to +0.58 ns in
+# the flow's timing, for 5.7% more cells and 0.7 mW, which the block's power
+# goal allows. ppu keeps the kit's limit: its ECO ends keep 0.8 ns, and its
+# power goal leaves no room.
+set signal_max_slew 0.75
