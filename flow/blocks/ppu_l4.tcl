@@ -25,8 +25,8 @@ set spare_rows 4
 # Weak drivers on long wires left 1.0 to 1.3 ns slews on the beat select of
 # the event formatter, where ECO 2 joins the count to the output registers'
 # D logic through spares about 300 um away, and its fill estimate fell under
-# the bar. Held to 0.75 ns, the base's setup rises from +0.30 to +0.58 ns in
-# the flow's timing, for 5.7% more cells and 0.7 mW, which the block's power
-# goal allows. ppu keeps the kit's limit: its ECO ends keep 0.8 ns, and its
-# power goal leaves no room.
+# the bar. Held to 0.75 ns, the base's setup rose from +0.30 to +0.58 ns in
+# the flow's timing, for 5.7% more cells, at 66.79 mW against the block's
+# goal of 67.5 mW (run 20). ppu keeps the kit's limit: its ECO ends keep
+# 0.8 ns without, and with it ppu came to 114.35 mW, over its goal of 114.
 set signal_max_slew 0.75
