@@ -11,8 +11,8 @@ and the *Specification* gives the port budgets and the floorplan behind them.
 The base's RTL carries the basis set in event beat 3, the same field that
 release 1.2 handed off as a metal-only ECO on its own base. Figures in these
 notes come from run 16 (``runs/r16_fold.rst``), the layout of release 1.3,
-unless they name another run. Release 1.6 lays both blocks out again from
-the same floorplan (run 19, ``runs/r19_reset_edge.rst``), and its sign-off
+unless they name another run. Release 1.7 lays both blocks out again from
+the same floorplan (run 20, ``runs/r20_bist_entry.rst``), and its sign-off
 figures stand in the README and that record. The four-lane block ``ppu_l4`` has a section of its own.
 
 Views

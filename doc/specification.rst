@@ -797,6 +797,15 @@ The spare pool follows the base's rule scaled to the logic: about 1.6% of
 the placed logic cells, every logic cell within 450 um of a cluster. At
 four lanes that is a grid of 9 x 4 clusters, about 441 x 332 um apart.
 
+The layout sessions of ``ppu_l4`` hold every signal net to a slew of
+0.75 ns at the slow corner, a tenth of the clock period, where the kit's
+cells allow 2.5 ns and ``ppu`` keeps that limit. With the kit's limit the
+base's repair left 1.0 to 1.3 ns slews on weak drivers of long wires, among
+them the formatter's beat select, which ECO 2's paths to the output
+registers run through. The limit costs 5.7% more cells, and the block's
+power comes to 66.79 mW against its goal of 67.5 mW (run 20); on ``ppu`` it
+came to 114.35 mW, over that block's goal of 114 mW.
+
 The core at 56% is (1.138 + 1.803) mm2 / 0.56 = 5.25 mm2, which at 3:1
 gives 3,969.60 x 1,326.78 um (8,270 sites and 351 rows). The first placed
 netlist fixed this outline (run 17).

@@ -155,3 +155,12 @@ figures come from extracted parasitics.
      - 0
      - 1.698 (``ppu``), 1.299 (``ppu_l4``)
      - ``r19_reset_edge.rst``
+   * - 20
+     - sign-off of both blocks and of ECO 2 on each, release 1.7
+     - +0.322 (``ppu``, ECO 2), +0.575 (``ppu_l4``, ECO 2), sign-off
+     - 0
+     - +0.093 (``ppu``, ECO 2), +0.045 (``ppu_l4``, ECO 2)
+     - 0
+     - 0
+     - 1.680 (``ppu``), 1.353 (``ppu_l4``)
+     - ``r20_bist_entry.rst``
