@@ -986,11 +986,11 @@ def assign_command(args):
 
     # Weigh the logic of a new register too
     # A new register's logic runs from spare flops through spare gates back
-    # to spare flops, so every wire on it is a spare's weak drive: a count
-    # whose gates stood in four clusters missed setup by 0.33 ns. The whole
-    # cone behind its D, up to the flops and the base's nets, stands beside
-    # its flops. The reset taps of the last gates stay out: the reset comes
-    # from across the die through its own buffer, and has time to spare.
+    # to spare flops, so every wire on it is a spare's weak drive, and each
+    # hop to another cluster is a wire of some 400 um. The whole cone behind
+    # its D, up to the flops and the base's nets, stands beside its flops.
+    # The reset taps of the last gates stay out: the reset comes from across
+    # the die through its own buffer, and has time to spare.
     resets = {entry["input"] for entry in cone.get("last_gates", {}).values() if entry.get("kind", "reset") == "reset"}
     waiting = [joined.get(port, port) for port, point in cone["outputs"].items() if point in cone["added"]]
     grown = set()

@@ -22,11 +22,10 @@ set spare_columns 9
 set spare_rows 4
 
 # Signal slews, held to a tenth of the clock period at the slow corner
-# Weak drivers on long wires left 1.0 to 1.3 ns slews on the beat select of
-# the event formatter, where ECO 2 joins the count to the output registers'
-# D logic through spares about 300 um away, and its fill estimate fell under
-# the bar. Held to 0.75 ns, the base's setup rose from +0.30 to +0.58 ns in
-# the flow's timing, for 5.7% more cells, at 66.79 mW against the block's
-# goal of 67.5 mW (run 20). ppu keeps the kit's limit: its ECO ends keep
-# 0.8 ns without, and with it ppu came to 114.35 mW, over its goal of 114.
+# With the kit's limit of 2.5 ns, repair leaves weak drivers on long wires,
+# among them the formatter's beat select, which ECO 2's paths to the output
+# registers run through, and those paths lose most to the fill. The limit
+# costs 5.7% more cells, and the block stays under its power goal. ppu keeps
+# the kit's limit, since its ECO ends have time to spare and its power goal
+# has no room for the buffers (run 20).
 set signal_max_slew 0.75
