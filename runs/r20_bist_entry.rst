@@ -48,7 +48,7 @@ the 16th, and the open-packet runs fail when no cut comes.
    * - RTL
      - quiet bench, Verilator
    * - release 1.6 (before the mend)
-     - 5 of 16 pass. ``record_pause`` drops the record (103 beats left 300
+     - 5 of 16 pass, on ``ppu`` and on ``ppu_l4`` alike. ``record_pause`` drops the record (103 beats left 300
        cycles after ``bist_en``); ``cut_by_map``, ``cut_by_record`` and
        ``map_cut`` see beat 1 of the cutting header's packet transfer after
        it; the five open-packet runs, ``record_gap`` and ``cut_waiting`` see
@@ -56,7 +56,11 @@ the 16th, and the open-packet runs fail when no cut comes.
        first
    * - release 1.7
      - 16 of 16 pass on ``ppu`` and ``ppu_l4``, also in the project's
-       simulator on ``ppu``
+       simulator on ``ppu``; the record's ``bench-quiet`` steps passed in
+       both simulators on both blocks and on both ECO 2 copies
+
+ECO 2's patch leaves ``ppu_ingest.sv`` as it is, so its copies run the same
+ingest; the bench was not run on ECO copies of release 1.6's RTL.
 
 The locked testbench's eleven runs pass on the mended RTL. Two new faults
 plant each half of the mend back out and fail the quiet bench as they must
